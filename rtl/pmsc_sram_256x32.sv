@@ -1,0 +1,40 @@
+// SRAM wrapper, fakeram7_256x32
+
+module pmsc_sram_256x32 (
+  input  logic         clk,
+  input  logic         test_mode,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata,
+  input  logic         mbist_en,
+  input  logic         mbist_ce,
+  input  logic         mbist_we,
+  input  logic [7:0]  mbist_addr,
+  input  logic [31:0] mbist_wdata
+);
+
+  logic             macro_ce;
+  logic             macro_we;
+  logic [7:0]      macro_addr;
+  logic [31:0]     macro_wdata;
+
+  // select the memory test side
+  assign macro_ce    = mbist_en ? mbist_ce : ce;
+  assign macro_addr  = mbist_en ? mbist_addr : addr;
+  assign macro_wdata = mbist_en ? mbist_wdata : wdata;
+
+  // Scan shift and capture never write the array, so that capture reads stay predictable.
+  assign macro_we = (mbist_en ? mbist_we : we) & ~test_mode;
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
