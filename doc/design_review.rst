@@ -1,0 +1,114 @@
+Pandeiro-MSC design review
+==========================
+
+Reviewers who had no part in the Pandeiro-MSC architecture plan worked concrete cases through it, and each fault they could show is listed below with its fix and the test or run that covers it. Findings R16 to R20 come from a second review of the plan after the first fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A read stream at an 8 KB stride hits a new entry in one slice every cycle, and each hit updates the counter. Lookups and counter writes then share the single-port ways, so the slice falls to one request every two cycles and hits leave after cycle 10.
+     - serious
+     - A counter-only update never stalls a lookup. It merges into the write buffer's copy of its (set, way) and is dropped when the buffer is full, which is safe because counters are not written through.
+     - test=stream, test=workload (both at least 54.0 GB/s), hit latency checked on every hit
+   * - R2
+     - Back-to-back requests to one segment cross the swap threshold. A younger request reads the entry before the swap's update and decides a second swap, or leaves for the old location and loses a write.
+     - serious
+     - Cycle-7 updates are forwarded to cycles 6 and 7, moves are recorded per group and re-checked in cycle 8, younger requests to the group are squashed and replayed in order, and a group with a pending move gets no second one.
+     - pipeline model, test=moves
+   * - R3
+     - With SEC-DED checked only on the hit way, a replayed request lets a younger read to the same segment pass an older write. A flipped tag bit on another way goes unseen and later gives two ways for one group.
+     - serious
+     - All four ways are decoded in cycle 7. Any nonzero syndrome scrubs or drops that way and replays the request with every younger request of the slice, in age order.
+     - test=errors, pipeline model
+   * - R4
+     - Two swaps in flight return beats in an order the unit cannot predict, and a one-bit tag cannot tell the slots apart or name the slice of a metadata beat.
+     - serious
+     - Read tags are five bits (kind with slice and fetch, or slot), write tags carry the slot, and beats of one tag stay in order.
+     - test=reorder
+   * - R5
+     - Two members of one uncached group miss and fetch the entry twice. The later fetch installs a clean copy over a write-through that set dirty, and a dirty copy is lost.
+     - serious
+     - A miss table marks the victim way fill-pending for the group, every request to the group waits for that one fetch, and an entry returned for a group already present is discarded.
+     - message model, test=reorder
+   * - R6
+     - A write to member 0 of a cache-mode group passes the ingress check and overwrites another member's data, because member 0 has no storage in cache mode.
+     - serious
+     - Member 0 is illegal when the entry's mode bit says cache. This is checked in cycle 7 and answered with an error command.
+     - test=errors, test=sweep
+   * - R7
+     - A reset of one clock domain alone leaves the other end of a toggle crossing set, so a finished mode change runs again, and the AHB port answers OKAY to writes nothing can take.
+     - serious
+     - Both ends of every crossing reset with either domain. CORE_READY gives ERROR on core-side writes and refuses MBIST starts until the post-reset clear ends, and hresetn is released synchronously to hclk.
+     - test=reset_core, test=reset_fabric, test=reset_tap
+   * - R8
+     - A core reset with commands outstanding restarts the credit counter, and the old credits then overflow the controller. A metadata beat from before the reset installs a wrong entry, and req_ready completes a transfer in the reset cycle.
+     - serious
+     - The controllers' port logic shares rst_n, which is an integration rule of the interface document. req_ready, swap_*_rd_ready and the valid outputs fall as soon as rst_n is asserted.
+     - test=reset_core
+   * - R9
+     - MBIST started during a swap overwrites the staging rows that hold a member's only copy, and the mode table ends all zero.
+     - serious
+     - The controller quiesces the unit before the engines run and leaves it in its post-reset state, which STATUS reports.
+     - test=mbist
+   * - R10
+     - A 50 um spine between the slice rows breaks the 10 um channel limit, and the top region it leaves reaches only about 31% utilization against 52%.
+     - serious
+     - The slices are packed with 10 um channels and mirrored, their notches and the channel cross form the keep-out, and the top lies in two strips and an east column.
+     - floorplan check, slice placement, top placement
+   * - R11
+     - The 464 command wires and their pins cannot pass through the 10 um channel below the keep-out, which has about 480 usable tracks, which the power straps also need.
+     - serious
+     - Slices 2 and 3 drive the south strip directly, and the commands of slices 0 and 1 reach pins spread along the south edge on M7 over the slices or through the column.
+     - top global route
+   * - R12
+     - A 36 um column leaves under 3 um beside the one-sided pin edges of the macros (267 and 521 pins) for their select logic.
+     - serious
+     - The column is sized from macro fit, about 44 um, with each pin edge facing a logic gap.
+     - top placement (illegal-macro check), top global route
+   * - R13
+     - The mode table macro has no write mask, so each region change needs a read and a write on the port that every request reads in cycle 1.
+     - minor
+     - The region under change is held in override flops, and its row is written only in a cycle without an ingress lookup.
+     - test=mode_saturated
+   * - R14
+     - With the clocks asynchronous in every mode, the chain link from clk to hclk is cut for hold and its lockup latch is never checked.
+     - minor
+     - In shift, clk and hclk come from one tester edge and are timed together.
+     - shift-mode hold at the fast corner, scan shift simulation
+   * - R15
+     - A metadata line holding lanes of four slices lets two slices write through the same line at once, and the controller's read-modify-write loses one update.
+     - minor
+     - Line {group[1:0], group[20:6]} with lane group[5:2], so each line belongs to one slice.
+     - test=moves
+   * - R16
+     - In a group already swapped with member 1, member 2 reaches the threshold. One exchange would leave two members at wrong addresses, because the entry describes only one exchange with member 0.
+     - serious
+     - The move is two complete swaps. The first swaps back to identity and writes slot 0, and the second swaps member 0 with the new member.
+     - test=moves, message model with three members per group
+   * - R17
+     - The top's IR-drop analysis needs the current that the four slices draw through the top mesh, and nothing supplied it.
+     - serious
+     - The top's analysis takes each slice's power from that slice's own sign-off run, which is the sign-off command's default for a hardened block. The first top IR run must confirm it.
+     - top IR drop run
+   * - R18
+     - No production test covers the remap read and compare path at speed, because shift leaves the way macros' contents unknown.
+     - serious
+     - Macro writes are blocked while test_mode is 1, and the pattern bit of MBIST_CTRL makes the engines load an address-derived pattern before scan, so capture reads are predictable.
+     - test=mbist (pattern load), capture-mode timing
+   * - R19
+     - Under saturated ingress the mode table update never finds a free cycle, so a mode change can wait forever.
+     - serious
+     - After 64 cycles of waiting the update takes the macro for two cycles, and the requests of those cycles are dispatched with moves disabled.
+     - test=mode_saturated
+   * - R20
+     - A core reset alone clears the mode table and the remap cache but not the remap table or the memory data, which then disagree.
+     - serious
+     - rst_n invalidates memory contents. The fast controller clears the metadata area after every rst_n before it serves the next command (an integration rule), and a mode change sweeps every group of the region by its entry's own mode bit.
+     - test=reset_core

@@ -1,0 +1,293 @@
+Pandeiro-MSC specification
+==========================
+
+Pandeiro-MSC is a memory-side cache and remap controller. It sits between the SoC fabric and one on-package DRAM stack, which is its fast memory (4 GB), with DDR5 behind it as slow memory (16 GB). The SoC places sixteen of these units, four in front of each of its four stacks. Every core cycle the unit can take one 64-byte request header, find where the addressed 2 KB segment lives, and send a 56-bit command to the fast or the slow memory controller. It also moves segments between the two memories through its own staging buffers, and converts 1 MB regions between flat mode (swapped, part of memory) and cache mode (an inclusive copy) while traffic continues. Demand data never passes through the unit.
+
+The design is built in ASAP7 at 850 MHz. It holds about 112,000 cells and 19 SRAM macros as placed, with placement-ordered scan, March C- memory BIST and a JTAG test access port. What you see at the ports and registers is defined in the Pandeiro-MSC interface document, called the interface document below. This specification refines the Pandeiro-MSC architecture plan and derives its sizes and margins.
+
+Address map and remap entry
+---------------------------
+
+A request addresses a 64-byte line by a 29-bit line address. The 2 KB segments are grouped into 2M swap groups of five members, one fast home (member 0) and four slow homes. Each group is owned by one of the four slices (group bits [1:0]), and 512 groups form a region. The field layout, the location of each member for every entry state, and the rule for illegal members are given in the interface document, sections Address map and Where a member lives.
+
+Each group has one 32-bit remap entry (slot, dirty, mode, tag, access counter and SEC-DED check bits), in the same format in the slice's remap cache and in the remap table in the metadata area of fast memory. The format, the check code and the metadata line layout are in the interface document, section Metadata. Slot, dirty and mode changes are written through, and counter changes are not, so an evicted entry is always clean in the table.
+
+Units and levels
+----------------
+
+The design has two levels. The slice (``pmsc_slice``) is hardened once and placed four times as ``u_slice0`` to ``u_slice3`` in ``pmsc_top``, without parameter overrides. Slices are address-interleaved by group.
+
+===============================  =====  ==========================================================================================
+Unit                             Level  Function
+===============================  =====  ==========================================================================================
+ingress                          top    valid/ready port, ingress register, decode and illegal-member check
+mode table                       top    one 64x256 macro with 4 bits per region, and override flops for the region under change
+dispatch                         top    sends each request with its region bits to its slice, one credit counter per slice
+sweep engine                     top    one mode change at a time, walking the region's 512 groups in order
+swap staging                     top    two 256x128 macros, four 2 KB slots, one 128-bit path to each controller
+metadata return                  top    forwards metadata beats to the slice that owns the fetch
+AHB-Lite, TAP, MBIST controller  top    registers on hclk, TAP on tck, MBIST sequencing and the engine for the three top macros
+request queue                    slice  QUEUE_DEPTH entries, segment hazard checks against moves and the sweep pointer
+remap cache                      slice  four ways of one 256x32 macro each, write buffer, SEC-DED on all ways, miss table
+move decision                    slice  access counter against THRESHOLD, start and sequence of swaps, fills and flushes
+command ports, MBIST engine      slice  credit-based fast and slow ports, and March C- on the four ways in parallel
+===============================  =====  ==========================================================================================
+
+Pipeline of a remap hit
+-----------------------
+
+Cycle 0 is the ingress register, and every cycle ends in a register. A hit leaves in cycle 8, within the limit of 10 cycles, and the testbench checks that bound on every hit.
+
+The budget below is for the slow corner (SS, 0.63 V, 100 C). The period is 1,176 ps, setup uncertainty takes 35 ps, and every path delay is raised by a 5% derate. A flop's clock-to-output is about 90 ps and its setup about 25 ps (DFFHQNx1, RVT, at 20 ps slew). A macro's clock-to-output is 240 ps, which is the 218 ps of its typical-only view with a 10% derate, and its inputs need 50 ps of setup. The budget left for logic and wire is therefore (1,176 − 35 − setup − 1.05 × launch) / 1.05, or 973 ps between flops. All macro figures rest on the typical-only views and are estimates.
+
+=====  ============  =======================================================================  ==========  ==============================
+Cycle  Level         Work                                                                     Budget, ps  Note
+=====  ============  =======================================================================  ==========  ==============================
+0      top           header captured from req_header                                          558         after the 530 ps input delay
+1      top           decode, mode table address                                               949         captured by the macro
+2      top           mode table read, region field select, slice choice, dispatch register    834         64 to 1 select of 4 bits
+3      top to slice  dispatch wire, slice input register                                      973         up to 500 um, see below
+4      slice         queue write and hazard compare, lookup issued when nothing older waits   973
+5      slice         remap macro address                                                      949         captured by the four ways
+6      slice         way read, 11-bit compare on raw bits, way select, write-buffer bypass    834         about 7 gate levels
+7      slice         SEC-DED on all four ways, location, move decision, command build         973
+8      slice         move hazard re-check, credit check, command register at the slice port   973
+out    top           slice port to cmd_* pin                                                  549         before the 470 ps output delay
+=====  ============  =======================================================================  ==========  ==============================
+
+The way hit of cycle 6 is the tightest cycle. The compare needs an XNOR and a three-level AND tree, the one-hot way select and the bypass multiplexer three more levels, which leaves about 240 ps for the wire from the macro pins to the cycle-6 register if a level takes about 85 ps at the slow corner (estimate). This is why each slice places its way macros directly against the compare logic.
+
+The longest dispatch route in cycle 3 goes from the north strip around the keep-out to the input register of slice 2, about 500 um through the east column. The route must therefore stay below about 1.9 ps per um with repeaters. The commands of slices 0 and 1 leave from the north edges of those slices and reach the south pins on M7 over slices 2 and 3 (about 175 um), within the 549 ps left after the output delay.
+
+The staging write data (swap_*_wr_data) leaves from a register placed after the macro. A path straight from the macro output to the pin would leave under 300 ps for the route after the 590 ps output delay.
+
+Queue depth
+~~~~~~~~~~~
+
+The top spends one credit of slice k when it loads the dispatch register in cycle 2. The request reaches the slice input register in cycle 3 and is written to the queue in cycle 4. Its entry is freed when its command is registered in cycle 8, the slice raises disp_credit for one cycle in cycle 9, and the top counts it at the end of that cycle. The credit can be spent again in cycle 10.
+
+The loop is thus 10 − 2 = 8 cycles long, and a credit is out of use for the decisions of eight consecutive cycles. For one request per cycle into one slice, eight credits must be in flight at once, so QUEUE_DEPTH must be at least 8. Entries above eight hold requests that wait for a fetch, a move or a port credit, so that hits to other groups keep their rate of one per cycle while those wait.
+
+QUEUE_DEPTH is 16 now. The first synthesis sets it between 8 and 24 so that the slice comes nearest to 24,000 cells, and the row below takes the figures of that run.
+
+===================  ===========  ===========  =========  ==================  =========
+Source               QUEUE_DEPTH  Slice cells  Top cells  Slice outline, um   Die, um
+===================  ===========  ===========  =========  ==================  =========
+plan, estimate       16           24,000       16,000     120 x 80            294 x 177
+**first synthesis**
+===================  ===========  ===========  =========  ==================  =========
+
+Moves and mode changes
+----------------------
+
+The architecture plan left several rules open that the interface document decides. You should read them in the interface document, sections Moves, Ordering and Resets. In short:
+
+* A move starts when the counter of a group reaches THRESHOLD, and the counter is then cleared. No move starts in a region whose policy is off, during the sweep of the region, or when the entry's mode differs from the region's configured mode. THRESHOLD 0 stops all moves, and the eager policy moves at the first access.
+* A swap in a group that is already swapped is done as two complete swaps. The first returns the group to identity and writes slot 0, and the second swaps member 0 with the new member. An entry can only describe one exchange with member 0.
+* A mode table update waits while ingress lookups use the macro. After 64 cycles of waiting it takes the macro for two cycles, and the requests of those cycles are dispatched with moves disabled, so saturated ingress cannot block a mode change.
+* A mode change sweeps every group of the region to the target mode, decided by each entry's own mode bit. Groups already in the target mode are only checked.
+* A core reset (rst_n) invalidates the memory contents as seen through the unit. The fast controller clears the metadata area after every rst_n, so every group reads as identity, flat and clean again.
+
+Memories
+--------
+
+===============  ============  =====  =============  =================  =========  ============
+Macro            Size, um      Count  Level          Wrapper            Power, mW  MBIST_STATUS
+===============  ============  =====  =============  =================  =========  ============
+fakeram7_256x32  8.36 x 42.0   16     slice, 4 each  pmsc_sram_256x32   1.2        [2+4k+w]
+fakeram7_64x256  33.25 x 46.8  1      top            pmsc_sram_64x256   3.5        [18]
+fakeram_256x128  16.72 x 84.0  2      top            pmsc_sram_256x128  2.8        [19], [20]
+===============  ============  =====  =============  =================  =========  ============
+
+Each wrapper holds the macro, its MBIST multiplexers and nothing else. It blocks the macro's write enable while test_mode is 1, so that neither shift nor capture changes the array. All pins of each macro lie on one edge, 75 on a way, 521 on the mode table and 267 on a staging macro. Every power figure assumes the macro is active each cycle. The kit has only a black-box view of the 64x256 macro, so the project simulates all three macros with its own models.
+
+Clocks, resets and modes
+------------------------
+
+=====  ==================  ============  ==================
+Clock  Period              Shift period  Domain
+=====  ==================  ============  ==================
+clk    1.176 ns (850 MHz)  10 ns         core, both levels
+hclk   2.5 ns (400 MHz)    10 ns         AHB-Lite, top only
+tck    20 ns (50 MHz)      20 ns         TAP, top only
+=====  ==================  ============  ==================
+
+The three clocks are asynchronous in function. Each crossing uses ``pmsc_sync`` or ``pmsc_reset_sync``, and multi-bit values cross as held data with a synchronized toggle. In shift, clk and hclk come from one tester edge and are timed together, so the chain link between them is timed through its lockup latch.
+
+=======  =========  =======  =====================  ==========  ===========================================
+Mode     test_mode  scan_en  clk / hclk / tck, MHz  Levels      Checks
+=======  =========  =======  =====================  ==========  ===========================================
+func     0          0        850 / 400 / 50         top, slice  every functional path and port budget
+shift    1          1        100 / 100 / 50         top, slice  shift paths and lockup latches
+capture  1          0        850 / 400 / 50         top, slice  launch-on-capture at speed, scan_en held
+mbist    0          0        850 / 400 / 50         top, slice  engines, wrappers and macro inputs at speed
+jtag     0          0        850 / 400 / 50         top         TAP registers and JTAG ports at 40% of TCK
+=======  =========  =======  =====================  ==========  ===========================================
+
+Each reset can be asserted alone. Core flops use synchronous reset from the synchronized reset, and only the TAP uses an asynchronous one. The full effects are in the interface document, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect in short
+   * - rst_n
+     - Resets the core and both ends of every crossing. req_ready, swap_*_rd_ready and the valid outputs fall at once, and the controllers' ports are reset with it. The slices then clear their ways and the mode table is cleared, with CORE_READY low until this ends (about 260 cycles).
+   * - hresetn
+     - Resets the register file and the hclk-to-clk crossings. A running sweep completes without an interrupt, and THRESHOLD returns to 16.
+   * - trst_n
+     - Resets the TAP and the tck-to-clk crossings. A running MBIST completes and its status stays readable.
+
+Throughput
+----------
+
+One 64-byte request per cycle at 850 MHz is 64 B x 850 MHz = 54.4 GB/s. The unit holds this rate while no queue is full, and the testbench must measure at least 54.0 GB/s both on the peak workload and on a stream of back-to-back hits into one slice.
+
+Floorplan
+---------
+
+The four slices are packed in two rows in the west part of the die and mirrored, slice 0 R0 at the north-west, slice 1 MY, slice 2 MX and slice 3 R180. Their inner corners meet at the junction of the channels. Slices 0 and 1 face the north strip with their ports and slices 2 and 3 face the south strip. An east column joins the strips and holds the mode table at its north end, near the ingress, and the staging macros at its south end, above the swap pins.
+
+Sizes
+~~~~~
+
+The sizes below are estimates. A cell takes 0.12 um² before scan, and 20% growth gives 0.144 um². Utilization is counted as the Pandeiro-MSC architecture plan defines it in section Floorplan: standard cells (taps included, fill and decap excluded) plus SRAM macros, over the core less the slices and the keep-out.
+
+======================  ==========================================  ===================================
+Item                    Slice                                       Top
+======================  ==========================================  ===================================
+cells (estimate)        24,000                                      16,000
+cell area at 0.144 um²  3,456 um²                                   2,304 um²
+macros                  4 x 351 = 1,404 um²                         1,556 + 2 x 1,404 = 4,365 um²
+utilization             54%                                         52%
+area needed             9,001 um² plus the 225 um² notch            12,825 um²
+result                  core 118 x 78 um (54.1%), outline 120 x 80  strips of 3.3 um, die 294 x 177 um
+                        um with a 1.08 um margin                    (52%)
+======================  ==========================================  ===================================
+
+The keep-out is 40 x 40 um. It is made of the four 15 x 15 um notches at the slices' inner corners and the channel cross between them. Since 15 + 10 + 15 = 40, both channels are exactly 10 um wide, at the limit. Each slice blocks cells and M1 to M6 in its notch. The top blocks cells in the cross and routing on M1 to M7 over the whole square, because the slices' blockages do not cover the cross.
+
+The cluster of slices is 2 x 120 + 10 = 250 um wide and 2 x 80 + 10 = 170 um high. With the 44 um column the die is 294 um wide. The top's area is then the channels outside the cross (3,400 um²), the column (44 x 170 = 7,480 um²) and two strips of 294 x h. For 12,825 um², h is about 3.3 um, and the die is about 294 x 177 um with the keep-out 22 um west of the centre.
+
+Note that this die has an aspect ratio of 1.66, not 4:3. The channels and the column are fixed by the keep-out and by macro fit, and they already make up about 85% of the top's area. A wider strip lowers the top's utilization (11 um strips give 38%), and a squarer slice helps little (a slice of 1.3 gives a die of 1.48 at 52%). The strips are therefore pin and wiring bands, and the top's logic stands mainly in the column and the channels. The first synthesis replaces the estimates and settles the die.
+
+East column
+~~~~~~~~~~~
+
+The column is 44 um wide, sized from macro fit so that every pin edge faces a logic gap. The mode table (33.25 um) leaves a 10.75 um gap on its west side, where its pins are. The staging pair takes 33.44 um side by side, with the west macro mirrored (MY) so that both pin edges face one 10.56 um gap between them. The mode table and the staging pair stack to 130.8 um of the column's 170 um.
+
+Pin edges
+~~~~~~~~~
+
+===============  ==================================================================  ====  ===========================================================
+Edge             Ports                                                               Pins  Placement
+===============  ==================================================================  ====  ===========================================================
+north            clk, rst_n, req_*, hclk, hresetn, ahb_*                             184   along the strip, 1.6 um apart on average
+south            cmd_*                                                               464   spread under the slices, about 0.4 um apart
+south            swap_*                                                              534   under the column and the east part of slice 3, 0.2 um apart
+west             tck, trst_n, tms, tdi, tdo, test_mode, scan_en, scan_in, scan_out   23    scan_in at the north-west, scan_out at the south-west
+slice port edge  every slice port                                                    399   the 105 um of the edge beside the notch, 0.26 um apart
+===============  ==================================================================  ====  ===========================================================
+
+The swap pins cannot stay under the column alone, because 534 pins in 44 um need a pitch of 0.08 um. Slices sit on the routing grid so that mirrored pins stay on track. The top routes M1 to M7 and keeps M8 and M9 for power, and the slices route M1 to M6.
+
+Clock tree
+----------
+
+clk enters on the north edge. The top tree reaches each slice's clock pin at the middle of its port edge, through the north strip, the column and the south strip, and feeds the top's own leaves. It is built against the clock latencies of the slices' timing views, so that the slice leaves and the top leaves arrive together. SRAM clock pins hang on the register tree rather than on a tree of their own, so that each macro and its registers share their latency.
+
+The skew limit of 100 ps holds across the hierarchy and is measured flat. You should keep the skew inside a slice below 40 ps and the error between the top's leaves and the slices' leaves below 60 ps. hclk and tck have trees in the top only.
+
+Power grid and IR drop
+----------------------
+
+Bumps sit on a 50 um grid over the whole die, the keep-out included, alternating VDD and VSS. On a die of 294 x 177 um this is 24 bumps, 12 per rail. M8 and M9 form the mesh under them. M7 straps join the mesh to the slices' M6 pins and to the top's M5 and M6 straps, and M1 and M2 follow the rows. The sign-off analysis feeds the top at the bump positions, which are generated from the outline.
+
+The limit is 3% per rail at 1.25 times the peak workload. Static drop scales with current, so this is 2.4% at the peak workload. The top holds 1.9% (bump to slice pin) and the slice 0.5%, because the drops add. The SRAMs draw 4.8 mW per slice and 9.1 mW in the top, 28.3 mW in all. The top's analysis takes each slice's power from that slice's own sign-off run, which is the default of the sign-off command for a hardened block, and the first top IR run must confirm this.
+
+Test
+----
+
+Scan
+~~~~
+
+Each slice has eight chains of equal length within 2%, from scan_in[7:0] to scan_out[7:0]. Block chain i starts at the top's scan_in[i] at the north-west, passes through the north strip, chain i of slices 0, 1, 3 and 2 in that order, and the column and the south strip, and ends at scan_out[i] at the south-west. A lockup latch (DLLx1) sits wherever a chain passes from one clock branch to another, which is at every slice entry and exit and at every link between clk and hclk flops. TAP flops are not on the chains.
+
+Scan flops are swapped in after the floorplan and stitched in placement order after global placement. A block chain is four slice chains plus its share of the top's flops, and the eight block chains must be equal within 2%. The scan connections must take at most 5% of the routed wirelength.
+
+The at-speed test is launch-on-capture from the functional clock. After the chains are loaded at 100 MHz with scan_en high, scan_en is held low and two clk pulses at 850 MHz launch and capture. scan_en is not at-speed. This screens small delay defects on the long paths, following the reference "At-Speed Test Considering Deep Submicron Effects", section KLPG. Before the scan load, MBIST with the pattern bit of MBIST_CTRL set writes an address-derived pattern into every macro. Since the wrappers block writes while test_mode is 1, capture reads of the ways and the mode table are predictable.
+
+Memory BIST
+~~~~~~~~~~~
+
+MBIST runs March C- on all 19 macros at 850 MHz. A start written to MBIST_CTRL through the TAP crosses to clk through a synchronizer. The controller first quiesces the unit: req_ready falls, a running sweep and moves in flight complete, and the controller waits until the queues and staging are empty and every credit has returned. It then runs every engine, each slice's four ways in parallel. March C- takes 10 operations per row, so 2,560 cycles for a 256-row macro. Afterwards the unit is in its post-reset state and software must program the mode table again. A pattern load leaves the pattern in the ways and the mode table, so you must assert rst_n after the scan test and before functional traffic, and the post-reset clear then zeroes them. The instruction codes and the done, refused and 19 fail bits of MBIST_STATUS are in the interface document, section JTAG TAP.
+
+Verification
+------------
+
+The reference model and this specification come before the RTL. The self-checking top-level testbench is written from this specification and the interface document by someone other than the RTL's author, and checks every command, its port, its order and the hit latency against the model. Its controller models reorder returns across ports and interleave tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - test=workload
+     - peak workload (saturated ingress, one sweep, swaps at their maximum rate), printing ``FIGURE ingress_gbps``
+   * - test=stream
+     - back-to-back hits into one slice with moves off by policy, printing ``FIGURE stream_gbps``
+   * - test=reset_core, test=reset_fabric, test=reset_tap
+     - each reset alone in mid-traffic, then an access in the first cycle after it ends
+   * - test=errors
+     - illegal members and reserved bits, SEC-DED errors injected through INJECT_MASK and in fetched entries
+   * - test=sweep, test=mode_saturated
+     - mode changes in both directions, and a mode change under saturated ingress
+   * - test=moves, test=reorder
+     - threshold crossings, swaps in swapped groups, fills and flushes, reordered returns
+   * - test=mbist, test=random
+     - MBIST in mid-traffic and the pattern load, and a random mix of all of these
+
+Two Murphi models check the remap protocol before the slice RTL. The message model covers demand, swap, fill, flush, sweep, metadata fetch and write-through for one slice, two groups with three members each, and two requesters. The pipeline model follows the slice cycle by cycle with the queue, the write buffer and its forwarding, the miss table, and the squash and replay. The table below holds their last results, what their writer had to decide, and what each model leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Result
+     - Decisions and omissions
+   * - message model
+     -
+     -
+     -
+   * - pipeline model
+     -
+     -
+     -
+
+Targets
+-------
+
+==================  ===============================================================  =====================
+Target              Limit                                                            Checked by
+==================  ===============================================================  =====================
+setup               no violation in any mode at SS, 0.63 V, 100 C                    sign-off timing
+hold                no violation in any mode at SS and FF                            sign-off timing
+hit latency         command within 10 cycles of the ingress register                 testbench, every hit
+way hit             read, compare and way select in the read cycle                   sign-off timing
+throughput          54.0 GB/s on test=workload and test=stream                       testbench figures
+core-clock skew     100 ps across the hierarchy                                      flat timing script
+SLVT cells          at most 35% of cells                                             project script
+hold buffers        under 10% of cell area                                           project script
+static IR drop      3% per rail at 1.25 x peak (top 1.9%, slice 0.5% at peak)        sign-off IR
+ingress             530 ps in, req_ready 530 ps out                                  sign-off port budgets
+commands            470 ps out, credits 470 ps in                                    sign-off port budgets
+swap data           590 ps in and out                                                sign-off port budgets
+AHB-Lite            1,250 ps                                                         sign-off port budgets
+JTAG                40% of the TCK period (8 ns)                                     sign-off port budgets
+chains              lengths within 2%                                                chain script
+scan wiring         at most 5% of routed wirelength                                  chain script
+utilization         slice 54%, top 52%                                               floorplan check
+channels, keep-out  channels at most 10 um, 40 x 40 um keep-out without cells or     floorplan check
+                    M1 to M7
+==================  ===============================================================  =====================
