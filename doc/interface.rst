@@ -210,7 +210,7 @@ There is one 128-bit read path and one 128-bit write path to each controller (sw
    * - {1'b1, slice, fetch}
      - a metadata beat for fetch 0 to 3 of a slice
 
-A read beat is taken in a cycle with swap_*_rd_valid and swap_*_rd_ready both high. swap_*_rd_ready is low while rst_n is low and can fall for a cycle when the staging memories are busy. swap_*_wr_valid shows a write beat, taken when swap_*_wr_ready is high, and swap_*_wr_tag gives its slot.
+A read beat is taken in a cycle with swap_*_rd_valid and swap_*_rd_ready both high. swap_*_rd_ready is low while rst_n is low, and can stay low for a few cycles while the staging memories are busy. A metadata tag on the slow read path is not expected; such a beat is taken and dropped. swap_*_wr_valid shows a write beat, taken when swap_*_wr_ready is high, and swap_*_wr_tag gives its slot.
 
 Moves
 -----
@@ -397,7 +397,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 00
    * - [19], [20]
      - fail of staging memory 0 and 1
 
-A run first quiesces the unit: req_ready falls, a sweep in progress completes, no new move starts, moves in flight complete, and the unit waits until its queues and staging are empty and every credit has returned. The engines then run March C- on all 19 macros at clk. Afterwards the unit is in its post-reset state, with all ways and the mode table zero, and req_ready rises again. With the pattern bit set, the engines write every row of every macro with a pattern derived from its address instead, for the at-speed scan test, and report no fail.
+A start while a run is busy, or while CORE_READY is low, only sets refused. A run first quiesces the unit: req_ready falls, a sweep in progress completes, no new move starts, moves in flight complete, and the unit waits until its queues and staging are empty and every credit has returned. The engines then run March C- on all 19 macros at clk. Afterwards the unit is in its post-reset state, with all ways and the mode table zero, and req_ready rises again. With the pattern bit set, the engines write every row of every macro with a pattern derived from its address instead, for the at-speed scan test, and report no fail. The pattern stays in the ways and the mode table, so rst_n must be pulsed before functional traffic resumes. A MODE_CMD write that arrives during a run waits until the run has ended, and SWEEP_BUSY stays high meanwhile.
 
 Resets
 ------
@@ -408,7 +408,7 @@ Resets
    * - Reset alone
      - Effect
    * - rst_n
-     - Core logic and both ends of every crossing to hclk and tck are reset. req_ready, swap_*_rd_ready and the valid outputs fall at once. The controllers' port logic is reset with it. Afterwards the slices clear their ways, CORE_READY is low until that ends, AHB writes to core-side registers get ERROR, and MBIST starts are refused. MODE_CMD and THRESHOLD return to their reset values.
+     - Core logic, the TAP, and both ends of every crossing to hclk and tck are reset. req_ready, swap_*_rd_ready and the valid outputs fall at once. The controllers' port logic is reset with it. Afterwards the slices clear their ways, CORE_READY is low until that ends, AHB writes to core-side registers get ERROR, and MBIST starts are refused. MODE_CMD and THRESHOLD return to their reset values.
    * - hresetn
      - The AHB register file and both ends of the crossings between hclk and clk are reset. A sweep in progress completes, but its completion sets no interrupt. THRESHOLD returns to 16 in the core.
    * - trst_n
@@ -522,5 +522,7 @@ The slice is hardened once and placed four times. Its ports are on clk.
      - out
      - 1, 4
      - engine finished; fail per way
+
+A slice holds stage_req (and stage_req_two) high until the cycle of its stage_gnt pulse and drops it in the next cycle. stage_gnt_slot_b has no meaning for a one-slot grant. A slice sends a SEG_WR for a slot only after stage_rd_done for that slot.
 
 The top snoops each slice's SEG_WR commands to start the write beats of a slot on that port, and frees the slot after its last beat. It routes a read beat with a slot tag into staging, and raises stage_rd_done for the slot after its 128th beat. It routes a metadata beat to slice tag[3:2] as fetch tag[1:0] with its beat number.

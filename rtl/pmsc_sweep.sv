@@ -1,0 +1,151 @@
+// Region sweep engine
+
+module pmsc_sweep
+  import pmsc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                start_allowed,
+
+  // mode command
+  input  logic                mode_valid,
+  input  logic [REGION_W-1:0] mode_region,
+  input  logic                mode_mode,
+  input  logic [1:0]          mode_policy,
+  output logic                sweep_busy,
+  output logic                sweep_done,
+  output logic                sweep_idle,
+
+  // override and row update in the mode table
+  output logic                change_valid,
+  output logic [REGION_W-1:0] change_region,
+  output logic                change_mode,
+  output logic [1:0]          change_policy,
+  output logic                commit,
+  input  logic                commit_done,
+
+  // sweep items to dispatch
+  output logic                item_valid,
+  output logic [GROUP_W-1:0]  item_group,
+  output logic [3:0]          item_region,
+  input  logic                item_taken,
+
+  // groups finished by the slices
+  input  logic [SLICES-1:0]   group_done
+);
+
+  localparam int REGION_GROUPS = 512;
+
+  logic                pending;
+  logic [REGION_W-1:0] pending_region;
+  logic                pending_mode;
+  logic [1:0]          pending_policy;
+  logic                active;
+  logic                committing;
+  logic                commit_q;
+  logic                done_q;
+  logic [REGION_W-1:0] region;
+  logic                mode;
+  logic [1:0]          policy;
+  logic [9:0]          issued;
+  logic [9:0]          finished;
+  logic [SLICES-1:0]   group_done_q;
+  logic [2:0]          finished_now;
+  logic                start;
+
+  // A command that arrives during a memory test waits here until the test
+  // has ended, so no sweep starts while the unit is quiesced.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (mode_valid) begin
+      pending <= 1'b1;
+    end else if (start) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mode_valid) begin
+      pending_region <= mode_region;
+      pending_mode   <= mode_mode;
+      pending_policy <= mode_policy;
+    end
+  end
+
+  assign start = pending & ~active & start_allowed;
+
+  // set the override as the sweep starts
+  assign change_valid  = start;
+  assign change_region = pending_region;
+  assign change_mode   = pending_mode;
+  assign change_policy = pending_policy;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      region <= pending_region;
+      mode   <= pending_mode;
+      policy <= pending_policy;
+    end
+  end
+
+  // count finished groups
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_done_q <= '0;
+    end else begin
+      group_done_q <= group_done;
+    end
+  end
+
+  always_comb begin
+    finished_now = '0;
+    for (int k = 0; k < SLICES; k++) begin
+      finished_now = finished_now + 3'(group_done_q[k]);
+    end
+  end
+
+  // walk the region
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active     <= 1'b0;
+      committing <= 1'b0;
+      commit_q   <= 1'b0;
+      done_q     <= 1'b0;
+      issued     <= '0;
+      finished   <= '0;
+    end else begin
+      commit_q <= 1'b0;
+      done_q   <= 1'b0;
+      if (start) begin
+        active   <= 1'b1;
+        issued   <= '0;
+        finished <= '0;
+      end else if (active) begin
+        if (item_taken) begin
+          issued <= issued + 1'b1;
+        end
+        finished <= finished + 10'(finished_now);
+        if ((finished == 10'(REGION_GROUPS)) & ~committing) begin
+          committing <= 1'b1;
+          commit_q   <= 1'b1;
+        end
+        if (commit_done) begin
+          active     <= 1'b0;
+          committing <= 1'b0;
+          done_q     <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign item_valid  = active & ~issued[9];
+  assign item_group  = {region, issued[8:0]};
+  assign item_region = {policy, 1'b1, mode};
+
+  assign commit     = commit_q;
+  assign sweep_done = done_q;
+  assign sweep_busy = pending | active;
+  assign sweep_idle = ~active;
+
+endmodule
