@@ -289,7 +289,7 @@ Each region has 4 bits: [0] configured mode, [1] sweep active, [3:2] move policy
 AHB-Lite registers
 ------------------
 
-The register file is on hclk. Only 32-bit transfers are supported. A transfer of another size, to an address not listed, or a write to a core-side register while CORE_READY is low, gets a two-cycle ERROR response. The port has no wait states otherwise, and takes a transfer in the first hclk cycle after hresetn rises.
+The register file is on hclk and decodes a 64-byte window, so haddr[31:6] must be zero (the interconnect presents the offset). Only 32-bit transfers are supported. A transfer of another size, to an address not listed, or a write to a core-side register while CORE_READY is low, gets a two-cycle ERROR response. A write to MODE_CMD must also be a privileged data access that is neither bufferable nor cacheable (ahb_hprot 0011), because its response tells whether the mode change was taken. During a burst other than SINGLE the counter copies are frozen, so that one burst reads all counters from one snapshot. The port has no wait states otherwise, and takes a transfer in the first hclk cycle after hresetn rises.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +408,7 @@ Resets
    * - Reset alone
      - Effect
    * - rst_n
-     - Core logic, the TAP, and both ends of every crossing to hclk and tck are reset. req_ready, swap_*_rd_ready and the valid outputs fall at once. The controllers' port logic is reset with it. Afterwards the slices clear their ways, CORE_READY is low until that ends, AHB writes to core-side registers get ERROR, and MBIST starts are refused. MODE_CMD and THRESHOLD return to their reset values.
+     - Core logic, the TAP, and both ends of every crossing to hclk and tck are reset. req_ready, swap_*_rd_ready and the valid outputs fall at once. The controllers' port logic is reset with it. Afterwards the slices clear their ways, CORE_READY is low until that ends, AHB writes to core-side registers get ERROR, and MBIST starts are refused. Every AHB register returns to its reset value, and while rst_n is low, reads return reset values and writes get ERROR.
    * - hresetn
      - The AHB register file and both ends of the crossings between hclk and clk are reset. A sweep in progress completes, but its completion sets no interrupt. THRESHOLD returns to 16 in the core.
    * - trst_n
