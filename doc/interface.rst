@@ -279,7 +279,7 @@ Where requests meet on one address or resource, the outcome is as follows.
    * - mode commands
      - one at a time; a write to MODE_CMD while a sweep is busy gets an ERROR response
 
-A hit whose group has no move or fetch pending, on a port with a credit, leaves as a command 8 cycles after the ingress register (cycle 0), and never later than cycle 10.
+A hit leaves as a command 8 cycles after the ingress register (cycle 0), and never later than cycle 10, when its group has no move or fetch pending, its port has a credit, and no older request of its slice is still waiting in the queue for its lookup (an older request that has just been woken by a returned fetch or a finished move is looked up first).
 
 Mode table
 ----------
