@@ -1,0 +1,68 @@
+// Credit-based command port
+
+module pmsc_cmd_port
+  import pmsc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // cycle 8 request command, sent only when it has a credit
+  input  logic        pipe_valid,
+  input  logic [55:0] pipe_command,
+
+  // move and fetch commands, sent in cycles the pipeline leaves free
+  input  logic        side_valid,
+  input  logic [55:0] side_command,
+  output logic        side_grant,
+  output logic        side_starved,
+
+  output logic        has_credit,
+  output logic        all_credits,
+
+  output logic        cmd_valid,
+  output logic [55:0] cmd_data,
+  input  logic        cmd_credit
+);
+
+  localparam int CREDIT_W = $clog2(CMD_CREDITS + 1);
+
+  logic [CREDIT_W-1:0] credits;
+  logic [1:0]          side_wait;
+  logic                send;
+  logic                valid_q;
+
+  assign has_credit  = (credits != '0);
+  assign all_credits = (credits == CREDIT_W'(CMD_CREDITS));
+  assign side_grant  = side_valid & ~pipe_valid & has_credit;
+  assign send        = pipe_valid | side_grant;
+
+  // A move or fetch command that has waited three cycles holds lookup
+  // issue, which frees a cycle 8 slot for it four cycles later.
+  assign side_starved = (side_wait == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits   <= CREDIT_W'(CMD_CREDITS);
+      side_wait <= '0;
+      valid_q   <= 1'b0;
+      cmd_data  <= '0;
+    end else begin
+      credits <= credits - CREDIT_W'(send) + CREDIT_W'(cmd_credit);
+      valid_q <= send;
+      if (pipe_valid) begin
+        cmd_data <= pipe_command;
+      end else if (side_grant) begin
+        cmd_data <= side_command;
+      end
+      if (!side_valid || side_grant) begin
+        side_wait <= '0;
+      end else if (!side_starved) begin
+        side_wait <= side_wait + 2'd1;
+      end
+    end
+  end
+
+  // drop valid with the reset
+  assign cmd_valid = valid_q & rst_n;
+
+endmodule

@@ -1,0 +1,240 @@
+// Slice request queue
+
+module pmsc_req_queue
+  import pmsc_pkg::*;
+#(
+  parameter int PAYLOAD_W = 61,
+  parameter int INDEX_W   = $clog2(QUEUE_DEPTH)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // arrival from the slice input register, with the group in payload bits [25:5]
+  input  logic                 arrive_valid,
+  input  logic [PAYLOAD_W-1:0] arrive_payload,
+
+  // cycle 4 issue register
+  input  logic                 issue_hold,
+  output logic                 issue_valid,
+  output logic [INDEX_W-1:0]   issue_index,
+  output logic [PAYLOAD_W-1:0] issue_payload,
+
+  // move in flight
+  input  logic                 move_active,
+  input  logic [20:0]          move_group,
+  input  logic                 move_finish,
+
+  // wake-ups
+  input  logic [FETCHES-1:0]   fetch_finish,
+  input  logic                 resource_free,
+
+  // cycle 8 events
+  input  logic [QUEUE_DEPTH-1:0] unflight,
+  input  logic [QUEUE_DEPTH-1:0] killed,
+  output logic                 issue_behind,
+  input  logic                 retire,
+  input  logic                 replay,
+  input  logic [INDEX_W-1:0]   event_index,
+  input  logic [FETCHES-1:0]   wait_fetch,
+  input  logic                 wait_move,
+  input  logic                 wait_resource,
+  input  logic                 mark_group,
+
+  output logic                 disp_credit,
+  output logic                 empty
+);
+
+  localparam int DEPTH = QUEUE_DEPTH;
+
+  logic [DEPTH-1:0]     valid_q;
+  logic [DEPTH-1:0]     flight_q;
+  logic [DEPTH-1:0]     move_wait_q;
+  logic [DEPTH-1:0]     resource_wait_q;
+  logic [FETCHES-1:0]   fetch_wait_q [DEPTH];
+  logic [DEPTH-1:0]     older_q [DEPTH];
+  logic [DEPTH-1:0]     same_q [DEPTH];
+  logic [PAYLOAD_W-1:0] payload_q [DEPTH];
+
+  logic [DEPTH-1:0]     waiting;
+  logic [DEPTH-1:0]     ready;
+  logic [DEPTH-1:0]     pick;
+  logic [INDEX_W-1:0]   pick_index;
+  logic [PAYLOAD_W-1:0] pick_payload;
+  logic                 queue_pick;
+
+  logic [20:0]          arrive_group;
+  logic [DEPTH-1:0]     arrive_same;
+  logic                 arrive_blocked;
+  logic                 arrive_move;
+  logic                 arrive_ready;
+  logic [DEPTH-1:0]     alloc;
+  logic [INDEX_W-1:0]   alloc_index;
+
+  logic                 issue_go;
+  logic                 take_arrival;
+  logic [DEPTH-1:0]     event_onehot;
+
+  assign waiting      = valid_q & ~flight_q;
+  assign arrive_group = arrive_payload[25:5];
+
+  // compare the arrival with every entry
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      arrive_same[j] = valid_q[j] & (payload_q[j][25:5] == arrive_group);
+    end
+  end
+
+  assign arrive_blocked = |(arrive_same & waiting);
+  assign arrive_move    = (move_active & ~move_finish & (move_group == arrive_group))
+                        | (mark_group & arrive_same[event_index]);
+  assign arrive_ready   = arrive_valid & ~arrive_blocked & ~arrive_move;
+
+  // pick the lowest free entry
+  always_comb begin
+    alloc       = '0;
+    alloc_index = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (!valid_q[i]) begin
+        alloc       = '0;
+        alloc[i]    = 1'b1;
+        alloc_index = INDEX_W'(i);
+      end
+    end
+  end
+
+  // An entry is ready when it waits on nothing and no older entry of its
+  // group is waiting. Older entries of the group in flight are ahead of it.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      ready[i] = waiting[i] & ~move_wait_q[i] & ~resource_wait_q[i] & ~(|fetch_wait_q[i])
+               & ~(|(same_q[i] & older_q[i] & waiting));
+    end
+  end
+
+  // select the oldest ready entry with the age matrix
+  always_comb begin
+    pick_index   = '0;
+    pick_payload = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      pick[i] = ready[i] & ~(|(ready & older_q[i]));
+      if (pick[i]) begin
+        pick_index = pick_index | INDEX_W'(i);
+      end
+      pick_payload = pick_payload | (payload_q[i] & {PAYLOAD_W{pick[i]}});
+    end
+  end
+
+  // The issue register holds a younger request of a group whose older
+  // request was sent back in the cycle it issued.
+  assign issue_behind = |(killed & same_q[issue_index] & older_q[issue_index]);
+
+  assign queue_pick   = |ready;
+  assign take_arrival = ~queue_pick & arrive_ready;
+  assign issue_go     = ~issue_hold & (queue_pick | arrive_ready);
+
+  always_comb begin
+    event_onehot              = '0;
+    event_onehot[event_index] = 1'b1;
+  end
+
+  // issue register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= issue_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_go) begin
+      issue_index   <= take_arrival ? alloc_index : pick_index;
+      issue_payload <= take_arrival ? arrive_payload : pick_payload;
+    end
+  end
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q         <= '0;
+      flight_q        <= '0;
+      move_wait_q     <= '0;
+      resource_wait_q <= '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        fetch_wait_q[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        // wake-ups
+        if (move_finish) begin
+          move_wait_q[i] <= 1'b0;
+        end
+        if (resource_free) begin
+          resource_wait_q[i] <= 1'b0;
+        end
+        fetch_wait_q[i] <= fetch_wait_q[i] & ~fetch_finish;
+
+        // squash and issue
+        if (unflight[i]) begin
+          flight_q[i] <= 1'b0;
+        end else if (issue_go && !take_arrival && pick[i]) begin
+          flight_q[i] <= 1'b1;
+        end
+
+        // hold the group of a starting move
+        if (mark_group && same_q[event_index][i] && valid_q[i]) begin
+          move_wait_q[i] <= 1'b1;
+        end
+
+        // cycle 8 outcome
+        if (event_onehot[i] && retire) begin
+          valid_q[i]  <= 1'b0;
+          flight_q[i] <= 1'b0;
+        end
+        if (event_onehot[i] && replay) begin
+          flight_q[i]        <= 1'b0;
+          fetch_wait_q[i]    <= wait_fetch;
+          move_wait_q[i]     <= wait_move;
+          resource_wait_q[i] <= wait_resource;
+        end
+
+        // new entry
+        if (arrive_valid && alloc[i]) begin
+          valid_q[i]         <= 1'b1;
+          flight_q[i]        <= issue_go & take_arrival;
+          move_wait_q[i]     <= arrive_move;
+          resource_wait_q[i] <= 1'b0;
+          fetch_wait_q[i]    <= '0;
+        end
+      end
+    end
+  end
+
+  // An arrival is younger than every valid entry and shares a group with
+  // the entries it matched.
+  always_ff @(posedge clk) begin
+    if (arrive_valid) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (alloc[i]) begin
+          payload_q[i] <= arrive_payload;
+          older_q[i]   <= valid_q;
+          same_q[i]    <= arrive_same;
+        end else begin
+          older_q[i][alloc_index] <= 1'b0;
+          same_q[i][alloc_index]  <= arrive_same[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      disp_credit <= 1'b0;
+    end else begin
+      disp_credit <= retire;
+    end
+  end
+
+  assign empty = ~(|valid_q);
+
+endmodule
