@@ -242,7 +242,7 @@ A move changes where the segments of one group live, through the staging slots. 
      - cache group with a dirty copy
      - SEG_RD fast g, SEG_WR slow home s; entry mode flat, slot 0
 
-Every change of slot, dirty or mode is written through with a META_WR on the fast port. A write to the fast copy of a clean cache-mode group sets dirty and is written through first.
+Every change of slot, dirty or mode is written through with a META_WR on the fast port. A write to the fast copy of a clean cache-mode group sets dirty and is written through first, so its META_WR leaves before its WR and the write takes one more pass through the pipeline.
 
 The counter counts accesses to members that are not in the fast location. A move starts when it reaches THRESHOLD, and the counter is then cleared. No move starts in a region whose policy is off, while the region is being swept, or where the entry's mode differs from the region's configured mode. THRESHOLD 0 stops all moves.
 
@@ -338,7 +338,7 @@ The register file is on hclk and decodes a 64-byte window, so haddr[31:6] must b
      - INJECT_MASK
      - RW
      - 0
-     - bits to invert in the next entry that a slice writes to a way
+     - bits to invert in the next valid entry that a slice writes to a way (the zero write that frees a victim way is not affected)
    * - 0x20
      - INJECT_CTRL
      - WO, core side
