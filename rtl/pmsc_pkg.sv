@@ -3,7 +3,7 @@
 package pmsc_pkg;
 
   // sizes
-  localparam int QUEUE_DEPTH   = 16;
+  localparam int QUEUE_DEPTH   = 24;
   localparam int CMD_CREDITS   = 8;
   localparam int SLICES        = 4;
   localparam int SETS          = 256;
