@@ -1,0 +1,65 @@
+# Top level
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = pmsc_top
+export DESIGN_NICKNAME  = pmsc_top
+export TOP_DIR         := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export PROJECT_DIR     := $(abspath $(TOP_DIR)/../..)
+
+# Synthesis is run outside the flow, so the netlist and SDC come in from the caller.
+export SYNTH_NETLIST_FILES ?= $(RESULTS_DIR)/1_2_yosys.v
+export VERILOG_FILES       ?= $(SYNTH_NETLIST_FILES)
+export SDC_FILE            ?= $(PROJECT_DIR)/flow/sdc/pmsc_top_flow.sdc
+
+# slice views from its own flow
+export SLICE_VIEWS    ?= $(PROJECT_DIR)/build/slice/views
+export SLICE_LEF      ?= $(SLICE_VIEWS)/pmsc_slice.lef
+export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/pmsc_slice_slow.lib
+export SLICE_LIB_FAST ?= $(SLICE_VIEWS)/pmsc_slice_fast.lib
+
+# libraries
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SRAM_LEFS       = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SRAM_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_LIB_SLOW)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_LIB_SLOW)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_LIB_FAST)
+
+# routing: M8 and M9 carry power only
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# floorplan
+export TOP_UTILIZATION  = 0.52
+export TOP_GROWTH       = 1.20
+export TOP_CHANNEL      = 10
+export TOP_KEEPOUT      = 40
+export TOP_COLUMN_GAP   = 10.56
+export TOP_STRIP_MIN    = 11
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/die_size.tcl
+
+# macros
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# power grid
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# placement
+export PLACE_DENSITY          = 0.56
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,52 @@
+# Top power grid
+
+# supply pins
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The bumps stand on a 50 um grid from (25, 25), VDD and VSS alternating. Each bump row and
+# column gets a VDD strap 3 um below or west of it and a VSS strap 3 um above or east, so that
+# every bump lands on a strap of its own net.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set bump_pitch 50.0
+set mesh_width 1.6
+set mesh_spacing [expr {6.0 - $mesh_width}]
+set mesh_x [expr {25.0 - 3.0 - $core_x0}]
+set mesh_y [expr {25.0 - 3.0 - $core_y0}]
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+  -offset $mesh_y -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+  -offset $mesh_x -starts_with POWER -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the M6 to M7 vias as the DRC deck asks; pdngen's default array is too dense there.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Space the M8 to M9 vias, or the via arrays break the wide-metal rules.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAMs: their rails are on M4, under the core's M5 straps
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram_256x128} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# slices: their M6 straps meet the top's M7
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells pmsc_slice
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}

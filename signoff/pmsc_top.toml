@@ -1,0 +1,232 @@
+include = "signoff/pmsc_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[vars]
+top = "build/top/results/asap7/pmsc_top/base"
+final = "6_final"
+slice = "build/slice/results/asap7/pmsc_slice/base"
+views = "build/slice/views"
+
+[files]
+synth = "$top/1_2_yosys.v"
+def = "$top/$final.def"
+gds = "$top/$final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/pmsc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/pmsc_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/pmsc_top_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/pmsc_top_mbist.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["flow/sdc/pmsc_top_jtag.sdc"]
+
+# The budgets of the interface ports hold in shift too, at the shift clocks.
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "swap_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.250]
+output_ns = [0.0, 1.250]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "tms"
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "tdi"
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "tdo"
+modes = ["shift", "capture"]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The system releases hresetn on an hclk edge, so it has the AHB budget.
+[[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 1.250]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# scan ports, 40% of the core clock outside
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# clocks, asynchronous resets and test controls
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# macros
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "pmsc_slice"
+lef = "$views/pmsc_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$views/pmsc_slice_slow.lib", typical = "$views/pmsc_slice_typical.lib", fast = "$views/pmsc_slice_fast.lib" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn", "trst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode takes the resets straight from their ports, and the tester changes them only between clock pulses"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "trst_n"]
+reason = "each clock domain takes the raw resets through pmsc_reset_sync"
+
+# Bumps on the 50 um grid of the current outline; 'make top-bumps' prints this table anew.
+[power]
+sources.VDD = [
+  ["M9", 22.0, 19.0],
+  ["M9", 22.0, 25.0],
+  ["M9", 22.0, 31.0],
+  ["M9", 22.0, 119.0],
+  ["M9", 22.0, 125.0],
+  ["M9", 22.0, 131.0],
+  ["M9", 72.0, 69.0],
+  ["M9", 72.0, 75.0],
+  ["M9", 72.0, 81.0],
+  ["M9", 72.0, 169.0],
+  ["M9", 72.0, 175.0],
+  ["M9", 72.0, 181.0],
+  ["M9", 122.0, 19.0],
+  ["M9", 122.0, 25.0],
+  ["M9", 122.0, 31.0],
+  ["M9", 122.0, 119.0],
+  ["M9", 122.0, 125.0],
+  ["M9", 122.0, 131.0],
+  ["M9", 172.0, 69.0],
+  ["M9", 172.0, 75.0],
+  ["M9", 172.0, 81.0],
+  ["M9", 172.0, 169.0],
+  ["M9", 172.0, 175.0],
+  ["M9", 172.0, 181.0],
+  ["M9", 222.0, 19.0],
+  ["M9", 222.0, 25.0],
+  ["M9", 222.0, 31.0],
+  ["M9", 222.0, 119.0],
+  ["M9", 222.0, 125.0],
+  ["M9", 222.0, 131.0],
+  ["M9", 272.0, 69.0],
+  ["M9", 272.0, 75.0],
+  ["M9", 272.0, 81.0],
+  ["M9", 272.0, 169.0],
+  ["M9", 272.0, 175.0],
+  ["M9", 272.0, 181.0],
+]
+sources.VSS = [
+  ["M9", 28.0, 69.0],
+  ["M9", 28.0, 75.0],
+  ["M9", 28.0, 81.0],
+  ["M9", 28.0, 169.0],
+  ["M9", 28.0, 175.0],
+  ["M9", 28.0, 181.0],
+  ["M9", 78.0, 19.0],
+  ["M9", 78.0, 25.0],
+  ["M9", 78.0, 31.0],
+  ["M9", 78.0, 119.0],
+  ["M9", 78.0, 125.0],
+  ["M9", 78.0, 131.0],
+  ["M9", 128.0, 69.0],
+  ["M9", 128.0, 75.0],
+  ["M9", 128.0, 81.0],
+  ["M9", 128.0, 169.0],
+  ["M9", 128.0, 175.0],
+  ["M9", 128.0, 181.0],
+  ["M9", 178.0, 19.0],
+  ["M9", 178.0, 25.0],
+  ["M9", 178.0, 31.0],
+  ["M9", 178.0, 119.0],
+  ["M9", 178.0, 125.0],
+  ["M9", 178.0, 131.0],
+  ["M9", 228.0, 69.0],
+  ["M9", 228.0, 75.0],
+  ["M9", 228.0, 81.0],
+  ["M9", 228.0, 169.0],
+  ["M9", 228.0, 175.0],
+  ["M9", 228.0, 181.0],
+  ["M9", 278.0, 19.0],
+  ["M9", 278.0, 25.0],
+  ["M9", 278.0, 31.0],
+  ["M9", 278.0, 119.0],
+  ["M9", 278.0, 125.0],
+  ["M9", 278.0, 131.0],
+]
