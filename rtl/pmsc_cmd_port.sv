@@ -62,7 +62,7 @@ module pmsc_cmd_port
     end
   end
 
-  // drop valid with the reset
-  assign cmd_valid = valid_q & rst_n;
+  // The top gates the valid with the raw reset port, so the slice drives its register alone.
+  assign cmd_valid = valid_q;
 
 endmodule
