@@ -36,6 +36,11 @@ module pmsc_sweep
 
   localparam int REGION_GROUPS = 512;
 
+  // Each slice holds at most this many sweep items at once, so that items
+  // waiting behind a move never fill its queue.
+  localparam int SLICE_ITEMS = 2;
+  localparam int ITEMS_W     = $clog2(SLICE_ITEMS + 1);
+
   logic                pending;
   logic [REGION_W-1:0] pending_region;
   logic                pending_mode;
@@ -52,6 +57,8 @@ module pmsc_sweep
   logic [SLICES-1:0]   group_done_q;
   logic [2:0]          finished_now;
   logic                start;
+  logic [SLICES-1:0][ITEMS_W-1:0] outstanding;
+  logic [SLICES-1:0]   slice_room;
 
   // A command that arrives during a memory test waits here until the test
   // has ended, so no sweep starts while the unit is quiesced.
@@ -105,6 +112,21 @@ module pmsc_sweep
     end
   end
 
+  // count the items each slice holds
+  for (genvar k = 0; k < SLICES; k++) begin : g_outstanding
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outstanding[k] <= '0;
+      end else begin
+        outstanding[k] <= outstanding[k]
+                        + ITEMS_W'(item_taken & (issued[1:0] == 2'(k)))
+                        - ITEMS_W'(group_done_q[k]);
+      end
+    end
+
+    assign slice_room[k] = (outstanding[k] != ITEMS_W'(SLICE_ITEMS));
+  end
+
   // walk the region
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,7 +161,7 @@ module pmsc_sweep
     end
   end
 
-  assign item_valid  = active & ~issued[9];
+  assign item_valid  = active & ~issued[9] & slice_room[issued[1:0]];
   assign item_group  = {region, issued[8:0]};
   assign item_region = {policy, 1'b1, mode};
 
