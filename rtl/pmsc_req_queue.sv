@@ -27,6 +27,8 @@ module pmsc_req_queue
   // wake-ups
   input  logic [FETCHES-1:0]   fetch_finish,
   input  logic                 resource_free,
+  input  logic                 fast_open,
+  input  logic                 slow_open,
 
   // cycle 8 events
   input  logic [QUEUE_DEPTH-1:0] unflight,
@@ -38,6 +40,8 @@ module pmsc_req_queue
   input  logic [FETCHES-1:0]   wait_fetch,
   input  logic                 wait_move,
   input  logic                 wait_resource,
+  input  logic                 wait_fast,
+  input  logic                 wait_slow,
   input  logic                 mark_group,
 
   output logic                 disp_credit,
@@ -50,6 +54,8 @@ module pmsc_req_queue
   logic [DEPTH-1:0]     flight_q;
   logic [DEPTH-1:0]     move_wait_q;
   logic [DEPTH-1:0]     resource_wait_q;
+  logic [DEPTH-1:0]     fast_wait_q;
+  logic [DEPTH-1:0]     slow_wait_q;
   logic [FETCHES-1:0]   fetch_wait_q [DEPTH];
   logic [DEPTH-1:0]     older_q [DEPTH];
   logic [DEPTH-1:0]     same_q [DEPTH];
@@ -104,9 +110,12 @@ module pmsc_req_queue
 
   // An entry is ready when it waits on nothing and no older entry of its
   // group is waiting. Older entries of the group in flight are ahead of it.
+  // An entry that found its port without a credit rests until the port has
+  // one again, so that it does not take a lookup slot every cycle.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       ready[i] = waiting[i] & ~move_wait_q[i] & ~resource_wait_q[i] & ~(|fetch_wait_q[i])
+               & ~(fast_wait_q[i] & ~fast_open) & ~(slow_wait_q[i] & ~slow_open)
                & ~(|(same_q[i] & older_q[i] & waiting));
     end
   end
@@ -160,6 +169,8 @@ module pmsc_req_queue
       flight_q        <= '0;
       move_wait_q     <= '0;
       resource_wait_q <= '0;
+      fast_wait_q     <= '0;
+      slow_wait_q     <= '0;
       for (int i = 0; i < DEPTH; i++) begin
         fetch_wait_q[i] <= '0;
       end
@@ -178,7 +189,9 @@ module pmsc_req_queue
         if (unflight[i]) begin
           flight_q[i] <= 1'b0;
         end else if (issue_go && !take_arrival && pick[i]) begin
-          flight_q[i] <= 1'b1;
+          flight_q[i]    <= 1'b1;
+          fast_wait_q[i] <= 1'b0;
+          slow_wait_q[i] <= 1'b0;
         end
 
         // hold the group of a starting move
@@ -196,6 +209,8 @@ module pmsc_req_queue
           fetch_wait_q[i]    <= wait_fetch;
           move_wait_q[i]     <= wait_move;
           resource_wait_q[i] <= wait_resource;
+          fast_wait_q[i]     <= wait_fast;
+          slow_wait_q[i]     <= wait_slow;
         end
 
         // new entry
@@ -204,6 +219,8 @@ module pmsc_req_queue
           flight_q[i]        <= issue_go & take_arrival;
           move_wait_q[i]     <= arrive_move;
           resource_wait_q[i] <= 1'b0;
+          fast_wait_q[i]     <= 1'b0;
+          slow_wait_q[i]     <= 1'b0;
           fetch_wait_q[i]    <= '0;
         end
       end

@@ -285,6 +285,8 @@ module pmsc_slice
     .move_finish    (move_finish),
     .fetch_finish   (fetch_finish),
     .resource_free  (install_go),
+    .fast_open      (fast_credit),
+    .slow_open      (slow_credit),
     .unflight       (unflight),
     .killed         (killed),
     .issue_behind   (issue_behind),
@@ -294,6 +296,8 @@ module pmsc_slice
     .wait_fetch     (fetch_wait),
     .wait_move      (sweep_wait),
     .wait_resource  (do_miss & ~fetch_start),
+    .wait_fast      (do_request & (c7_dirty_set | ~c7_slow) & ~fast_credit),
+    .wait_slow      (do_request & ~c7_dirty_set & c7_slow & ~slow_credit),
     .mark_group     (move_start | sweep_start),
     .disp_credit    (disp_credit),
     .empty          (queue_empty)
