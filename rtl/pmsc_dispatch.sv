@@ -31,11 +31,18 @@ module pmsc_dispatch
   output logic [SLICES-1:0][3:0]        disp_region,
   input  logic [SLICES-1:0]             disp_credit,
 
+  output logic                          room,
   output logic                          empty
 );
 
   // A sweep item that has waited this many cycles holds off demand to its slice.
   localparam int SWEEP_PATIENCE = 8;
+
+  // Ingress takes a request only while every slice has this many credits,
+  // enough for the two items ahead of it, two sweep items and the credit
+  // spent in the cycle before. An accepted request then never waits for a
+  // credit behind a slice whose queue is full.
+  localparam int INGRESS_RESERVE = 6;
 
   localparam int CREDIT_W = $clog2(QUEUE_DEPTH + 1);
   localparam int WAIT_W   = $clog2(SWEEP_PATIENCE + 1);
@@ -43,6 +50,7 @@ module pmsc_dispatch
   logic [SLICES-1:0][CREDIT_W-1:0] credit;
   logic [SLICES-1:0]               has_credit;
   logic [SLICES-1:0]               credit_full;
+  logic [SLICES-1:0]               credit_spare;
   logic [WAIT_W-1:0]               sweep_wait;
   logic                            sweep_urgent;
   logic [1:0]                      item_slice;
@@ -56,6 +64,7 @@ module pmsc_dispatch
   for (genvar k = 0; k < SLICES; k++) begin : g_credit_state
     assign has_credit[k]  = (credit[k] != '0);
     assign credit_full[k] = (credit[k] == CREDIT_W'(QUEUE_DEPTH));
+    assign credit_spare[k] = (credit[k] >= CREDIT_W'(INGRESS_RESERVE));
   end
 
   // choose the items of this cycle
@@ -116,6 +125,7 @@ module pmsc_dispatch
     end
   end
 
+  assign room  = &credit_spare;
   assign empty = ~(|disp_valid) & (&credit_full);
 
 endmodule

@@ -166,6 +166,7 @@ module pmsc_top
   logic [3:0]          sweep_item_region;
   logic                sweep_item_taken;
   logic                dispatch_empty;
+  logic                dispatch_room;
 
   // slice ports
   logic [SLICES-1:0]              disp_valid;
@@ -310,7 +311,7 @@ module pmsc_top
     .clk           (clk),
     .rst_n         (core_rst_n),
     .port_rst_n    (rst_n),
-    .open          (ingress_open),
+    .open          (ingress_open & dispatch_room),
     .req_valid     (req_valid),
     .req_header    (req_header),
     .req_ready     (req_ready),
@@ -404,6 +405,7 @@ module pmsc_top
     .disp_tag     (disp_tag),
     .disp_region  (disp_region),
     .disp_credit  (disp_credit),
+    .room         (dispatch_room),
     .empty        (dispatch_empty)
   );
 
