@@ -182,6 +182,7 @@ module pmsc_slice
   logic                 sweep_same;
   logic                 sweep_start;
   logic                 sweep_wait;
+  logic                 sweep_parked;
   logic                 meta_send;
   logic                 send;
   logic                 move_start;
@@ -440,6 +441,7 @@ module pmsc_slice
                       & (mode == c6_payload[P_REGION + RGN_MODE])
                       & (cfg_threshold != 9'd0)
                       & ~move_busy
+                      & ~sweep_parked
                       & ~mbist_quiesce
                       & ((policy == POLICY_EAGER) | (counter_next >= cfg_threshold));
 
@@ -516,6 +518,19 @@ module pmsc_slice
   assign move_start  = send & c7_move & ~move_busy;
 
   assign retire = sweep_same | sweep_start | send;
+
+  // A sweep item that found the move unit busy takes it next, ahead of any
+  // new move, because the sweep walks its groups in order and one slice
+  // would otherwise hold it up for every slice.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_parked <= 1'b0;
+    end else if (sweep_wait) begin
+      sweep_parked <= 1'b1;
+    end else if (sweep_start || sweep_same) begin
+      sweep_parked <= 1'b0;
+    end
+  end
   assign replay = c7_valid & ~retire;
 
   // A request that does not simply leave sends the requests behind it in
