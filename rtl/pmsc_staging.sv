@@ -81,6 +81,10 @@ module pmsc_staging
   logic [STAGE_SLOTS-1:0]        slot_release;
   logic [STAGE_SLOTS-1:0][BEAT_W-1:0] slot_beat;
   logic [STAGE_SLOTS-1:0]        fill_done;
+  logic [1:0]                    fill_last;
+  logic [STAGE_SLOTS-1:0]        slot_written;
+  logic [1:0][SLICES-1:0]        write_start;
+  logic [1:0][SLICES-1:0][1:0]   write_start_slot;
 
   // read paths
   logic [1:0]                    in_valid;
@@ -237,8 +241,31 @@ module pmsc_staging
   always_comb begin
     fill_done = '0;
     for (int c = 0; c < 2; c++) begin
-      if (rd_grant[c] && (&in_head[c].number)) begin
+      fill_last[c] = rd_grant[c] & (&in_head[c].number);
+      if (fill_last[c]) begin
         fill_done[in_slot[c]] = 1'b1;
+      end
+    end
+  end
+
+  // Every move writes a segment to the memory it did not read it from, so a
+  // filled slot is streamed to the other controller at once. The slice hears
+  // of the slot only after its last write beat, and its SEG_WR then finds
+  // all beats waiting and does not hold up the commands behind it.
+  always_comb begin
+    write_start      = '0;
+    write_start_slot = '0;
+    for (int c = 0; c < 2; c++) begin
+      write_start[1 - c][0]      = fill_last[c];
+      write_start_slot[1 - c][0] = in_slot[c];
+    end
+  end
+
+  always_comb begin
+    slot_written = '0;
+    for (int c = 0; c < 2; c++) begin
+      if (release_valid[c]) begin
+        slot_written[release_slot[c]] = 1'b1;
       end
     end
   end
@@ -249,7 +276,7 @@ module pmsc_staging
       stage_rd_done <= '0;
     end else begin
       slot_filled   <= (slot_filled | fill_done) & ~slot_release;
-      stage_rd_done <= fill_done;
+      stage_rd_done <= slot_written;
     end
   end
 
@@ -262,8 +289,8 @@ module pmsc_staging
       .clk           (clk),
       .rst_n         (rst_n),
       .port_rst_n    (port_rst_n),
-      .start_valid   (seg_wr_q[c]),
-      .start_slot    (seg_wr_slot_q[c]),
+      .start_valid   (write_start[c]),
+      .start_slot    (write_start_slot[c]),
       .slot_filled   (slot_filled),
       .fetch_want    (wr_want[c]),
       .fetch_macro   (wr_macro[c]),
@@ -287,11 +314,14 @@ module pmsc_staging
   assign swap_slow_wr_tag   = wr_tag[SLOW];
   assign swap_slow_wr_data  = wr_data[SLOW];
 
+  // free a slot when the slice's SEG_WR for it is seen
   always_comb begin
     slot_release = '0;
     for (int c = 0; c < 2; c++) begin
-      if (release_valid[c]) begin
-        slot_release[release_slot[c]] = 1'b1;
+      for (int k = 0; k < SLICES; k++) begin
+        if (seg_wr_q[c][k]) begin
+          slot_release[seg_wr_slot_q[c][k]] = 1'b1;
+        end
       end
     end
   end
