@@ -204,11 +204,12 @@ module pmsc_req_queue
           valid_q[i]  <= 1'b0;
           flight_q[i] <= 1'b0;
         end
+        // A wake-up in the cycle of the replay is not missed.
         if (event_onehot[i] && replay) begin
           flight_q[i]        <= 1'b0;
           fetch_wait_q[i]    <= wait_fetch;
-          move_wait_q[i]     <= wait_move;
-          resource_wait_q[i] <= wait_resource;
+          move_wait_q[i]     <= wait_move & ~move_finish;
+          resource_wait_q[i] <= wait_resource & ~resource_free;
           fast_wait_q[i]     <= wait_fast;
           slow_wait_q[i]     <= wait_slow;
         end
