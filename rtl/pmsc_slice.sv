@@ -183,6 +183,7 @@ module pmsc_slice
   logic                 sweep_start;
   logic                 sweep_wait;
   logic                 sweep_parked;
+  logic [INDEX_W:0]     sweep_items;
   logic                 meta_send;
   logic                 send;
   logic                 move_start;
@@ -519,18 +520,19 @@ module pmsc_slice
 
   assign retire = sweep_same | sweep_start | send;
 
-  // A sweep item that found the move unit busy takes it next, ahead of any
-  // new move, because the sweep walks its groups in order and one slice
-  // would otherwise hold it up for every slice.
+  // Start no new move while a sweep item is in the slice, because the sweep
+  // walks its groups in order and a slice whose move unit is taken by a
+  // long move would hold it up for every slice.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_parked <= 1'b0;
-    end else if (sweep_wait) begin
-      sweep_parked <= 1'b1;
-    end else if (sweep_start || sweep_same) begin
-      sweep_parked <= 1'b0;
+      sweep_items <= '0;
+    end else begin
+      sweep_items <= sweep_items + (INDEX_W + 1)'(c3_valid & c3_payload[P_SWEEP])
+                                 - (INDEX_W + 1)'(sweep_same | move_sweep_done);
     end
   end
+
+  assign sweep_parked = (sweep_items != '0);
   assign replay = c7_valid & ~retire;
 
   // A request that does not simply leave sends the requests behind it in
