@@ -481,7 +481,7 @@ The slice is hardened once and placed four times. Its ports are on clk.
    * - stage_rd_done
      - in
      - 4
-     - all beats of a slot's segment read are in staging (pulse per slot)
+     - a slot's segment has been read into staging and all its write beats have been taken by the other controller (pulse per slot)
    * - meta_valid, meta_fetch, meta_beat, meta_data
      - in
      - 1, 2, 2, 128
@@ -523,6 +523,6 @@ The slice is hardened once and placed four times. Its ports are on clk.
      - 1, 4
      - engine finished; fail per way
 
-A slice holds stage_req (and stage_req_two) high until the cycle of its stage_gnt pulse and drops it in the next cycle. stage_gnt_slot_b has no meaning for a one-slot grant. A slice sends a SEG_WR for a slot only after stage_rd_done for that slot.
+A slice holds stage_req (and stage_req_two) high until the cycle of its stage_gnt pulse and drops it in the next cycle. stage_gnt_slot_b has no meaning for a one-slot grant. A slice sends a SEG_WR for a slot only after stage_rd_done for that slot. A slice starts no new threshold move while it holds a sweep item, and the sweep engine gives each slice at most two sweep items at a time.
 
-The top snoops each slice's SEG_WR commands to start the write beats of a slot on that port, and frees the slot after its last beat. It routes a read beat with a slot tag into staging, and raises stage_rd_done for the slot after its 128th beat. It routes a metadata beat to slice tag[3:2] as fetch tag[1:0] with its beat number.
+The top routes a read beat with a slot tag into staging. After the slot's 128th read beat it streams the slot on the write path of the other controller, because every move writes a segment to the memory that it was not read from. It raises stage_rd_done for the slot after the last write beat has been taken, and frees the slot when it sees the slice's SEG_WR for it. The beats therefore reach the controller before their SEG_WR, which the controller integration rules allow. The top routes a metadata beat to slice tag[3:2] as fetch tag[1:0] with its beat number.

@@ -86,6 +86,7 @@ The architecture plan left several rules open that the interface document decide
 * A swap in a group that is already swapped is done as two complete swaps. The first returns the group to identity and writes slot 0, and the second swaps member 0 with the new member. An entry can only describe one exchange with member 0.
 * A mode table update waits while ingress lookups use the macro. After 64 cycles of waiting it takes the macro for two cycles, and the requests of those cycles are dispatched with moves disabled, so saturated ingress cannot block a mode change.
 * A mode change sweeps every group of the region to the target mode, decided by each entry's own mode bit. Groups already in the target mode are only checked.
+* A slice starts no new threshold move while it holds a sweep item, and the sweep engine gives each slice at most two sweep items at a time, so a mode change is not held up behind moves in other regions.
 * A core reset (rst_n) invalidates the memory contents as seen through the unit. The fast controller clears the metadata area after every rst_n, so every group reads as identity, flat and clean again.
 
 Memories
@@ -141,7 +142,7 @@ Each reset can be asserted alone. Core flops use synchronous reset from the sync
 Throughput
 ----------
 
-One 64-byte request per cycle at 850 MHz is 64 B x 850 MHz = 54.4 GB/s. The unit holds this rate while no queue is full, and the testbench must measure at least 54.0 GB/s both on the peak workload and on a stream of back-to-back hits into one slice.
+One 64-byte request per cycle at 850 MHz is 64 B x 850 MHz = 54.4 GB/s. Ingress takes a request only while every slice has at least six free queue entries, so that an accepted request never waits in the top for a dispatch credit. The unit holds this rate while that is so, and the testbench must measure at least 54.0 GB/s both on the peak workload and on a stream of back-to-back hits into one slice.
 
 Floorplan
 ---------
