@@ -36,9 +36,12 @@ module pmsc_cmd_port
   assign side_grant  = side_valid & ~pipe_valid & has_credit;
   assign send        = pipe_valid | side_grant;
 
-  // A move or fetch command that has waited three cycles holds lookup
-  // issue, which frees a cycle 8 slot for it four cycles later.
-  assign side_starved = (side_wait == 2'd3);
+  // A move or fetch command that has lost the port to the pipeline in
+  // three cycles holds lookup issue, which frees a cycle 8 slot for it
+  // four cycles later. Cycles without a credit do not count, and no hold
+  // is asked for while the port has none, because holding issue would not
+  // bring a credit back.
+  assign side_starved = (side_wait == 2'd3) & has_credit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,7 +59,7 @@ module pmsc_cmd_port
       end
       if (!side_valid || side_grant) begin
         side_wait <= '0;
-      end else if (!side_starved) begin
+      end else if (pipe_valid && (side_wait != 2'd3)) begin
         side_wait <= side_wait + 2'd1;
       end
     end
