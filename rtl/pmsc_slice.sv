@@ -184,6 +184,8 @@ module pmsc_slice
   logic                 sweep_wait;
   logic                 sweep_parked;
   logic [INDEX_W:0]     sweep_items;
+  logic                 sweep_running;
+  logic                 sweep_last;
   logic                 meta_send;
   logic                 send;
   logic                 move_start;
@@ -520,19 +522,29 @@ module pmsc_slice
 
   assign retire = sweep_same | sweep_start | send;
 
-  // Start no new move while a sweep item is in the slice, because the sweep
-  // walks its groups in order and a slice whose move unit is taken by a
-  // long move would hold it up for every slice.
+  // Start no new move from the first sweep item of a mode change until the
+  // slice's last group of the region is done, because the sweep walks the
+  // groups in order and a move that starts between two sweep items would
+  // hold up every slice. The last group of a slice has index bits [8:2]
+  // all set, and it can finish before an older sweep item.
+  assign sweep_last = (sweep_same & (&c7_group[8:2])) | (move_sweep_done & (&move_group[8:2]));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_items <= '0;
+      sweep_items   <= '0;
+      sweep_running <= 1'b0;
     end else begin
       sweep_items <= sweep_items + (INDEX_W + 1)'(c3_valid & c3_payload[P_SWEEP])
                                  - (INDEX_W + 1)'(sweep_same | move_sweep_done);
+      if (c3_valid && c3_payload[P_SWEEP]) begin
+        sweep_running <= 1'b1;
+      end else if (sweep_last) begin
+        sweep_running <= 1'b0;
+      end
     end
   end
 
-  assign sweep_parked = (sweep_items != '0);
+  assign sweep_parked = sweep_running | (sweep_items != '0);
   assign replay = c7_valid & ~retire;
 
   // A request that does not simply leave sends the requests behind it in
