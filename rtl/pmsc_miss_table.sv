@@ -13,9 +13,11 @@ module pmsc_miss_table
   output logic               alloc_ready,
   output logic [1:0]         alloc_fetch,
 
-  // ways held for fills in one set
+  // ways held for fills in one set, for cycle 6 and again for cycle 8
   input  logic [7:0]         query_set,
   output logic [3:0]         query_ways,
+  input  logic [7:0]         check_set,
+  output logic [3:0]         check_ways,
 
   // metadata read command
   output logic               read_valid,
@@ -103,9 +105,13 @@ module pmsc_miss_table
   // find the ways of the set that wait for a fill
   always_comb begin
     query_ways = '0;
+    check_ways = '0;
     for (int f = 0; f < FETCHES; f++) begin
       if (!is_free[f] && (group[f][9:2] == query_set)) begin
         query_ways[way[f]] = 1'b1;
+      end
+      if (!is_free[f] && (group[f][9:2] == check_set)) begin
+        check_ways[way[f]] = 1'b1;
       end
     end
   end

@@ -160,6 +160,7 @@ module pmsc_slice
   logic                 c7_victim_found;
   logic [1:0]           c7_victim_way;
   logic                 c7_victim_valid;
+  logic [10:0]          c7_victim_tag;
   logic                 c7_sweep;
   logic                 c7_sweep_same;
   logic                 c7_target;
@@ -186,6 +187,14 @@ module pmsc_slice
   logic [INDEX_W:0]     sweep_items;
   logic                 sweep_running;
   logic                 sweep_last;
+  logic                 miss_blocked;
+  logic                 victim_taken;
+  logic [3:0]           fill_ways_late;
+  logic                 victim_drop;
+  logic [18:0]          victim_group;
+  logic [18:0]          fill_group;
+  logic [18:0]          flight_group [3];
+  logic [2:0]           flight_stale;
   logic                 meta_send;
   logic                 send;
   logic                 move_start;
@@ -249,7 +258,6 @@ module pmsc_slice
 
   logic                 install_ok;
   logic                 install_go;
-  logic [7:0]           install_set;
   logic                 scrub_single;
   logic                 scrub_double;
 
@@ -299,7 +307,7 @@ module pmsc_slice
     .event_index    (c7_index),
     .wait_fetch     (fetch_wait),
     .wait_move      (sweep_wait),
-    .wait_resource  (do_miss & ~fetch_start),
+    .wait_resource  (miss_blocked),
     .wait_fast      (do_request & (c7_dirty_set | ~c7_slow) & ~fast_credit),
     .wait_slow      (do_request & ~c7_dirty_set & c7_slow & ~slow_credit),
     .mark_group     (move_start | sweep_start),
@@ -494,6 +502,7 @@ module pmsc_slice
     c7_victim_found <= victim_found;
     c7_victim_way   <= victim_way;
     c7_victim_valid <= way_data[victim_way][ENT_VALID];
+    c7_victim_tag   <= way_data[victim_way][ENT_TAG_LO +: 11];
     c7_sweep        <= c6_payload[P_SWEEP];
     c7_sweep_same   <= (mode == c6_payload[P_REGION + RGN_MODE]);
     c7_target       <= c6_payload[P_REGION + RGN_MODE];
@@ -512,7 +521,12 @@ module pmsc_slice
   assign do_sweep   = c7_valid & ~c7_error & c7_sweep & c7_hit;
   assign do_request = c7_valid & ~c7_error & ~c7_sweep & (c7_hit | ~c7_need_entry);
 
-  assign fetch_start = do_miss & fetch_ready & c7_victim_found;
+  // A victim chosen before a fetch or move of the set took that way is
+  // chosen again on a fresh lookup.
+  assign victim_taken = fill_ways_late[c7_victim_way]
+                      | (move_busy & (move_group[9:2] == c7_group[9:2]) & (move_way == c7_victim_way));
+  assign miss_blocked = do_miss & ~(fetch_ready & c7_victim_found);
+  assign fetch_start  = do_miss & fetch_ready & c7_victim_found & ~victim_taken;
   assign sweep_same  = do_sweep & c7_sweep_same;
   assign sweep_start = do_sweep & ~c7_sweep_same & ~move_busy;
   assign sweep_wait  = do_sweep & ~c7_sweep_same & move_busy;
@@ -547,23 +561,35 @@ module pmsc_slice
   assign sweep_parked = sweep_running | (sweep_items != '0);
   assign replay = c7_valid & ~retire;
 
-  // A request that does not simply leave sends the requests behind it in
-  // its set back to the queue, so one group stays in order and no lookup
-  // keeps a copy of a dropped victim. A scrub sends back every request.
-  // The request issued in the same cycle reads the buffer after the event,
-  // and is sent back a cycle later only when it is younger than a request
-  // of its group that went back.
+  // A request that does not simply leave sends the requests of its group
+  // behind it back to the queue, so one group stays in order. A dropped
+  // victim or an installed entry sends back the requests of that group,
+  // which read the old copy. A scrub sends back every request. Requests of
+  // other groups go on, and a miss among them checks its victim again in
+  // cycle 8. The request issued in the same cycle reads the buffer after
+  // the event, and is sent back a cycle later only when it is younger than
+  // a request of its group that went back.
   assign squash     = c7_valid & ~sweep_same & ~(send & ~move_start);
   assign squash_all = do_scrub;
 
-  assign kill5 = c4_valid & ((squash & (squash_all | (c4_payload[14:7] == c7_group[9:2])))
-                           | (install_go & (c4_payload[14:7] == install_set))
-                           | late_all
-                           | issue_behind);
-  assign kill6 = c5_valid & ((squash & (squash_all | (c5_payload[14:7] == c7_group[9:2])))
-                           | (install_go & (c5_payload[14:7] == install_set)));
-  assign kill7 = c6_valid & ((squash & (squash_all | (c6_payload[14:7] == c7_group[9:2])))
-                           | (install_go & (c6_payload[14:7] == install_set)));
+  assign victim_drop  = fetch_start & c7_victim_valid;
+  assign victim_group = {c7_victim_tag, c7_group[9:2]};
+  assign fill_group   = {fetch_install_data[ENT_TAG_LO +: 11], fetch_install_set};
+
+  assign flight_group[0] = c4_payload[25:7];
+  assign flight_group[1] = c5_payload[25:7];
+  assign flight_group[2] = c6_payload[25:7];
+
+  for (genvar i = 0; i < 3; i++) begin : g_stale
+    assign flight_stale[i] = (squash & (squash_all | (flight_group[i] == c7_group[20:2])))
+                           | (victim_drop & (flight_group[i] == victim_group))
+                           | (move_install_grant & (flight_group[i] == move_group[20:2]))
+                           | (fetch_install_grant & (flight_group[i] == fill_group));
+  end
+
+  assign kill5 = c4_valid & (flight_stale[0] | late_all | issue_behind);
+  assign kill6 = c5_valid & flight_stale[1];
+  assign kill7 = c6_valid & flight_stale[2];
 
   always_comb begin
     unflight = '0;
@@ -617,7 +643,6 @@ module pmsc_slice
   assign fetch_install_grant = install_ok & fetch_install_valid & ~(move_install_valid & ~sweep_same);
 
   assign install_go  = move_install_grant | fetch_install_grant;
-  assign install_set = move_install_grant ? move_install_set : fetch_install_set;
 
   always_comb begin
     write_valid = 1'b0;
@@ -678,6 +703,8 @@ module pmsc_slice
     .alloc_fetch     (fetch_id),
     .query_set       (c5_payload[14:7]),
     .query_ways      (fill_ways),
+    .check_set       (c7_group[9:2]),
+    .check_ways      (fill_ways_late),
     .read_valid      (fetch_read_valid),
     .read_command    (fetch_read_command),
     .read_grant      (fast_side_grant & ~move_fast_valid),
