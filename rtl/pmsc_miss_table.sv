@@ -13,7 +13,7 @@ module pmsc_miss_table
   output logic               alloc_ready,
   output logic [1:0]         alloc_fetch,
 
-  // ways held for fills in one set, for cycle 6 and again for cycle 8
+  // ways held for fills in one set, for cycle 6 and again for cycle 7
   input  logic [7:0]         query_set,
   output logic [3:0]         query_ways,
   input  logic [7:0]         check_set,

@@ -161,6 +161,7 @@ module pmsc_slice
   logic [1:0]           c7_victim_way;
   logic                 c7_victim_valid;
   logic [10:0]          c7_victim_tag;
+  logic                 c7_victim_locked;
   logic                 c7_sweep;
   logic                 c7_sweep_same;
   logic                 c7_target;
@@ -189,7 +190,7 @@ module pmsc_slice
   logic                 sweep_last;
   logic                 miss_blocked;
   logic                 victim_taken;
-  logic [3:0]           fill_ways_late;
+  logic [3:0]           fill_ways_check;
   logic                 victim_drop;
   logic [18:0]          victim_group;
   logic [18:0]          fill_group;
@@ -503,6 +504,8 @@ module pmsc_slice
     c7_victim_way   <= victim_way;
     c7_victim_valid <= way_data[victim_way][ENT_VALID];
     c7_victim_tag   <= way_data[victim_way][ENT_TAG_LO +: 11];
+    c7_victim_locked <= fill_ways_check[victim_way]
+                      | (fetch_start & (c7_group[9:2] == group[9:2]) & (c7_victim_way == victim_way));
     c7_sweep        <= c6_payload[P_SWEEP];
     c7_sweep_same   <= (mode == c6_payload[P_REGION + RGN_MODE]);
     c7_target       <= c6_payload[P_REGION + RGN_MODE];
@@ -522,8 +525,9 @@ module pmsc_slice
   assign do_request = c7_valid & ~c7_error & ~c7_sweep & (c7_hit | ~c7_need_entry);
 
   // A victim chosen before a fetch or move of the set took that way is
-  // chosen again on a fresh lookup.
-  assign victim_taken = fill_ways_late[c7_victim_way]
+  // chosen again on a fresh lookup. The fetch check is made a cycle early
+  // against the miss table and the fetch starting then.
+  assign victim_taken = c7_victim_locked
                       | (move_busy & (move_group[9:2] == c7_group[9:2]) & (move_way == c7_victim_way));
   assign miss_blocked = do_miss & ~(fetch_ready & c7_victim_found);
   assign fetch_start  = do_miss & fetch_ready & c7_victim_found & ~victim_taken;
@@ -703,8 +707,8 @@ module pmsc_slice
     .alloc_fetch     (fetch_id),
     .query_set       (c5_payload[14:7]),
     .query_ways      (fill_ways),
-    .check_set       (c7_group[9:2]),
-    .check_ways      (fill_ways_late),
+    .check_set       (group[9:2]),
+    .check_ways      (fill_ways_check),
     .read_valid      (fetch_read_valid),
     .read_command    (fetch_read_command),
     .read_grant      (fast_side_grant & ~move_fast_valid),
