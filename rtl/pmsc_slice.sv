@@ -636,9 +636,6 @@ module pmsc_slice
                          1'b0, c7_fields[ENT_VALID-1:0]};
 
   // A fill or move install takes the write port from a counter update.
-  // Requests of its set in cycles 6 and 7 read before it and go back to
-  // the queue, and so does the one in cycle 5, which may be younger in
-  // the group of one of them.
   // A move install waits out a sweep item that finishes at once, so the
   // two never report sweep_done in one cycle.
   assign install_ok  = buffer_room & ~do_scrub & ~fetch_start & ~meta_send;
