@@ -4,7 +4,8 @@ module pmsc_req_queue
   import pmsc_pkg::*;
 #(
   parameter int PAYLOAD_W = 61,
-  parameter int INDEX_W   = $clog2(QUEUE_DEPTH)
+  parameter int INDEX_W   = $clog2(QUEUE_DEPTH),
+  parameter int SWEEP_BIT = 60
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -62,7 +63,13 @@ module pmsc_req_queue
   logic [PAYLOAD_W-1:0] payload_q [DEPTH];
 
   logic [DEPTH-1:0]     waiting;
+  logic [DEPTH-1:0]     sweep_entry;
+  logic [DEPTH-1:0]     ready_any;
   logic [DEPTH-1:0]     ready;
+  logic                 sweep_ready;
+  logic                 sweep_defer;
+  logic                 demand_ready_q;
+  logic [1:0]           sweep_yield;
   logic [DEPTH-1:0]     pick;
   logic [INDEX_W-1:0]   pick_index;
   logic [PAYLOAD_W-1:0] pick_payload;
@@ -114,9 +121,31 @@ module pmsc_req_queue
   // one again, so that it does not take a lookup slot every cycle.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      ready[i] = waiting[i] & ~move_wait_q[i] & ~resource_wait_q[i] & ~(|fetch_wait_q[i])
-               & ~(fast_wait_q[i] & ~fast_open) & ~(slow_wait_q[i] & ~slow_open)
-               & ~(|(same_q[i] & older_q[i] & waiting));
+      sweep_entry[i] = payload_q[i][SWEEP_BIT];
+      ready_any[i]   = waiting[i] & ~move_wait_q[i] & ~resource_wait_q[i] & ~(|fetch_wait_q[i])
+                     & ~(fast_wait_q[i] & ~fast_open) & ~(slow_wait_q[i] & ~slow_open)
+                     & ~(|(same_q[i] & older_q[i] & waiting));
+    end
+  end
+
+  // A ready sweep item lets requests of other groups go first for up to
+  // three cycles, because it has no latency bound and a hit behind it
+  // would leave late. Requests of its own group stay behind it.
+  assign sweep_ready = |(ready_any & sweep_entry);
+  assign sweep_defer = demand_ready_q & (sweep_yield != 2'd3);
+  assign ready       = ready_any & ~(sweep_entry & {DEPTH{sweep_defer}});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      demand_ready_q <= 1'b0;
+      sweep_yield    <= '0;
+    end else begin
+      demand_ready_q <= (|(ready_any & ~sweep_entry)) | (arrive_valid & ~arrive_payload[SWEEP_BIT]);
+      if (!sweep_ready) begin
+        sweep_yield <= '0;
+      end else if (sweep_defer) begin
+        sweep_yield <= sweep_yield + 2'd1;
+      end
     end
   end
 

@@ -283,7 +283,8 @@ module pmsc_slice
 
   pmsc_req_queue #(
     .PAYLOAD_W (PAYLOAD_W),
-    .INDEX_W   (INDEX_W)
+    .INDEX_W   (INDEX_W),
+    .SWEEP_BIT (P_SWEEP)
   ) u_queue (
     .clk            (clk),
     .rst_n          (rst_n),
