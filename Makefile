@@ -1,0 +1,151 @@
+# Pandeiro-MSC build
+
+include flow/common/common.mk
+include tools/tools.mk
+-include flow/top/top.mk
+
+.PHONY: all synth slice-floorplan slice-place slice slice-views slice-picture ci-slice clean-slice FORCE
+.DELETE_ON_ERROR:
+
+all: synth slice slice-views slice-picture
+
+# synthesis
+
+SYNTH_DIR        := $(BUILD)/synth
+SLICE_SYNTH_LIBS := $(SLOW_STDCELL_LIBS) $(call macro_libs,$(SLICE_MACROS))
+TOP_SYNTH_LIBS   := $(SLOW_STDCELL_LIBS) $(call macro_libs,$(TOP_MACROS))
+SYNTH_SETTINGS   := $(SYNTH_VERSION) $(SYNTH_DONT_USE) $(THREADS)
+
+synth: $(SYNTH_DIR)/pmsc_slice/netlist.v $(SYNTH_DIR)/pmsc_top/netlist.v
+
+$(SYNTH_DIR)/pmsc_slice/inputs.sha: FORCE
+	$(call write_stamp,$(RTL_FILES) $(SLICE_SOURCES) $(SLICE_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) $(SLICE_SYNTH_LIBS))
+
+$(SYNTH_DIR)/pmsc_slice/netlist.v: $(SYNTH_DIR)/pmsc_slice/inputs.sha
+	@echo "synth: pmsc_slice"
+	@$(call synthesize,pmsc_slice,$(SLICE_SOURCES),$(SLICE_SDC),$(SLICE_SYNTH_LIBS),,$(@D))
+	python3 flow/common/count_cells.py $@ | tee $(@D)/counts.txt
+
+# The top is synthesized with the slice as a black box, since the slice is hardened apart.
+$(SYNTH_DIR)/pmsc_top/inputs.sha: FORCE
+	$(call write_stamp,$(RTL_FILES) $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) $(TOP_SYNTH_LIBS))
+
+$(SYNTH_DIR)/pmsc_top/netlist.v: $(SYNTH_DIR)/pmsc_top/inputs.sha
+	@echo "synth: pmsc_top"
+	@$(call synthesize,pmsc_top,$(TOP_SOURCES),$(TOP_SDC),$(TOP_SYNTH_LIBS),pmsc_slice,$(@D))
+	python3 flow/common/count_cells.py $@ | tee $(@D)/counts.txt
+
+# slice layout
+
+SLICE_WORK    := $(abspath $(BUILD)/slice)
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/pmsc_slice/base
+SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/pmsc_slice/base
+SLICE_LOGS    := $(SLICE_WORK)/logs/asap7/pmsc_slice/base
+SLICE_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/slice/config.mk) WORK_HOME=$(SLICE_WORK) \
+  $(LAYOUT_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+  SDC_FILE=$(abspath $(SLICE_FLOW_SDC)) SYNTH_NETLIST_FILES=$(SLICE_RESULTS)/1_2_yosys.v \
+  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+slice_def = ODB_FILE=$(SLICE_RESULTS)/$(1).odb DEF_FILE=$(SLICE_RESULTS)/$(1).def \
+  $(SLICE_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$(1)_def > /dev/null
+
+slice_report = SLICE_REPORT_STAGE=$(1) $(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/slice/report_timing.tcl) \
+  RUN_LOG_NAME_STEM=$(1)_report > /dev/null && cp $(SLICE_REPORTS)/$(1)_timing.rpt $(BUILD)/slice/ && \
+  grep -E '^(wns|tns|worst|utilization|core)' $(BUILD)/slice/$(1)_timing.rpt
+
+# Each stage's target is its own result, and its stamp holds the hash of its inputs, the result
+# of the stage before among them. A stage that reruns with the same result leaves the later ones.
+SLICE_FLOORPLAN := $(SLICE_RESULTS)/2_floorplan.def
+SLICE_PLACED    := $(SLICE_RESULTS)/3_place.def
+SLICE_ROUTED    := $(SLICE_RESULTS)/6_final.gds
+SLICE_VIEWS     := $(abspath $(BUILD)/slice/views)
+SLICE_ABSTRACT  := $(SLICE_VIEWS)/pmsc_slice.lef
+LAYOUT_SETTINGS := $(PNR_VERSION) $(THREADS) $(LAYOUT_DONT_USE)
+
+# floorplan, macros, taps, grid and scan swap
+SLICE_FLOORPLAN_FILES := $(SYNTH_DIR)/pmsc_slice/netlist.v $(SLICE_FLOW_SDC) \
+  flow/common/common.mk tools/tools.mk flow/slice/config.mk flow/slice/core_size.tcl \
+  flow/slice/floorplan.tcl flow/slice/scan_swap.tcl flow/slice/macro_place.tcl flow/slice/pdn.tcl
+
+$(BUILD)/slice/floorplan.sha: $(SYNTH_DIR)/pmsc_slice/netlist.v FORCE
+	$(call write_stamp,$(SLICE_FLOORPLAN_FILES),$(LAYOUT_SETTINGS))
+
+$(SLICE_FLOORPLAN): $(BUILD)/slice/floorplan.sha
+	@echo "slice: floorplan"
+	mkdir -p $(SLICE_RESULTS)
+	rm -f $(SLICE_RESULTS)/[12]_* $(SLICE_LOGS)/[12]_* $(SLICE_REPORTS)/[12]_*
+	cp $(SYNTH_DIR)/pmsc_slice/netlist.v $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_FLOW) do-1_synth do-floorplan
+	$(call slice_def,2_floorplan)
+
+# global placement, scan stitch, repair and detailed placement
+SLICE_PLACE_FILES := $(SLICE_FLOORPLAN) flow/slice/config.mk flow/slice/scan_stitch.tcl \
+  flow/slice/report_timing.tcl
+
+$(BUILD)/slice/place.sha: $(SLICE_FLOORPLAN) FORCE
+	$(call write_stamp,$(SLICE_PLACE_FILES),$(LAYOUT_SETTINGS))
+
+$(SLICE_PLACED): $(BUILD)/slice/place.sha
+	@echo "slice: placement"
+	rm -f $(SLICE_RESULTS)/3_* $(SLICE_LOGS)/3_* $(SLICE_REPORTS)/3_*
+	$(SLICE_FLOW) do-place
+	$(call slice_def,3_3_place_gp)
+	$(call slice_def,3_place)
+	$(call slice_report,3_place)
+
+# clock tree, routing and GDS
+SLICE_ROUTE_FILES := $(SLICE_PLACED) flow/slice/config.mk flow/slice/pre_cts.tcl \
+  flow/slice/post_cts.tcl flow/slice/report_timing.tcl
+
+$(BUILD)/slice/route.sha: $(SLICE_PLACED) FORCE
+	$(call write_stamp,$(SLICE_ROUTE_FILES),$(LAYOUT_SETTINGS))
+
+$(SLICE_ROUTED): $(BUILD)/slice/route.sha
+	@echo "slice: clock tree, routing and GDS"
+	rm -f $(SLICE_RESULTS)/[456]_* $(SLICE_LOGS)/[456]_* $(SLICE_REPORTS)/[456]_*
+	$(SLICE_FLOW) do-cts do-route do-finish do-gds
+	$(call slice_report,6_final)
+
+# abstract and timing views for the top, one session a corner
+slice_view = SLICE_VIEW_CORNER=$(1) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_VIEWS_SDC=$(abspath $(SLICE_VIEWS_SDC)) \
+  $(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/slice/write_views.tcl) RUN_LOG_NAME_STEM=views_$(1) > /dev/null
+
+$(BUILD)/slice/views.sha: $(SLICE_ROUTED) FORCE
+	$(call write_stamp,$(SLICE_ROUTED) $(SLICE_VIEWS_SDC) flow/slice/write_views.tcl,$(LAYOUT_SETTINGS))
+
+$(SLICE_ABSTRACT): $(BUILD)/slice/views.sha
+	@echo "slice: views"
+	rm -rf $(SLICE_VIEWS)
+	$(call slice_view,fast)
+	$(call slice_view,slow)
+	test -s $(SLICE_VIEWS)/pmsc_slice_slow.lib -a -s $(SLICE_VIEWS)/pmsc_slice_fast.lib -a -s $@
+
+slice-floorplan: $(SLICE_FLOORPLAN)
+slice-place: $(SLICE_PLACED) slice-picture
+slice: $(SLICE_ROUTED)
+slice-views: $(SLICE_ABSTRACT)
+
+# picture of the placed slice, drawn by OpenROAD itself
+SLICE_LEFS := $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+slice-picture: $(BUILD)/slice_placed.png
+$(BUILD)/slice_placed.png: $(SLICE_PLACED)
+	PICTURE_LEFS='$(SLICE_LEFS)' PICTURE_DEF=$(SLICE_RESULTS)/3_place.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/slice/picture.log 2>&1
+	@test -s $@ && echo "picture: $@"
+
+# The CI check fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply.
+ci-slice: $(SLICE_PLACED)
+	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/slice/check_place.tcl) \
+	  RUN_LOG_NAME_STEM=3_check > $(BUILD)/slice/check.log 2>&1
+	@if grep -E 'not found|does nothing|unconstrained endpoint|^check: FAIL' $(BUILD)/slice/check.log; \
+	then echo "ci-slice: FAIL"; exit 1; else echo "ci-slice: PASS"; fi
+
+clean-slice:
+	rm -rf $(BUILD)/slice/results $(BUILD)/slice/logs $(BUILD)/slice/reports \
+	  $(BUILD)/slice/objects $(BUILD)/slice/views $(BUILD)/slice/*.sha
+
+FORCE:

@@ -1,0 +1,28 @@
+# Slice abstract and timing views
+
+# Each corner's view is written in a session of its own, because with several corners loaded
+# the fast view takes the slow corner's clock-to-output and hides hold misses at the top.
+source $::env(SCRIPTS_DIR)/load.tcl
+set view_corner $::env(SLICE_VIEW_CORNER)
+set ::env(CORNERS) $view_corner
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The views' SDC has no driving cells, which the model would add to every arc from the clock.
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_VIEWS_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The model would count the clock's source latency into its arcs.
+set_clock_latency -source 0 [all_clocks]
+
+set views $::env(SLICE_VIEWS)
+file mkdir $views
+write_timing_model -corner $view_corner -library_name pmsc_slice_$view_corner $views/pmsc_slice_$view_corner.lib
+puts "write_views: $views/pmsc_slice_$view_corner.lib"
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/pmsc_slice.lef
+  puts "write_views: $views/pmsc_slice.lef"
+}
