@@ -1,0 +1,71 @@
+# Test-structure simulations
+
+include tools/sim.mk
+
+.PHONY: scan-chains-slice scan-chains-top scan-sim-slice scan-sim-top scan-sim-bad \
+  mbist-sim mbist-sim-bad mbist-sim-rtl xcheck xcheck-bad
+
+DFT_WORK := $(BUILD)/dft
+
+# The runners fill in {files} and {top}.
+SIM_RTL_RUN     := $(call sim_command,{files},{top})
+SIM_NETLIST_RUN := $(call sim_command,{files},{top}) $(SIM_NETLIST_OPTIONS)
+
+SLICE_FINAL     := $(BUILD)/slice/results/asap7/pmsc_slice/base/6_final.v
+SLICE_FINAL_DEF := $(BUILD)/slice/results/asap7/pmsc_slice/base/6_final.def
+TOP_FINAL       := $(BUILD)/top/results/asap7/pmsc_top/base/6_final.v
+TOP_FINAL_DEF   := $(BUILD)/top/results/asap7/pmsc_top/base/6_final.def
+
+# chain descriptions
+SLICE_CHAINS := $(BUILD)/slice/scan_chains.json
+TOP_CHAINS   := $(BUILD)/top/scan_chains.json
+
+$(SLICE_CHAINS): $(SLICE_FINAL) scripts/scan_chains.py
+	python3 scripts/scan_chains.py --top pmsc_slice --netlist $(SLICE_FINAL) \
+	  --def $(SLICE_FINAL_DEF) --json $@ --table $(@:.json=.rst)
+
+$(TOP_CHAINS): $(TOP_FINAL) $(SLICE_FINAL) scripts/scan_chains.py
+	python3 scripts/scan_chains.py --top pmsc_top --netlist $(TOP_FINAL) --netlist $(SLICE_FINAL) \
+	  --def $(TOP_FINAL_DEF) --json $@ --table $(@:.json=.rst)
+
+scan-chains-slice: $(SLICE_CHAINS)
+scan-chains-top: $(TOP_CHAINS)
+
+# scan shift
+scan-sim-slice: $(SLICE_CHAINS)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/scan/run_scan.py --chains $(SLICE_CHAINS) \
+	  --netlist $(SLICE_FINAL) --work $(DFT_WORK)/scan/slice
+
+scan-sim-top: $(TOP_CHAINS)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/scan/run_scan.py --chains $(TOP_CHAINS) \
+	  --netlist $(TOP_FINAL) --netlist $(SLICE_FINAL) --work $(DFT_WORK)/scan/top
+
+# A copy of the slice netlist with one flop dropped from chain 2 must fail.
+scan-sim-bad: $(SLICE_CHAINS)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/scan/run_scan.py --chains $(SLICE_CHAINS) \
+	  --netlist $(SLICE_FINAL) --work $(DFT_WORK)/scan/broken --broken
+
+# Memory test through the TAP, on the routed top once it exists and on the synthesized top
+# until then, with the routed slice in both cases.
+MBIST_TOP := $(if $(wildcard $(TOP_FINAL)),$(TOP_FINAL),$(BUILD)/synth/pmsc_top/netlist.v)
+
+mbist-sim: $(MBIST_TOP) $(SLICE_FINAL)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_mbist.py --netlist $(MBIST_TOP) \
+	  --netlist $(SLICE_FINAL) --work $(DFT_WORK)/mbist/netlist
+
+# Bit 7 of slice 2 way 1 stuck at 1 must set MBIST_STATUS bit 11 and no other fail bit.
+mbist-sim-bad: $(MBIST_TOP) $(SLICE_FINAL)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_mbist.py --netlist $(MBIST_TOP) \
+	  --netlist $(SLICE_FINAL) --stuck 2,1 --work $(DFT_WORK)/mbist/stuck
+
+mbist-sim-rtl:
+	SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/mbist/run_mbist.py --rtl --work $(DFT_WORK)/mbist/rtl
+
+# four-state check of the control outputs
+xcheck:
+	SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/xcheck/run_xcheck.py --work $(DFT_WORK)/xcheck/rtl
+
+# The credit counters left without reset must fail.
+xcheck-bad:
+	SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/xcheck/run_xcheck.py --work $(DFT_WORK)/xcheck/bad \
+	  --patch tests/cases/xcheck_credit_no_reset.patch
