@@ -3,6 +3,7 @@
 include flow/common/common.mk
 include tools/tools.mk
 -include flow/top/top.mk
+include tests/tests.mk
 
 .PHONY: all synth slice-floorplan slice-place slice slice-views slice-picture ci-slice clean-slice FORCE
 .DELETE_ON_ERROR:
