@@ -30,7 +30,7 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_SOURCES)
 puts "synth: constraints $::env(SYNTH_SDC)"
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize
+synthesize -stages $out_dir/stages
 
 report_results
 report_results > $out_dir/results.rpt
