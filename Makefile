@@ -122,6 +122,13 @@ $(SLICE_ABSTRACT): $(BUILD)/slice/views.sha
 	$(call slice_view,slow)
 	test -s $(SLICE_VIEWS)/pmsc_slice_slow.lib -a -s $(SLICE_VIEWS)/pmsc_slice_fast.lib -a -s $@
 
+# netlist of the placed slice, for the equivalence check
+SLICE_PLACED_NETLIST := $(SLICE_RESULTS)/3_place.v
+
+$(SLICE_PLACED_NETLIST): $(SLICE_PLACED)
+	ODB_FILE=$(SLICE_RESULTS)/3_place.odb VERILOG_FILE=$@ $(SLICE_FLOW) run \
+	  RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_place_verilog > /dev/null
+
 slice-floorplan: $(SLICE_FLOORPLAN)
 slice-place: $(SLICE_PLACED) slice-picture
 slice: $(SLICE_ROUTED)
@@ -144,6 +151,8 @@ ci-slice: $(SLICE_PLACED)
 	  RUN_LOG_NAME_STEM=3_check > $(BUILD)/slice/check.log 2>&1
 	@if grep -E 'not found|does nothing|unconstrained endpoint|^check: FAIL' $(BUILD)/slice/check.log; \
 	then echo "ci-slice: FAIL"; exit 1; else echo "ci-slice: PASS"; fi
+
+include tools/equiv.mk
 
 clean-slice:
 	rm -rf $(BUILD)/slice/results $(BUILD)/slice/logs $(BUILD)/slice/reports \
