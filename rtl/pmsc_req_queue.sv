@@ -132,7 +132,7 @@ module pmsc_req_queue
   // three cycles, because it has no latency bound and a hit behind it
   // would leave late. Requests of its own group stay behind it.
   assign sweep_ready = |(ready_any & sweep_entry);
-  assign sweep_defer = demand_ready_q & (sweep_yield != 2'd3);
+  assign sweep_defer = (demand_ready_q | (arrive_valid & ~arrive_payload[SWEEP_BIT])) & (sweep_yield != 2'd3);
   assign ready       = ready_any & ~(sweep_entry & {DEPTH{sweep_defer}});
 
   always_ff @(posedge clk) begin
@@ -140,7 +140,7 @@ module pmsc_req_queue
       demand_ready_q <= 1'b0;
       sweep_yield    <= '0;
     end else begin
-      demand_ready_q <= (|(ready_any & ~sweep_entry)) | (arrive_valid & ~arrive_payload[SWEEP_BIT]);
+      demand_ready_q <= |(ready_any & ~sweep_entry);
       if (!sweep_ready) begin
         sweep_yield <= '0;
       end else if (sweep_defer) begin
