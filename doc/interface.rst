@@ -353,7 +353,7 @@ The register file is on hclk and decodes a 64-byte window, so haddr[31:6] must b
      - IRQ_ENABLE
      - RW
      - 0
-     - enables for IRQ_STATUS; ahb_irq is the OR of the enabled bits
+     - [0] and [1] enable the matching IRQ_STATUS bits onto ahb_irq; IRQ_STATUS records its events whatever the enables are
 
 A mode change sweeps all 512 groups of the region in order, group by group, while traffic continues, and then writes the region's field in the mode table. Groups already in the target mode are only checked. SWEEP_BUSY is high from the write until the table is written, and IRQ_STATUS[0] is set then. The counters are core-side values copied to hclk, so a read can lag the event by a few hclk cycles.
 
@@ -523,6 +523,6 @@ The slice is hardened once and placed four times. Its ports are on clk.
      - 1, 4
      - engine finished; fail per way
 
-A slice holds stage_req (and stage_req_two) high until the cycle of its stage_gnt pulse and drops it in the next cycle. stage_gnt_slot_b has no meaning for a one-slot grant. A slice sends a SEG_WR for a slot only after stage_rd_done for that slot. A slice starts no new threshold move while it holds a sweep item, and the sweep engine gives each slice at most two sweep items at a time.
+A slice holds stage_req (and stage_req_two) high until the cycle of its stage_gnt pulse and drops it in the next cycle. stage_gnt_slot_b has no meaning for a one-slot grant. A slice sends a SEG_WR for a slot only after stage_rd_done for that slot. A slice starts no new threshold move from the first sweep item of a mode change until its last group of the region is done, and the sweep engine gives each slice at most two sweep items at a time.
 
 The top routes a read beat with a slot tag into staging. After the slot's 128th read beat it streams the slot on the write path of the other controller, because every move writes a segment to the memory that it was not read from. It raises stage_rd_done for the slot after the last write beat has been taken, and frees the slot when it sees the slice's SEG_WR for it. The beats therefore reach the controller before their SEG_WR, which the controller integration rules allow. The top routes a metadata beat to slice tag[3:2] as fetch tag[1:0] with its beat number.

@@ -86,8 +86,24 @@ The architecture plan left several rules open that the interface document decide
 * A swap in a group that is already swapped is done as two complete swaps. The first returns the group to identity and writes slot 0, and the second swaps member 0 with the new member. An entry can only describe one exchange with member 0.
 * A mode table update waits while ingress lookups use the macro. After 64 cycles of waiting it takes the macro for two cycles, and the requests of those cycles are dispatched with moves disabled, so saturated ingress cannot block a mode change.
 * A mode change sweeps every group of the region to the target mode, decided by each entry's own mode bit. Groups already in the target mode are only checked.
-* A slice starts no new threshold move while it holds a sweep item, and the sweep engine gives each slice at most two sweep items at a time, so a mode change is not held up behind moves in other regions.
+* A slice starts no new threshold move from the first sweep item of a mode change until its last group of the region is done, and the sweep engine gives each slice at most two sweep items at a time. Moves already in flight complete first, so a mode change is not held up behind new moves.
 * A core reset (rst_n) invalidates the memory contents as seen through the unit. The fast controller clears the metadata area after every rst_n, so every group reads as identity, flat and clean again.
+
+Sweep time
+~~~~~~~~~~
+
+A sweep walks the region's 512 groups in order and keeps at most two items in each slice, so up to eight groups are in progress at once. Its time is bounded by
+
+    T = T0 + 64 x (Lr + 63) + D x (256 + Lr + Lw + 40) + 70 cycles
+
+where D is the number of groups that need a data move (flat to cache with slot not 0, or cache to flat with a dirty copy), Lr is the fast controller's time from a read command at the slice port to its first beat, and Lw is the number of cycles in which the slow controller holds swap_slow_wr_ready low while it takes one segment. A controller that returns credits late adds that delay to Lr.
+
+* A group that needs no data move takes at most Lr + 62 cycles from its dispatch to its install: the dispatch wait, its lookup, a metadata fetch when the entry is not cached, a second lookup, the META_WR and the install. At each lookup a ready sweep item lets requests of other groups go first for up to three cycles, so that hits behind it keep their bound. Eight such groups are in progress at once, so the walk advances eight groups every Lr + 63 cycles.
+* A group that needs a data move holds its slice's move unit for at most 256 + Lr + Lw + 40 cycles: 128 read beats, 128 write beats to the other controller, the commands and the install. Data moves in different slices share the read and write paths, so their times add up in the bound. The fast read path alone needs 128 cycles per data move, so a region in which every group needs one takes at least 65,536 cycles.
+* T0 covers the threshold moves in flight when the sweep reaches each slice. There are at most four, a swap back and swap counts as two swaps, and swaps share the paths, which gives T0 = 8 x (296 + Lr + Lw).
+* The last 70 cycles are the mode table write, which waits up to 64 cycles for ingress.
+
+With Lr = 50 and Lw = 10, a region without data moves is bounded by 10,150 cycles, and one with 26 data moves by 19,406 cycles.
 
 Memories
 --------
