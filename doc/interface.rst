@@ -71,7 +71,7 @@ Each group has a remap entry with a slot s (0 to 4), a mode bit and a dirty bit.
      - 5 to 7
      - none: answered with an error command
 
-A reset of the core domain (rst_n) invalidates the contents of both memories as seen through the unit, because the fast controller clears the metadata area after each rst_n and every group then reads as identity, flat and clean. A testbench must treat every line as unknown after rst_n until it is written again.
+A reset of the core domain (rst_n) invalidates the contents of both memories as seen through the unit, because the fast controller clears the metadata area after each rst_n and every group then reads as identity, flat and clean. A testbench must treat every line as unknown after rst_n until it is written again. Likewise, member 0 of a group reads as unknown after a sweep to cache, and stays unknown after a sweep back to flat until it is written.
 
 Ingress port
 ------------
@@ -226,8 +226,11 @@ A move changes where the segments of one group live, through the staging slots. 
    * - swap
      - flat group, member m (not s) reaches the threshold, s = 0
      - SEG_RD fast g and slow home m into two slots; then SEG_WR fast g from the slow slot and SEG_WR slow home m from the fast slot; entry slot m
+   * - swap back
+     - flat group with s not 0, member 0 reaches the threshold
+     - a swap of the fast location with slow home s; entry slot 0
    * - swap back and swap
-     - flat group, member m reaches the threshold, s not 0
+     - flat group, member m (not 0, not s) reaches the threshold, s not 0
      - first a swap of the fast location with slow home s, written as slot 0; then the swap above
    * - fill
      - cache group, member m (not s) reaches the threshold, copy clean or s = 0
@@ -242,7 +245,7 @@ A move changes where the segments of one group live, through the staging slots. 
      - cache group with a dirty copy
      - SEG_RD fast g, SEG_WR slow home s; entry mode flat, slot 0
 
-Every change of slot, dirty or mode is written through with a META_WR on the fast port. A write to the fast copy of a clean cache-mode group sets dirty and is written through first, so its META_WR leaves before its WR and the write takes one more pass through the pipeline.
+The SEG_WR commands of a step leave only after every SEG_RD of that step has completed, and each step of a swap back and swap takes fresh staging slots. Every change of slot, dirty or mode is written through with a META_WR on the fast port. A write to the fast copy of a clean cache-mode group sets dirty and is written through first, so its META_WR leaves before its WR and the write takes one more pass through the pipeline.
 
 The counter counts accesses to members that are not in the fast location. A move starts when it reaches THRESHOLD, and the counter is then cleared. No move starts in a region whose policy is off, while the region is being swept, or where the entry's mode differs from the region's configured mode. THRESHOLD 0 stops all moves.
 
@@ -257,7 +260,7 @@ Where requests meet on one address or resource, the outcome is as follows.
    * - Case
      - Outcome
    * - two requests to one segment
-     - their commands leave in ingress order, on the same port
+     - their commands leave in ingress order, on the same port unless a move or a sweep relocates the segment between them; the controllers may then complete them in either order, and data stays right because the relocating move reads only after every older request has left
    * - two requests to one group, different members
      - their commands leave in ingress order
    * - requests to different groups
