@@ -159,3 +159,9 @@ clean-slice:
 	  $(BUILD)/slice/objects $(BUILD)/slice/views $(BUILD)/slice/*.sha
 
 FORCE:
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
