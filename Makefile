@@ -5,7 +5,7 @@ include tools/tools.mk
 -include flow/top/top.mk
 include tests/tests.mk
 
-.PHONY: all synth slice-floorplan slice-place slice slice-views slice-picture ci-slice clean-slice FORCE
+.PHONY: all synth slice-floorplan slice-place slice slice-views slice-views-placed slice-picture ci-slice clean-slice FORCE
 .DELETE_ON_ERROR:
 
 all: synth slice slice-views slice-picture
@@ -109,7 +109,8 @@ $(SLICE_ROUTED): $(BUILD)/slice/route.sha
 	$(call slice_report,6_final)
 
 # abstract and timing views for the top, one session a corner
-slice_view = SLICE_VIEW_CORNER=$(1) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_VIEWS_SDC=$(abspath $(SLICE_VIEWS_SDC)) \
+slice_view = SLICE_VIEW_CORNER=$(1) SLICE_VIEWS=$(2) SLICE_VIEWS_SDC=$(abspath $(SLICE_VIEWS_SDC)) \
+  SLICE_VIEW_DB=$(SLICE_RESULTS)/$(3).odb SLICE_VIEW_SPEF=$(4) \
   $(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/slice/write_views.tcl) RUN_LOG_NAME_STEM=views_$(1) > /dev/null
 
 $(BUILD)/slice/views.sha: $(SLICE_ROUTED) FORCE
@@ -118,9 +119,10 @@ $(BUILD)/slice/views.sha: $(SLICE_ROUTED) FORCE
 $(SLICE_ABSTRACT): $(BUILD)/slice/views.sha
 	@echo "slice: views"
 	rm -rf $(SLICE_VIEWS)
-	$(call slice_view,fast)
-	$(call slice_view,slow)
-	test -s $(SLICE_VIEWS)/pmsc_slice_slow.lib -a -s $(SLICE_VIEWS)/pmsc_slice_fast.lib -a -s $@
+	$(call slice_view,fast,$(SLICE_VIEWS),6_final,$(SLICE_RESULTS)/6_final.spef)
+	$(call slice_view,typical,$(SLICE_VIEWS),6_final,$(SLICE_RESULTS)/6_final.spef)
+	$(call slice_view,slow,$(SLICE_VIEWS),6_final,$(SLICE_RESULTS)/6_final.spef)
+	test -s $(SLICE_VIEWS)/pmsc_slice_slow.lib -a -s $(SLICE_VIEWS)/pmsc_slice_typical.lib -a -s $(SLICE_VIEWS)/pmsc_slice_fast.lib -a -s $@
 
 # netlist of the placed slice, for the equivalence check
 SLICE_PLACED_NETLIST := $(SLICE_RESULTS)/3_place.v
@@ -133,6 +135,15 @@ slice-floorplan: $(SLICE_FLOORPLAN)
 slice-place: $(SLICE_PLACED) slice-picture
 slice: $(SLICE_ROUTED)
 slice-views: $(SLICE_ABSTRACT)
+
+# views of the placed slice, so that the top's constraints can be judged before the slice is routed
+SLICE_PLACED_VIEWS := $(abspath $(BUILD)/slice/views-placed)
+slice-views-placed: $(SLICE_PLACED)
+	rm -rf $(SLICE_PLACED_VIEWS)
+	$(call slice_view,fast,$(SLICE_PLACED_VIEWS),3_place,)
+	$(call slice_view,typical,$(SLICE_PLACED_VIEWS),3_place,)
+	$(call slice_view,slow,$(SLICE_PLACED_VIEWS),3_place,)
+	test -s $(SLICE_PLACED_VIEWS)/pmsc_slice_typical.lib
 
 # picture of the placed slice, drawn by OpenROAD itself
 SLICE_LEFS := $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

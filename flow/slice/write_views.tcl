@@ -6,14 +6,20 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set view_corner $::env(SLICE_VIEW_CORNER)
 set ::env(CORNERS) $view_corner
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(SLICE_VIEW_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The views' SDC has no driving cells, which the model would add to every arc from the clock.
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_VIEWS_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# A placed database has no tree and no extraction yet, so its view takes estimated wires.
+if {$::env(SLICE_VIEW_SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SLICE_VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The model would count the clock's source latency into its arcs.
 set_clock_latency -source 0 [all_clocks]
