@@ -176,3 +176,21 @@ FORCE:
 model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
+# continuous integration
+CI_OUT := $(BUILD)/ci
+.PHONY: ci ci-function ci-layout ci-early
+
+ci: ci-function ci-layout ci-early
+	@echo "ci: PASS"
+
+ci-function:
+	signoff run signoff/pmsc_slice.toml --only lock,design,bench --out $(CI_OUT)/slice-function -j $(THREADS)
+	signoff run signoff/pmsc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function -j $(THREADS)
+	$(MAKE) xcheck xcheck-bad
+
+ci-layout: ci-slice equiv-slice equiv-slice-bad equiv-top check-floorplan-bad
+
+ci-early: slice-views-placed
+	signoff run signoff/pmsc_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CI_OUT)/slice-early -j $(THREADS)
+	signoff run signoff/pmsc_top.toml --early $(SYNTH_DIR)/pmsc_top/netlist.v -D views=$(SLICE_PLACED_VIEWS) --out $(CI_OUT)/top-early -j $(THREADS)
