@@ -4,6 +4,7 @@ include flow/common/common.mk
 include tools/tools.mk
 -include flow/top/top.mk
 include tests/tests.mk
+include scripts/checks.mk
 
 .PHONY: all synth slice-floorplan slice-place slice slice-views slice-views-placed slice-picture ci-slice clean-slice FORCE
 .DELETE_ON_ERROR:

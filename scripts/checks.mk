@@ -1,0 +1,71 @@
+# Project checks
+
+include tools/checks.mk
+
+.PHONY: flat-timing flat-timing-bad check-targets check-targets-bad
+
+CHECKS_DIR       := $(BUILD)/checks
+CHECK_THREADS    ?= 2
+CHECK_SLICE_BASE := $(BUILD)/slice/results/asap7/pmsc_slice/base
+CHECK_SLICE_LOGS := $(BUILD)/slice/logs/asap7/pmsc_slice/base
+CHECK_TOP_BASE   := $(BUILD)/top/results/asap7/pmsc_top/base
+CHECK_TOP_LOGS   := $(BUILD)/top/logs/asap7/pmsc_top/base
+
+# flat timing, one session for each mode and corner
+FLAT_MODES         := func shift capture mbist jtag
+FLAT_SLICES        := u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_MACRO_LIBS    := $(call macro_libs,$(SLICE_MACROS) $(TOP_MACROS))
+FLAT_SLOW_LIBS     := $(SLOW_STDCELL_LIBS) $(FLAT_MACRO_LIBS)
+FLAT_FAST_LIBS     := $(subst _SS_,_FF_,$(SLOW_STDCELL_LIBS)) $(FLAT_MACRO_LIBS)
+FLAT_TOP_NETLIST   ?= $(CHECK_TOP_BASE)/6_final.v
+FLAT_TOP_SPEF      ?= $(CHECK_TOP_BASE)/6_final.spef
+FLAT_SLICE_NETLIST ?= $(CHECK_SLICE_BASE)/6_final.v
+FLAT_SLICE_SPEF    ?= $(CHECK_SLICE_BASE)/6_final.spef
+FLAT_SKEW_LIMIT    := 100
+
+# $(call flat_timing,OUT_DIR,MODES,CORNERS,EXTRA_ARGUMENTS)
+flat_timing = python3 scripts/flat_timing.py --tool '$(TIMING_TOOL)' --script scripts/flat_timing.tcl \
+  --modes $(2) --corners $(3) --sdc '$(SDC_DIR)/pmsc_top_{mode}.sdc' \
+  --libs 'slow=$(FLAT_SLOW_LIBS)' --libs 'fast=$(FLAT_FAST_LIBS)' \
+  --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+  --slice-netlist $(FLAT_SLICE_NETLIST) --slice-spef $(FLAT_SLICE_SPEF) \
+  --slices $(FLAT_SLICES) --slice-macros $(SLICE_MACROS) --skew-limit $(FLAT_SKEW_LIMIT) \
+  --jobs 2 --out $(1) $(4)
+
+flat-timing:
+	@$(call flat_timing,$(CHECKS_DIR)/flat,$(FLAT_MODES),slow fast)
+
+# Slice 2 slowed by 60% must fail the skew limit.
+flat-timing-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call flat_timing,$(CHECKS_DIR)/flat_bad,func,slow,--extra tests/cases/flat_timing_slow_slice.sdc) \
+	  > $(CHECKS_DIR)/flat_timing_bad.log 2>&1; \
+	if grep -q '^func_slow *skew .*FAIL$$' $(CHECKS_DIR)/flat_timing_bad.log; \
+	then grep -E 'FAIL|error' $(CHECKS_DIR)/flat_timing_bad.log; echo "flat-timing-bad: failed as it must"; \
+	else tail -5 $(CHECKS_DIR)/flat_timing_bad.log; echo "flat-timing-bad: the slowed slice kept the skew limit"; exit 1; fi
+
+# layout targets on the routed levels
+TARGET_LEFS := $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(SLICE_MACROS) $(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CHECK_SLICE_ABSTRACT ?= $(BUILD)/slice/views/pmsc_slice.lef
+CHECK_SLICE_DEF      ?= $(CHECK_SLICE_BASE)/6_final.def
+CHECK_TOP_DEF        ?= $(CHECK_TOP_BASE)/6_final.def
+CHECK_REPAIR_STAGES  := 4_1_cts 5_1_grt
+
+check-targets:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_targets.py --lef $(TARGET_LEFS) $(CHECK_SLICE_ABSTRACT) \
+	  --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
+	  --slice-repair-logs $(foreach stage,$(CHECK_REPAIR_STAGES),$(CHECK_SLICE_LOGS)/$(stage).log) \
+	  --top-repair-logs $(foreach stage,$(CHECK_REPAIR_STAGES),$(CHECK_TOP_LOGS)/$(stage).log) \
+	  --repair-pattern '$(HOLD_REPAIR_MESSAGE)' --out $(CHECKS_DIR)
+
+# A small slice that misses every target must fail each check.
+check-targets-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@python3 scripts/check_targets.py --levels slice --lef $(TARGET_LEFS) \
+	  --slice-def tests/cases/targets_bad.def --top-def none --out $(CHECKS_DIR)/bad \
+	  > $(CHECKS_DIR)/check_targets_bad.log 2>&1; \
+	if grep -q 'FAIL, 6 of 6 checks failed' $(CHECKS_DIR)/check_targets_bad.log; \
+	then grep 'FAIL' $(CHECKS_DIR)/check_targets_bad.log; echo "check-targets-bad: failed as it must"; \
+	else tail -10 $(CHECKS_DIR)/check_targets_bad.log; echo "check-targets-bad: the bad slice passed a check"; exit 1; fi
