@@ -195,3 +195,23 @@ ci-layout: ci-slice equiv-slice equiv-slice-bad equiv-top check-floorplan-bad
 ci-early: slice-views-placed
 	signoff run signoff/pmsc_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CI_OUT)/slice-early -j $(THREADS)
 	signoff run signoff/pmsc_top.toml --early $(SYNTH_DIR)/pmsc_top/netlist.v -D views=$(SLICE_PLACED_VIEWS) --out $(CI_OUT)/top-early -j $(THREADS)
+
+# sign-off of every level, then the project's own checks; every step runs, and the verdicts are summed up at the end
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_LOG := $(SIGNOFF_OUT)/verdicts.txt
+SIGNOFF_THREADS ?= 4
+.PHONY: signoff
+
+signoff: slice slice-views top
+	mkdir -p $(SIGNOFF_OUT)
+	: > $(SIGNOFF_LOG)
+	-signoff run signoff/pmsc_slice.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_OUT)/pmsc_slice.log 2>&1; \
+	  echo "pmsc_slice: $$(tail -1 $(SIGNOFF_OUT)/pmsc_slice.log)" >> $(SIGNOFF_LOG)
+	-signoff run signoff/pmsc_top.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_OUT)/pmsc_top.log 2>&1; \
+	  echo "pmsc_top: $$(tail -1 $(SIGNOFF_OUT)/pmsc_top.log)" >> $(SIGNOFF_LOG)
+	-for check in flat-timing check-targets check-floorplan scan-sim-slice scan-sim-top mbist-sim xcheck; do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; \
+	  then echo "$$check: PASS" >> $(SIGNOFF_LOG); else echo "$$check: FAIL" >> $(SIGNOFF_LOG); fi; \
+	done
+	@cat $(SIGNOFF_LOG)
+	@! grep -q -v 'SIGNOFF PASS\|: PASS' $(SIGNOFF_LOG)
