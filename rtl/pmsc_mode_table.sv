@@ -126,10 +126,17 @@ module pmsc_mode_table
   assign commit_done = update_finish;
   assign lookup_lost = clearing | update_read | update_write;
 
-  // replace the field of the region under change
+  // Write each field at a fixed offset. A part-select written at a variable
+  // offset comes out of netlist writing as a select with a negative base,
+  // which the simulator does not read as intended.
   always_comb begin
-    merged_row = table_rdata;
-    merged_row[{override_region[5:0], 2'b00} +: 4] = {override_policy, 1'b0, override_mode};
+    for (int f = 0; f < 64; f++) begin
+      if (override_region[5:0] == 6'(f)) begin
+        merged_row[4 * f +: 4] = {override_policy, 1'b0, override_mode};
+      end else begin
+        merged_row[4 * f +: 4] = table_rdata[4 * f +: 4];
+      end
+    end
   end
 
   // table port
