@@ -86,9 +86,28 @@ module pmsc_req_queue
   logic                 issue_go;
   logic                 take_arrival;
   logic [DEPTH-1:0]     event_onehot;
+  logic [DEPTH-1:0]     event_same;
+  logic [DEPTH-1:0]     issue_onehot;
+  logic [DEPTH-1:0]     issue_same;
+  logic [DEPTH-1:0]     issue_older;
 
   assign waiting      = valid_q & ~flight_q;
   assign arrive_group = arrive_payload[25:5];
+
+  // An index selects rows by compare rather than by array index, so an
+  // index past the last entry selects nothing instead of an undefined row.
+  always_comb begin
+    event_same  = '0;
+    issue_same  = '0;
+    issue_older = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      event_onehot[i] = (event_index == INDEX_W'(i));
+      issue_onehot[i] = (issue_index == INDEX_W'(i));
+      event_same      = event_same | (same_q[i] & {DEPTH{event_onehot[i]}});
+      issue_same      = issue_same | (same_q[i] & {DEPTH{issue_onehot[i]}});
+      issue_older     = issue_older | (older_q[i] & {DEPTH{issue_onehot[i]}});
+    end
+  end
 
   // compare the arrival with every entry
   always_comb begin
@@ -99,7 +118,7 @@ module pmsc_req_queue
 
   assign arrive_blocked = |(arrive_same & waiting);
   assign arrive_move    = (move_active & ~move_finish & (move_group == arrive_group))
-                        | (mark_group & arrive_same[event_index]);
+                        | (mark_group & (|(arrive_same & event_onehot)));
   assign arrive_ready   = arrive_valid & ~arrive_blocked & ~arrive_move;
 
   // pick the lowest free entry
@@ -164,16 +183,11 @@ module pmsc_req_queue
 
   // The issue register holds a younger request of a group whose older
   // request was sent back in the cycle it issued.
-  assign issue_behind = |(killed & same_q[issue_index] & older_q[issue_index]);
+  assign issue_behind = |(killed & issue_same & issue_older);
 
   assign queue_pick   = |ready;
   assign take_arrival = ~queue_pick & arrive_ready;
   assign issue_go     = ~issue_hold & (queue_pick | arrive_ready);
-
-  always_comb begin
-    event_onehot              = '0;
-    event_onehot[event_index] = 1'b1;
-  end
 
   // issue register
   always_ff @(posedge clk) begin
@@ -224,7 +238,7 @@ module pmsc_req_queue
         end
 
         // hold the group of a starting move
-        if (mark_group && same_q[event_index][i] && valid_q[i]) begin
+        if (mark_group && event_same[i] && valid_q[i]) begin
           move_wait_q[i] <= 1'b1;
         end
 
