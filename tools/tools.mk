@@ -19,3 +19,5 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_LIBS='
 # The layout flow runs the placer and router in OpenROAD's place.
 LAYOUT_TOOL = OPENROAD_EXE=$(PNR_EXE)
 
+# The top's global route runs repair without the router's crosstalk cures (quiet_repair.tcl).
+TOP_LAYOUT_TOOL = $(LAYOUT_TOOL) PRE_GLOBAL_ROUTE_TCL=$(abspath tools/quiet_repair.tcl)
