@@ -430,6 +430,42 @@ foreach net [$block getNets] {
 }
 result routing_layers [expr {$high == 0}] "$high signal shapes on M8 or M9"
 
+# Find the scan inputs that a net reaches, across buffers and inverters: a scan flop's SI, a
+# lockup latch's D, a slice's scan_in or a scan_out port. Each comes with its output pin.
+proc scan_successors {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match "SDF*" $cell] && $pin eq "SI"} {
+        lappend found [list $inst QN]
+      } elseif {[string match "DLL*" $cell] && $pin eq "D"} {
+        lappend found [list $inst Q]
+      } elseif {$cell eq "pmsc_slice" && [regexp {^scan_in\[(\d+)\]$} $pin -> link]} {
+        lappend found [list $inst "scan_out\[$link\]"]
+      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Trace the chains once the scan flops are in: from scan_in[i] through the top's flops and
 # the slices' chains to scan_out[i].
 set scan_flops 0
@@ -451,40 +487,26 @@ if {$scan_flops == 0} {
     set flops 0
     set slices_passed 0
     set end ""
-    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set cell [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match "SDF*" $cell] && $pin eq "SI"} {
-          incr flops
-          set out [$inst findITerm QN]
-        } elseif {[string match "DLL*" $cell] && $pin eq "D"} {
-          set out [$inst findITerm Q]
-        } elseif {$cell eq "pmsc_slice" && [regexp {^scan_in\[(\d+)\]$} $pin -> link]} {
-          incr slices_passed
-          set out [$inst findITerm "scan_out\[$link\]"]
-        } elseif {[string match "BUF*" $cell] || [string match "INV*" $cell]} {
-          set out [$inst findITerm Y]
-        } else {
-          continue
-        }
-        set next [$out getNet]
+    for {set step 0} {$step < 100000} {incr step} {
+      set next [scan_successors $net]
+      if {[llength $next] != 1} {
         break
       }
-      if {$next eq "NULL"} {
-        foreach other [$net getBTerms] {
-          if {[string match "scan_out*" [$other getName]]} {
-            set end [$other getName]
-          }
-        }
+      set next [lindex $next 0]
+      if {[string match "*dbBTerm*" $next]} {
+        set end [$next getName]
         break
       }
-      set net $next
+      lassign $next inst out
+      if {[[$inst getMaster] getName] eq "pmsc_slice"} {
+        incr slices_passed
+      } elseif {[string match "SDF*" [[$inst getMaster] getName]]} {
+        incr flops
+      }
+      set net [[$inst findITerm $out] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
     }
     lappend lengths $flops
     if {$end ne "scan_out\[$chain\]" || $slices_passed != 4} {

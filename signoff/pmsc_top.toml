@@ -152,7 +152,8 @@ scheme = "reset"
 from = ["rst_n", "trst_n"]
 reason = "each clock domain takes the raw resets through pmsc_reset_sync"
 
-# Bumps on the 50 um grid of the current outline; 'make top-bumps' prints this table anew.
+# Bumps on the 50 um grid of the routed outline (300.78 x 197.91 um, 24 bumps); 'make top-bumps'
+# prints this table anew after a change of the outline.
 [power]
 sources.VDD = [
   ["M9", 22.0, 19.0],

@@ -16,6 +16,7 @@ export SLICE_VIEWS    ?= $(PROJECT_DIR)/build/slice/views
 export SLICE_LEF      ?= $(SLICE_VIEWS)/pmsc_slice.lef
 export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/pmsc_slice_slow.lib
 export SLICE_LIB_FAST ?= $(SLICE_VIEWS)/pmsc_slice_fast.lib
+export SLICE_GDS      ?= $(PROJECT_DIR)/build/slice/results/asap7/pmsc_slice/base/6_final.gds
 
 # libraries
 export ASAP7_USE_VT    = LVT RVT SLVT
@@ -32,15 +33,18 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_LIB_FAST)
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL         = $(TOP_DIR)/fastroute.tcl
 
 # floorplan
-export TOP_UTILIZATION  = 0.52
-export TOP_GROWTH       = 1.20
-export TOP_CHANNEL      = 10
-export TOP_KEEPOUT      = 40
-export TOP_COLUMN_GAP   = 10.56
-export TOP_STRIP_MIN    = 11
-export PRE_FLOORPLAN_TCL = $(TOP_DIR)/die_size.tcl
+export TOP_UTILIZATION    = 0.52
+export TOP_GROWTH         = 1.20
+export TOP_CHANNEL        = 10
+export TOP_KEEPOUT        = 40
+export TOP_COLUMN_GAP     = 10.56
+export TOP_NORTH_STRIP    = 11
+export TOP_SOUTH_STRIP    = 8
+export PRE_FLOORPLAN_TCL  = $(TOP_DIR)/die_size.tcl
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
 
 # macros
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macro_place.tcl
@@ -49,17 +53,36 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 
 # power grid
-export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export PDN_TCL      = $(TOP_DIR)/pdn.tcl
+export TOP_M5_PITCH = 2.16
+export TOP_M6_PITCH = 4.32
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export IO_PLACER_H          = M4
-export IO_PLACER_V          = M5
+export IO_PLACER_V          = M5 M7
 
-# placement
+# placement and scan stitch
 export PLACE_DENSITY          = 0.56
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(TOP_DIR)/scan_stitch.tcl
+export TOP_LOCKUP_LATCH       = DLLx1_ASAP7_75t_R
+export TOP_SCAN_BUFFER        = BUFx2_ASAP7_75t_R
+
+# clock tree and repair
+export TOP_SDC_FILE          := $(SDC_FILE)
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# finish, with the slice's GDS in the merge and none for the fakerams
+export ADDITIONAL_GDS       = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY      = fakeram.*
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_rc.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

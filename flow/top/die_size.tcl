@@ -40,18 +40,6 @@ foreach {master size} [array get sram] {
 # Half a micron more lets place_macro move the slices onto the tracks.
 set column [expr {max(2 * $staging_width, $table_width) + $::env(TOP_COLUMN_GAP) + 0.5}]
 
-# The keep-out takes the channel cross; the notches are inside the slices.
-set channel $::env(TOP_CHANNEL)
-set keepout $::env(TOP_KEEPOUT)
-set cross [expr {2 * $keepout * $channel - $channel * $channel}]
-set cluster_width [expr {2 * $slice_width + $channel}]
-set cluster_height [expr {2 * $slice_height + $channel}]
-
-# Size the region left to the top for its routed cell area at the planned utilization.
-set final_area [expr {$cell_area * $::env(TOP_GROWTH)}]
-set region [expr {($final_area + $sram_area) / $::env(TOP_UTILIZATION)}]
-set core_area [expr {$region + 4 * $slice_width * $slice_height + $cross}]
-
 # snap to sites and rows
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
@@ -61,17 +49,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {$site_width * ceil(($cluster_width + $column) / $site_width)}]
-set strips [expr {$core_area / $core_width - $cluster_height}]
 
-# The north strip holds the TAP, MBIST controller, ingress, dispatch and AHB, so it gets 55%.
-# Every horizontal wire passes through the strips, since the slices block M1 to M6, so neither
-# strip is made thinner than TOP_STRIP_MIN.
-set least $::env(TOP_STRIP_MIN)
-set north [expr {$row_height * ceil(max($least, 0.55 * $strips) / $row_height)}]
-set south [expr {$row_height * ceil(max($least, 0.45 * $strips) / $row_height)}]
-set core_height [expr {$cluster_height + $north + $south}]
-set core_height [expr {$row_height * ceil($core_height / $row_height)}]
+# The strips are set by routing, not by area. Every horizontal wire of the top runs in them,
+# because the slices block M1 to M6 and M7 runs vertical, so thinner strips overflow.
+set channel $::env(TOP_CHANNEL)
+set cluster_width [expr {2 * $slice_width + $channel}]
+set cluster_height [expr {2 * $slice_height + $channel}]
+set north [expr {$row_height * ceil($::env(TOP_NORTH_STRIP) / $row_height - 0.01)}]
+set south [expr {$row_height * ceil($::env(TOP_SOUTH_STRIP) / $row_height - 0.01)}]
+set core_width [expr {$site_width * ceil(($cluster_width + $column) / $site_width)}]
+set core_height [expr {$row_height * ceil(($cluster_height + $north + $south) / $row_height - 0.01)}]
 
 # Keep a margin of four rows for the pins and the die edge.
 set margin [expr {4 * $row_height}]
@@ -83,9 +70,16 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
+# Utilization counts cells and SRAMs over the core less the slices and the keep-out's cross,
+# since the notches lie inside the slices.
+set keepout $::env(TOP_KEEPOUT)
+set cross [expr {2 * $keepout * $channel - $channel * $channel}]
+set region [expr {$core_width * $core_height - 4 * $slice_width * $slice_height - $cross}]
+set final_area [expr {$cell_area * $::env(TOP_GROWTH)}]
+set planned [expr {($final_area + $sram_area) / $region}]
+
 puts [format "die_size: cells %.1f um2, grown %.1f um2, SRAMs %.1f um2, slice %.3f x %.3f um" \
   $cell_area $final_area $sram_area $slice_width $slice_height]
 puts [format "die_size: column %.2f um, north strip %.2f um, south strip %.2f um" $column $north $south]
-set planned [expr {($final_area + $sram_area) / ($core_width * $core_height - 4 * $slice_width * $slice_height - $cross)}]
 puts [format "die_size: die %.3f x %.3f um (%.2f), planned utilization %.1f%%" $die_width $die_height \
   [expr {$die_width / $die_height}] [expr {100 * $planned}]]

@@ -29,11 +29,9 @@ set slice_master [[lindex $slices 0 1] getMaster]
 set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 
-# The slices stand in two rows above a south strip that takes 45% of the height they leave,
-# and at least TOP_STRIP_MIN.
+# The slices stand in two rows above the south strip.
 set row_height 0.270
-set strips [expr {$core_y1 - $core_y0 - 2 * $slice_height - $channel}]
-set south [expr {$row_height * ceil(max($::env(TOP_STRIP_MIN), 0.45 * $strips) / $row_height - 0.01)}]
+set south [expr {$row_height * ceil($::env(TOP_SOUTH_STRIP) / $row_height - 0.01)}]
 set west_x $core_x0
 set south_y [expr {$core_y0 + $south}]
 set north_y [expr {$south_y + $slice_height + $channel}]

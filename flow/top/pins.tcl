@@ -52,7 +52,8 @@ set_io_pin_constraint -region [edge top [expr {$middle + 30}] [expr {$die_width 
 
 # South: each row of slices sends its commands down under its own half, the west slices
 # (0 and 2) under the west half and the east ones under the east half. Swap data leaves under
-# the staging macros.
+# the column, where the staging logic is, so that it does not cross the south strip below
+# slice 3, which overflowed when it did.
 set west_commands {}
 set east_commands {}
 foreach kind {fast slow} {
@@ -71,9 +72,9 @@ foreach kind {fast slow} {
 }
 set_io_pin_constraint -region [edge bottom [expr {$slice_x0 + 2}] [expr {$middle - 2}]] \
   -pin_names $west_commands
-set_io_pin_constraint -region [edge bottom [expr {$middle + 2}] [expr {$slice_x1 - 42}]] \
+set_io_pin_constraint -region [edge bottom [expr {$middle + 2}] [expr {$slice_x1 - 12}]] \
   -pin_names $east_commands
-set_io_pin_constraint -region [edge bottom [expr {$slice_x1 - 40}] [expr {$die_width - 2}]] \
+set_io_pin_constraint -region [edge bottom [expr {$slice_x1 - 10}] [expr {$die_width - 2}]] \
   -pin_names [ports swap_*]
 
 # West: JTAG near the TAP in the north strip, scan in at the north-west and out at the

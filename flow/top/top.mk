@@ -1,6 +1,7 @@
 # Top level layout
 
-.PHONY: top-floorplan top-place top-picture top-bumps check-floorplan check-floorplan-bad clean-top
+.PHONY: top top-floorplan top-place top-cts top-grt top-route top-picture top-routed-picture \
+  top-bumps check-floorplan check-floorplan-bad clean-top
 
 TOP_WORK     := $(abspath $(BUILD)/top)
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/pmsc_top/base
@@ -9,55 +10,126 @@ TOP_REPORTS  := $(TOP_WORK)/reports/asap7/pmsc_top/base
 TOP_FLOW_SDC ?= $(SDC_DIR)/pmsc_top_flow.sdc
 TOP_NETLIST  ?= $(BUILD)/synth/pmsc_top/netlist.v
 
-# The slice comes in as its abstract and timing views from its own flow.
+# The slice comes in as its abstract and timing views from its own flow, and as its GDS.
 SLICE_VIEWS ?= $(abspath $(BUILD)/slice/views)
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/pmsc_slice.lef $(SLICE_VIEWS)/pmsc_slice_slow.lib \
   $(SLICE_VIEWS)/pmsc_slice_fast.lib
+TOP_SLICE_RESULTS := $(abspath $(BUILD)/slice/results/asap7/pmsc_slice/base)
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_WORK) \
-  $(LAYOUT_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+  $(TOP_LAYOUT_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   SDC_FILE=$(abspath $(TOP_FLOW_SDC)) SYNTH_NETLIST_FILES=$(TOP_RESULTS)/1_2_yosys.v \
-  SLICE_VIEWS=$(SLICE_VIEWS) \
+  SLICE_VIEWS=$(SLICE_VIEWS) SLICE_GDS=$(TOP_SLICE_RESULTS)/6_final.gds \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 top_def = ODB_FILE=$(TOP_RESULTS)/$(1).odb DEF_FILE=$(TOP_RESULTS)/$(1).def \
   $(TOP_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$(1)_def > /dev/null
 
+top_report = TOP_REPORT_STAGE=$(1) $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/top/report_timing.tcl) \
+  RUN_LOG_NAME_STEM=$(1)_report > /dev/null && cp $(TOP_REPORTS)/$(1)_timing.rpt $(BUILD)/top/ && \
+  grep -E '^(wns|tns|worst|utilization|core)' $(BUILD)/top/$(1)_timing.rpt
+
+# Each stage's target is its own DEF or GDS, and its stamp holds the hash of its inputs, the
+# result of the stage before among them. A stage that reruns with the same result leaves the
+# later ones.
+TOP_FLOORPLAN := $(TOP_RESULTS)/2_floorplan.def
+TOP_PLACED    := $(TOP_RESULTS)/3_place.def
+TOP_CTS       := $(TOP_RESULTS)/4_cts.def
+TOP_GROUTED   := $(TOP_RESULTS)/5_1_grt.def
+TOP_ROUTED    := $(TOP_RESULTS)/5_route.def
+TOP_GDS       := $(TOP_RESULTS)/6_final.gds
+
+# floorplan, macros, taps, grid and scan swap
 TOP_FLOORPLAN_FILES := $(TOP_NETLIST) $(TOP_FLOW_SDC) $(SLICE_VIEW_FILES) \
   flow/common/common.mk tools/tools.mk flow/top/config.mk flow/top/die_size.tcl \
-  flow/top/macro_place.tcl flow/top/pdn.tcl
-TOP_PLACE_FILES := $(TOP_RESULTS)/2_floorplan.def flow/top/config.mk flow/top/pins.tcl
+  flow/top/fastroute.tcl flow/top/scan_swap.tcl flow/top/macro_place.tcl flow/top/pdn.tcl
 
-# floorplan, macros, taps and grid
 $(BUILD)/top/floorplan.sha: $(TOP_NETLIST) FORCE
 	$(call write_stamp,$(TOP_FLOORPLAN_FILES),$(LAYOUT_SETTINGS))
 
-$(BUILD)/top/floorplan.done: $(BUILD)/top/floorplan.sha
+$(TOP_FLOORPLAN): $(BUILD)/top/floorplan.sha
 	@echo "top: floorplan"
-	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
-	rm -f $(BUILD)/top/place.sha $(BUILD)/top/place.done
 	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/[12]_* $(TOP_LOGS)/[12]_* $(TOP_REPORTS)/[12]_*
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth do-floorplan
 	$(call top_def,2_floorplan)
-	touch $@
 
-# pins, global and detailed placement
-$(BUILD)/top/place.sha: $(BUILD)/top/floorplan.done FORCE
+# pins, global placement, scan stitch, repair and detailed placement
+TOP_PLACE_FILES := $(TOP_FLOORPLAN) flow/top/config.mk flow/top/pins.tcl flow/top/scan_stitch.tcl \
+  flow/top/report_timing.tcl
+
+$(BUILD)/top/place.sha: $(TOP_FLOORPLAN) FORCE
 	$(call write_stamp,$(TOP_PLACE_FILES),$(LAYOUT_SETTINGS))
 
-$(BUILD)/top/place.done: $(BUILD)/top/place.sha
+$(TOP_PLACED): $(BUILD)/top/place.sha
 	@echo "top: placement"
 	rm -f $(TOP_RESULTS)/3_* $(TOP_LOGS)/3_* $(TOP_REPORTS)/3_*
 	$(TOP_FLOW) do-place
 	$(call top_def,3_1_place_gp_skip_io)
 	$(call top_def,3_3_place_gp)
 	$(call top_def,3_place)
-	touch $@
+	$(call top_report,3_place)
 
-top-floorplan: $(BUILD)/top/floorplan.done
-top-place: $(BUILD)/top/place.done check-floorplan top-picture
+# clock tree against the slices' latencies, repair
+TOP_CTS_FILES := $(TOP_PLACED) flow/top/config.mk flow/top/pre_cts.tcl flow/top/post_cts.tcl \
+  flow/top/report_timing.tcl
+
+$(BUILD)/top/cts.sha: $(TOP_PLACED) FORCE
+	$(call write_stamp,$(TOP_CTS_FILES),$(LAYOUT_SETTINGS))
+
+$(TOP_CTS): $(BUILD)/top/cts.sha
+	@echo "top: clock tree"
+	rm -f $(TOP_RESULTS)/4_* $(TOP_LOGS)/4_* $(TOP_REPORTS)/4_*
+	$(TOP_FLOW) do-cts
+	$(call top_def,4_cts)
+	$(call top_report,4_cts)
+
+# global route and repair; judge the overflow here before detailed routing
+TOP_GRT_FILES := $(TOP_CTS) flow/top/config.mk tools/quiet_repair.tcl flow/top/report_timing.tcl
+
+$(BUILD)/top/grt.sha: $(TOP_CTS) FORCE
+	$(call write_stamp,$(TOP_GRT_FILES),$(LAYOUT_SETTINGS))
+
+$(TOP_GROUTED): $(BUILD)/top/grt.sha
+	@echo "top: global route"
+	rm -f $(TOP_RESULTS)/5_* $(TOP_LOGS)/5_* $(TOP_REPORTS)/5_* $(TOP_RESULTS)/route.guide
+	$(TOP_FLOW) do-5_1_grt
+	$(call top_def,5_1_grt)
+	@grep -A12 'Final congestion report' $(TOP_LOGS)/5_1_grt.log | tail -3
+	$(call top_report,5_1_grt)
+
+# detailed route and fill cells
+$(BUILD)/top/route.sha: $(TOP_GROUTED) FORCE
+	$(call write_stamp,$(TOP_GROUTED) flow/top/config.mk,$(LAYOUT_SETTINGS))
+
+$(TOP_ROUTED): $(BUILD)/top/route.sha
+	@echo "top: detailed route"
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_LOGS)/5_2_* $(TOP_LOGS)/5_3_*
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_def,5_route)
+	@grep -E 'Total number of violations|DRT-0199' $(TOP_LOGS)/5_2_route.log | tail -1
+
+# final report, merged GDS, timing, chains and picture
+TOP_GDS_FILES := $(TOP_ROUTED) $(TOP_SLICE_RESULTS)/6_final.gds flow/top/config.mk \
+  flow/top/final_rc.tcl flow/top/report_timing.tcl
+
+$(BUILD)/top/final.sha: $(TOP_ROUTED) FORCE
+	$(call write_stamp,$(TOP_GDS_FILES),$(LAYOUT_SETTINGS))
+
+$(TOP_GDS): $(BUILD)/top/final.sha
+	@echo "top: finish and GDS"
+	rm -f $(TOP_RESULTS)/6_* $(TOP_LOGS)/6_* $(TOP_REPORTS)/6_*
+	$(TOP_FLOW) do-finish do-gds
+	$(call top_report,6_final)
+
+top-floorplan: $(TOP_FLOORPLAN)
+top-place: $(TOP_PLACED) check-floorplan top-picture
+top-cts: $(TOP_CTS)
+top-grt: $(TOP_GROUTED)
+top-route: $(TOP_ROUTED)
+top: $(TOP_GDS) top-picture top-routed-picture scan-chains-top
 
 # floorplan check on the placed top
 TOP_LEFS = $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -65,7 +137,7 @@ TOP_LEFS = $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(
 check_floorplan = $(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
   RUN_LOG_NAME_STEM=check_floorplan CHECK_DEF=$(1) CHECK_LEFS='$(TOP_LEFS) $(2)'
 
-check-floorplan: $(BUILD)/top/place.done
+check-floorplan: $(TOP_PLACED)
 	@mkdir -p $(TOP_LOGS)
 	$(call check_floorplan,$(TOP_RESULTS)/3_place.def,$(SLICE_VIEWS)/pmsc_slice.lef)
 
@@ -78,20 +150,26 @@ check-floorplan-bad:
 	then echo "check-floorplan-bad: the bad floorplan passed"; exit 1; \
 	else grep 'FAIL' $(TOP_WORK)/check_floorplan_bad.log; echo "check-floorplan-bad: failed as it must"; fi
 
-# picture of the placed top
+# pictures of the placed and the routed top
+top_picture = PICTURE_LEFS='$(TOP_LEFS) $(SLICE_VIEWS)/pmsc_slice.lef' PICTURE_DEF=$(1) \
+  PICTURE_PNG=$(abspath $(2)) QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/top/picture.log 2>&1 && \
+  test -s $(2) && echo "picture: $(2)"
+
 top-picture: $(BUILD)/top_placed.png
-$(BUILD)/top_placed.png: $(BUILD)/top/place.done
-	PICTURE_LEFS='$(TOP_LEFS) $(SLICE_VIEWS)/pmsc_slice.lef' PICTURE_DEF=$(TOP_RESULTS)/3_place.def \
-	  PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/top/picture.log 2>&1
-	@test -s $@ && echo "picture: $@"
+$(BUILD)/top_placed.png: $(TOP_PLACED)
+	@$(call top_picture,$(TOP_RESULTS)/3_place.def,$@)
+
+top-routed-picture: $(BUILD)/top/top_routed.png
+$(BUILD)/top/top_routed.png: $(TOP_GDS)
+	@$(call top_picture,$(TOP_RESULTS)/6_final.def,$@)
 
 clean-top:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects \
-	  $(BUILD)/top/*.done $(BUILD)/top/*.sha
+	  $(BUILD)/top/*.sha
 
 # sign-off feed points at the bumps of the placed outline, for [power] in signoff/pmsc_top.toml
-top-bumps: $(BUILD)/top/place.done
+top-bumps: $(TOP_PLACED)
 	@$(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/bump_sources.tcl) RUN_LOG_NAME_STEM=bumps \
 	  CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS='$(TOP_LEFS) $(SLICE_VIEWS)/pmsc_slice.lef' > /dev/null
 	@sed -n '/^# [0-9]* VDD/,$$p' $(TOP_LOGS)/bumps.log

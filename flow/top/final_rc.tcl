@@ -1,0 +1,6 @@
+# Top mesh resistance
+
+# The platform gives M8 and M9 no resistance, which stops the power grid analysis, so they
+# take the extraction rules' sheet values here.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
