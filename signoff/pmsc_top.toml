@@ -140,6 +140,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# lockup latches of the block chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a block chain passes between clock branches, inserted by the scan stitch"
+
 # resets
 [[crossing]]
 scheme = "other"

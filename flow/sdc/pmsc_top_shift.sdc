@@ -86,3 +86,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # Drop hold from tck to clk, because the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+# functional data pins in shift
+# Drop hold on the scan flops' D pins from hclk, because scan_en selects SI through the whole
+# shift and the hclk to clk data crossings that end there carry nothing. The chain links end on
+# SI and keep their hold checks.
+set_false_path -hold -from [get_clocks hclk] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
