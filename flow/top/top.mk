@@ -12,7 +12,7 @@ TOP_NETLIST  ?= $(BUILD)/synth/pmsc_top/netlist.v
 
 # The slice comes in as its abstract and timing views from its own flow, and as its GDS.
 SLICE_VIEWS ?= $(abspath $(BUILD)/slice/views)
-SLICE_VIEW_FILES := $(SLICE_VIEWS)/pmsc_slice.lef $(SLICE_VIEWS)/pmsc_slice_slow.lib \
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/pmsc_slice.lef $(SLICE_VIEWS)/pmsc_slice_slow.lib $(SLICE_VIEWS)/pmsc_slice_typical.lib \
   $(SLICE_VIEWS)/pmsc_slice_fast.lib
 TOP_SLICE_RESULTS := $(abspath $(BUILD)/slice/results/asap7/pmsc_slice/base)
 
@@ -57,7 +57,7 @@ $(TOP_FLOORPLAN): $(BUILD)/top/floorplan.sha
 	$(call top_def,2_floorplan)
 
 # pins, global placement, scan stitch, repair and detailed placement
-TOP_PLACE_FILES := $(TOP_FLOORPLAN) flow/top/config.mk flow/top/pins.tcl flow/top/scan_stitch.tcl \
+TOP_PLACE_FILES := $(TOP_FLOORPLAN) $(SLICE_VIEW_FILES) flow/top/config.mk flow/top/pins.tcl flow/top/scan_stitch.tcl \
   flow/top/report_timing.tcl
 
 $(BUILD)/top/place.sha: $(TOP_FLOORPLAN) FORCE
@@ -73,7 +73,7 @@ $(TOP_PLACED): $(BUILD)/top/place.sha
 	$(call top_report,3_place)
 
 # clock tree against the slices' latencies, repair
-TOP_CTS_FILES := $(TOP_PLACED) flow/top/config.mk flow/top/pre_cts.tcl flow/top/post_cts.tcl \
+TOP_CTS_FILES := $(TOP_PLACED) $(SLICE_VIEW_FILES) flow/top/config.mk flow/top/pre_cts.tcl flow/top/post_cts.tcl \
   flow/top/report_timing.tcl
 
 $(BUILD)/top/cts.sha: $(TOP_PLACED) FORCE
@@ -87,7 +87,7 @@ $(TOP_CTS): $(BUILD)/top/cts.sha
 	$(call top_report,4_cts)
 
 # global route and repair; judge the overflow here before detailed routing
-TOP_GRT_FILES := $(TOP_CTS) flow/top/config.mk tools/quiet_repair.tcl flow/top/report_timing.tcl
+TOP_GRT_FILES := $(TOP_CTS) $(SLICE_VIEW_FILES) flow/top/config.mk tools/quiet_repair.tcl flow/top/report_timing.tcl
 
 $(BUILD)/top/grt.sha: $(TOP_CTS) FORCE
 	$(call write_stamp,$(TOP_GRT_FILES),$(LAYOUT_SETTINGS))
