@@ -107,6 +107,15 @@ load_ff = 10
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.v"]
 
+# The top's macros appear only in the bench, where the slice is tested in place.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
