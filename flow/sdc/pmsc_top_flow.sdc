@@ -68,8 +68,10 @@ set_output_delay {*}$tap -max 8000 [get_ports tdo]
 set_output_delay {*}$tap -min 0 [get_ports tdo]
 
 # asynchronous resets
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$tap 0 [get_ports trst_n]
+# The asynchronous resets are bounded only by their maximum delay from the pin, so their
+# input delay counts from the clock source and not from the mean register arrival.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock tck [get_ports trst_n]
 # Bound rst_n and trst_n to 1176 ps. Each enters its clocks through a reset synchronizer,
 # and rst_n also clears the ready and valid outputs at once.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
