@@ -57,7 +57,7 @@ $(TOP_FLOORPLAN): $(BUILD)/top/floorplan.sha
 	$(call top_def,2_floorplan)
 
 # pins, global placement, scan stitch, repair and detailed placement
-TOP_PLACE_FILES := $(TOP_FLOORPLAN) $(SLICE_VIEW_FILES) flow/top/config.mk flow/top/pins.tcl flow/top/scan_stitch.tcl \
+TOP_PLACE_FILES := $(TOP_FLOORPLAN) $(TOP_FLOW_SDC) $(SLICE_VIEW_FILES) flow/top/config.mk flow/top/pins.tcl flow/top/scan_stitch.tcl \
   flow/top/report_timing.tcl
 
 $(BUILD)/top/place.sha: $(TOP_FLOORPLAN) FORCE
@@ -73,7 +73,7 @@ $(TOP_PLACED): $(BUILD)/top/place.sha
 	$(call top_report,3_place)
 
 # clock tree against the slices' latencies, repair
-TOP_CTS_FILES := $(TOP_PLACED) $(SLICE_VIEW_FILES) flow/top/config.mk flow/top/pre_cts.tcl flow/top/post_cts.tcl \
+TOP_CTS_FILES := $(TOP_PLACED) $(TOP_FLOW_SDC) $(SLICE_VIEW_FILES) flow/top/config.mk flow/top/pre_cts.tcl flow/top/post_cts.tcl \
   flow/top/report_timing.tcl
 
 $(BUILD)/top/cts.sha: $(TOP_PLACED) FORCE
@@ -87,7 +87,7 @@ $(TOP_CTS): $(BUILD)/top/cts.sha
 	$(call top_report,4_cts)
 
 # global route and repair; judge the overflow here before detailed routing
-TOP_GRT_FILES := $(TOP_CTS) $(SLICE_VIEW_FILES) flow/top/config.mk tools/quiet_repair.tcl flow/top/report_timing.tcl
+TOP_GRT_FILES := $(TOP_CTS) $(TOP_FLOW_SDC) $(SLICE_VIEW_FILES) flow/top/config.mk tools/quiet_repair.tcl flow/top/report_timing.tcl
 
 $(BUILD)/top/grt.sha: $(TOP_CTS) FORCE
 	$(call write_stamp,$(TOP_GRT_FILES),$(LAYOUT_SETTINGS))
