@@ -153,7 +153,7 @@ Controller integration rules
 You must build the memory controllers to these rules, because the unit relies on them for data order.
 
 * Each controller serves the commands of one port in their issue order. A SEG_WR is complete, with all its beats taken, before any later command of that port is served.
-* A SEG_RD returns 128 beats of 128 bits on swap_*_rd with the command's read tag, in address order. A META_RD returns the 64-byte metadata line as four beats, lowest lane first, with its read tag. Beats of one tag arrive in order. Beats of different tags, and of different ports, may interleave in any order.
+* A SEG_RD returns 128 beats of 128 bits on swap_*_rd with the command's read tag, in address order. A META_RD returns the 64-byte metadata line as four beats with its read tag, lane 4b+i in bits [32i+31:32i] of beat b. Beats of one tag arrive in order. Beats of different tags, and of different ports, may interleave in any order.
 * A SEG_WR takes 128 beats from swap_*_wr with its slot as swap_*_wr_tag, in address order. The beats of a slot may arrive before or after the SEG_WR command.
 * META_WR replaces the 32-bit entry in lane [35:32] of metadata line [52:36].
 * The port logic of both controllers is reset by rst_n. After rst_n, credits restart at CMD_CREDITS and nothing that was issued before the reset returns.
@@ -247,7 +247,7 @@ A move changes where the segments of one group live, through the staging slots. 
 
 The SEG_WR commands of a step leave only after every SEG_RD of that step has completed, and each step of a swap back and swap takes fresh staging slots. Every change of slot, dirty or mode is written through with a META_WR on the fast port. A write to the fast copy of a clean cache-mode group sets dirty and is written through first, so its META_WR leaves before its WR and the write takes one more pass through the pipeline.
 
-The counter counts accesses to members that are not in the fast location. A move starts when it reaches THRESHOLD, and the counter is then cleared. No move starts in a region whose policy is off, while the region is being swept, or where the entry's mode differs from the region's configured mode. THRESHOLD 0 stops all moves.
+The counter counts accesses to members that are not in the fast location. A move starts when it reaches THRESHOLD, and the counter is then cleared. A counter update is dropped when the write buffer is full, so a move can start some accesses after THRESHOLD is reached. No move starts in a region whose policy is off, while the region is being swept, or where the entry's mode differs from the region's configured mode. THRESHOLD 0 stops all moves.
 
 Ordering
 --------
