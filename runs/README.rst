@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. Figures are at the slow corner with 5% derates and the clock uncertainty, unless the row says otherwise. WNS and TNS are setup slack, hold the worst hold slack, overflow the global router's, and area the standard cell area. A record of each decision follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Level
+     - Stage reached
+     - WNS, ps
+     - TNS, ps
+     - Hold, ps
+     - Overflow
+     - DRC
+     - Cells / area
+     - Record
+   * - synth-1
+     - RTL of 05:40 (before 84a3f5a)
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice 14,394 (depth 16), top 14,511
+     - `queue depth <queue_depth.rst>`_
+   * - slice-1
+     - before 6275bbe
+     - slice
+     - placement
+     - -333.9
+     - -661.7
+     - 
+     - 
+     - 
+     - 
+     - `slice reset gating <slice_reset_gating.rst>`_
+   * - slice-2
+     - 667cf01
+     - slice
+     - routed, GDS
+     - +33.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 26,079 cells
+     - `slice reset gating <slice_reset_gating.rst>`_
+   * - top-strips
+     - 8bfb35d
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 52 to 23,544
+     - 
+     - 
+     - `top strips <top_strips.rst>`_
+   * - top-1
+     - 8bfb35d
+     - top
+     - routed, GDS
+     - -4.4
+     - -8.6
+     - +9.5
+     - 891 tracks on 761 edges
+     - 0
+     - 
+     - `top strips <top_strips.rst>`_
