@@ -140,6 +140,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# slice field of a slow read tag
+[[allow]]
+what = "unread_input"
+names = ["swap_slow_rd_tag[2]", "swap_slow_rd_tag[3]"]
+reason = "metadata beats come only on the fast read path; a slow beat with a metadata tag is taken and dropped, so its slice field is never used"
+
 # lockup latches of the block chains
 [[allow]]
 what = "latch"
