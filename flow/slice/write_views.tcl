@@ -24,11 +24,13 @@ if {$::env(SLICE_VIEW_SPEF) ne ""} {
 # The model would count the clock's source latency into its arcs.
 set_clock_latency -source 0 [all_clocks]
 
+# name the views after the block
+set name [[ord::get_db_block] getName]
 set views $::env(SLICE_VIEWS)
 file mkdir $views
-write_timing_model -corner $view_corner -library_name pmsc_slice_$view_corner $views/pmsc_slice_$view_corner.lib
-puts "write_views: $views/pmsc_slice_$view_corner.lib"
+write_timing_model -corner $view_corner -library_name ${name}_$view_corner $views/${name}_$view_corner.lib
+puts "write_views: $views/${name}_$view_corner.lib"
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/pmsc_slice.lef
-  puts "write_views: $views/pmsc_slice.lef"
+  write_abstract_lef -bloat_occupied_layers $views/$name.lef
+  puts "write_views: $views/$name.lef"
 }

@@ -16,6 +16,7 @@ export SLICE_VIEWS    ?= $(PROJECT_DIR)/build/slice/views
 export SLICE_LEF      ?= $(SLICE_VIEWS)/pmsc_slice.lef
 export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/pmsc_slice_slow.lib
 export SLICE_LIB_FAST ?= $(SLICE_VIEWS)/pmsc_slice_fast.lib
+export SLICE_LIB_TYPICAL ?= $(SLICE_VIEWS)/pmsc_slice_typical.lib
 export SLICE_GDS      ?= $(PROJECT_DIR)/build/slice/results/asap7/pmsc_slice/base/6_final.gds
 
 # libraries
@@ -28,6 +29,7 @@ export ADDITIONAL_LEFS = $(SRAM_LEFS) $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_LIB_SLOW)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_LIB_SLOW)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_LIB_FAST)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_LIB_TYPICAL)
 
 # routing: M8 and M9 carry power only
 export MIN_ROUTING_LAYER     = M2
