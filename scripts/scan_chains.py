@@ -456,7 +456,7 @@ def write_table(path, design, source, chains, spread, wiring):
         return "/".join(cell["hierarchy"])
 
     lines = [f"Scan chains of {design}", "=" * (15 + len(design)), "",
-             f"The chains were traced from ``{source}``. Position 0 is the cell next to scan_in, "
+             f"This description is written by scripts/scan_chains.py. The chains were traced from ``{source}``. Position 0 is the cell next to scan_in, "
              "and a cell is marked inverted where its output holds the complement of the bit "
              "that entered at scan_in.", "",
              ".. list-table::", "   :header-rows: 1", "",
