@@ -72,3 +72,37 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 
      - `top strips <top_strips.rst>`_
+   * - slice-3
+     - 355597f
+     - slice
+     - routed, GDS, whole sign-off run
+     - +47.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 23,696 cells, 3,587 um2
+     - `mutant baseline <mutant_baseline.rst>`_
+   * - top-2
+     - 355597f
+     - top
+     - routed, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `reset input delay <reset_input_delay.rst>`_
+   * - top-3
+     - 355597f
+     - top
+     - routed, GDS, whole sign-off run
+     - -52.1
+     - -66.2
+     - +9.5
+     - 
+     - 0
+     - 21,507 cells
+     - `reset input delay <reset_input_delay.rst>`_
+
