@@ -136,7 +136,7 @@ lib = { slow = "$views/pmsc_slice_slow.lib", typical = "$views/pmsc_slice_typica
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
@@ -161,8 +161,33 @@ reason = "test_mode takes the resets straight from their ports, and the tester c
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "trst_n"]
+from = ["rst_n", "trst_n", "hresetn"]
 reason = "each clock domain takes the raw resets through pmsc_reset_sync"
+
+# levels and toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready", "u_ahb_regs.busy_level", "u_ahb_regs.done_toggle", "u_ahb_regs.u_config.acknowledge", "u_ahb_regs.u_config.request", "u_ahb_regs.u_counters.acknowledge", "u_ahb_regs.u_counters.request", "u_ahb_regs.u_mode.acknowledge", "u_ahb_regs.u_mode.request", "u_mbist_ctrl.mbist_ran", "u_mbist_ctrl.tap_status_toggle", "u_tap.tap_mbist_req_toggle"]
+reason = "single-bit levels and handshake toggles, each into a two-flop pmsc_sync"
+
+# held words
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_mode.held", "u_ahb_regs.u_counters.held", "u_ahb_regs.u_config.held"]
+to = ["u_ahb_regs.u_mode.dst_data", "u_ahb_regs.u_counters.dst_data", "u_ahb_regs.u_config.dst_data"]
+reason = "held words of the register file's crossings, loaded only on the synchronized request toggle of their handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.tap_status_data"]
+to = ["u_tap.status"]
+reason = "MBIST status word held for 512 core cycles and captured on its synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.tap_mbist_pattern"]
+to = ["u_mbist_ctrl.request_pattern"]
+reason = "pattern bit held with the start request and sampled after the request's synchronized toggle"
 
 # Bumps on the 50 um grid of the routed outline (300.78 x 197.91 um, 24 bumps); 'make top-bumps'
 # prints this table anew after a change of the outline.
