@@ -68,14 +68,35 @@ The top spends one credit of slice k when it loads the dispatch register in cycl
 
 The loop is thus 10 − 2 = 8 cycles long, and a credit is out of use for the decisions of eight consecutive cycles. For one request per cycle into one slice, eight credits must be in flight at once, so QUEUE_DEPTH must be at least 8. Entries above eight hold requests that wait for a fetch, a move or a port credit, so that hits to other groups keep their rate of one per cycle while those wait.
 
-QUEUE_DEPTH is 16 now. The first synthesis sets it between 8 and 24 so that the slice comes nearest to 24,000 cells, and the row below takes the figures of that run.
+The first synthesis set QUEUE_DEPTH between 8 and 24 so that the slice comes nearest to 24,000 cells. Even at 24 the slice stays below its estimate, so QUEUE_DEPTH is 24. The last row gives the figures of the frozen RTL, whose layouts are described in the README.
 
-===================  ===========  ===========  =========  ==================  =========
-Source               QUEUE_DEPTH  Slice cells  Top cells  Slice outline, um   Die, um
-===================  ===========  ===========  =========  ==================  =========
-plan, estimate       16           24,000       16,000     120 x 80            294 x 177
-**first synthesis**
-===================  ===========  ===========  =========  ==================  =========
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - QUEUE_DEPTH
+     - Slice cells
+     - Top cells
+     - Slice outline, um
+     - Die, um
+   * - plan, estimate
+     - 16
+     - 24,000
+     - 16,000
+     - 120 x 80
+     - 294 x 177
+   * - first synthesis
+     - 8, 16, 24
+     - 10,317, 14,394, 19,917
+     - 14,511
+     - not placed
+     - not placed
+   * - frozen RTL
+     - 24
+     - 21,760
+     - 14,314
+     - 122.04 x 83.16
+     - 300.78 x 197.91
 
 Moves and mode changes
 ----------------------
@@ -274,13 +295,15 @@ Two Murphi models check the remap protocol before the slice RTL. The message mod
      - Result
      - Decisions and omissions
    * - message model
-     -
-     -
-     -
+     - 6,152,733 in 115 s
+     - no error
+     - one cache way, one credit per port, two staging slots, versions modulo 2, at most two requests outstanding; no reset, MBIST, SEC-DED, members 5 to 7 or counter (a move is a free choice); liveness not checked
    * - pipeline model
-     -
-     -
-     -
+     - 25,564,751 in 169 s
+     - no error
+     - no data values, macro and write buffer merged (no buffer-full drop), moves one at a time without port contention, double errors only, no sweep, queue depth 2; liveness not checked
+
+The message model found that two requests to one segment can complete in either order across the ports when a sweep relocates the segment between them, and the interface document allows it. It also fixed that a move's segment writes wait for all its reads, and that each step of a swap back and swap takes fresh staging slots. The models' notes write each finding as a directed test.
 
 Targets
 -------
