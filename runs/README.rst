@@ -82,7 +82,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - 23,696 cells, 3,587 um2
-     - `mutant baseline <mutant_baseline.rst>`_
+     - `first whole runs <first_whole_runs.rst>`_
    * - top-2
      - 355597f
      - top
@@ -104,5 +104,4 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 0
      - 21,507 cells
-     - `reset input delay <reset_input_delay.rst>`_
-
+     - `first whole runs <first_whole_runs.rst>`_
