@@ -21,3 +21,7 @@ LAYOUT_TOOL = OPENROAD_EXE=$(PNR_EXE)
 
 # The top's global route runs repair without the router's crosstalk cures (quiet_repair.tcl).
 TOP_LAYOUT_TOOL = $(LAYOUT_TOOL) PRE_GLOBAL_ROUTE_TCL=$(abspath tools/quiet_repair.tcl)
+
+# The top's ECO stage repairs the routed layout with laypnr's own routed repair.
+TOP_ECO_HOOK := tools/routed_repair.tcl
+TOP_ECO_TOOL  = ECO_REPAIR_TCL=$(abspath $(TOP_ECO_HOOK))
