@@ -200,14 +200,16 @@ ci-early: slice-views-placed
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LOG := $(SIGNOFF_OUT)/verdicts.txt
 SIGNOFF_THREADS ?= 4
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which is then committed
+SIGNOFF_FLAGS   ?=
 .PHONY: signoff
 
 signoff: slice slice-views top
 	mkdir -p $(SIGNOFF_OUT)
 	: > $(SIGNOFF_LOG)
-	-signoff run signoff/pmsc_slice.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_OUT)/pmsc_slice.log 2>&1; \
+	-signoff run signoff/pmsc_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/pmsc_slice.log 2>&1; \
 	  echo "pmsc_slice: $$(tail -1 $(SIGNOFF_OUT)/pmsc_slice.log)" >> $(SIGNOFF_LOG)
-	-signoff run signoff/pmsc_top.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_OUT)/pmsc_top.log 2>&1; \
+	-signoff run signoff/pmsc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/pmsc_top.log 2>&1; \
 	  echo "pmsc_top: $$(tail -1 $(SIGNOFF_OUT)/pmsc_top.log)" >> $(SIGNOFF_LOG)
 	-for check in flat-timing check-targets check-floorplan scan-sim-slice scan-sim-top mbist-sim xcheck; do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; \
@@ -220,18 +222,18 @@ signoff: slice slice-views top
 HANDOFF := $(abspath $(BUILD)/handoff)
 TOP_VIEW_SDC := $(SDC_DIR)/pmsc_top_func.sdc
 top_view = SLICE_VIEW_CORNER=$(1) SLICE_VIEWS=$(HANDOFF)/views SLICE_VIEWS_SDC=$(abspath $(TOP_VIEW_SDC)) \
-  SLICE_VIEW_DB=$(TOP_RESULTS)/6_final.odb SLICE_VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+  SLICE_VIEW_DB=$(TOP_RESULTS)/$(TOP_FINAL_STAGE).odb SLICE_VIEW_SPEF=$(TOP_RESULTS)/$(TOP_FINAL_STAGE).spef \
   $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/slice/write_views.tcl) RUN_LOG_NAME_STEM=handoff_$(1) > /dev/null
 .PHONY: handoff
 
 handoff: slice-views top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/views $(HANDOFF)/test
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/gds/pmsc_top.gds
+	cp $(TOP_RESULTS)/$(TOP_FINAL_STAGE).gds $(HANDOFF)/gds/pmsc_top.gds
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/gds/pmsc_slice.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/netlist/pmsc_top.v
+	cp $(TOP_RESULTS)/$(TOP_FINAL_STAGE).v $(HANDOFF)/netlist/pmsc_top.v
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/netlist/pmsc_slice.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/spef/pmsc_top.spef
+	cp $(TOP_RESULTS)/$(TOP_FINAL_STAGE).spef $(HANDOFF)/spef/pmsc_top.spef
 	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/spef/pmsc_slice.spef
 	cp $(SDC_DIR)/pmsc_top_*.sdc $(SDC_DIR)/pmsc_slice_*.sdc $(HANDOFF)/sdc/
 	cp $(SLICE_VIEWS)/pmsc_slice* $(HANDOFF)/views/

@@ -17,8 +17,8 @@ FLAT_SLICES        := u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_MACRO_LIBS    := $(call macro_libs,$(SLICE_MACROS) $(TOP_MACROS))
 FLAT_SLOW_LIBS     := $(SLOW_STDCELL_LIBS) $(FLAT_MACRO_LIBS)
 FLAT_FAST_LIBS     := $(subst _SS_,_FF_,$(SLOW_STDCELL_LIBS)) $(FLAT_MACRO_LIBS)
-FLAT_TOP_NETLIST   ?= $(CHECK_TOP_BASE)/6_final.v
-FLAT_TOP_SPEF      ?= $(CHECK_TOP_BASE)/6_final.spef
+FLAT_TOP_NETLIST   ?= $(CHECK_TOP_BASE)/$(TOP_FINAL_STAGE).v
+FLAT_TOP_SPEF      ?= $(CHECK_TOP_BASE)/$(TOP_FINAL_STAGE).spef
 FLAT_SLICE_NETLIST ?= $(CHECK_SLICE_BASE)/6_final.v
 FLAT_SLICE_SPEF    ?= $(CHECK_SLICE_BASE)/6_final.spef
 FLAT_SKEW_LIMIT    := 100
@@ -49,7 +49,7 @@ TARGET_LEFS := $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_2
   $(foreach macro,$(SLICE_MACROS) $(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CHECK_SLICE_ABSTRACT ?= $(BUILD)/slice/views/pmsc_slice.lef
 CHECK_SLICE_DEF      ?= $(CHECK_SLICE_BASE)/6_final.def
-CHECK_TOP_DEF        ?= $(CHECK_TOP_BASE)/6_final.def
+CHECK_TOP_DEF        ?= $(CHECK_TOP_BASE)/$(TOP_FINAL_STAGE).def
 CHECK_REPAIR_STAGES  := 4_1_cts 5_1_grt
 
 check-targets:

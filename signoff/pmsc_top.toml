@@ -4,7 +4,7 @@ patience = 3
 
 [vars]
 top = "build/top/results/asap7/pmsc_top/base"
-final = "6_final"
+final = "7_eco"
 slice = "build/slice/results/asap7/pmsc_slice/base"
 views = "build/slice/views"
 

@@ -13,8 +13,8 @@ SIM_NETLIST_RUN := $(call sim_command,{files},{top}) $(SIM_NETLIST_OPTIONS)
 
 SLICE_FINAL     := $(BUILD)/slice/results/asap7/pmsc_slice/base/6_final.v
 SLICE_FINAL_DEF := $(BUILD)/slice/results/asap7/pmsc_slice/base/6_final.def
-TOP_FINAL       := $(BUILD)/top/results/asap7/pmsc_top/base/6_final.v
-TOP_FINAL_DEF   := $(BUILD)/top/results/asap7/pmsc_top/base/6_final.def
+TOP_FINAL       := $(BUILD)/top/results/asap7/pmsc_top/base/$(TOP_FINAL_STAGE).v
+TOP_FINAL_DEF   := $(BUILD)/top/results/asap7/pmsc_top/base/$(TOP_FINAL_STAGE).def
 
 # chain descriptions
 SLICE_CHAINS := $(BUILD)/slice/scan_chains.json

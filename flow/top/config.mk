@@ -71,6 +71,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_DIR)/scan_stitch.tcl
 export TOP_LOCKUP_LATCH       = DLLx1_ASAP7_75t_R
 export TOP_SCAN_BUFFER        = BUFx2_ASAP7_75t_R
+export TOP_LINK_BUFFER        = BUFx4f_ASAP7_75t_R
 
 # clock tree and repair
 export TOP_SDC_FILE          := $(SDC_FILE)

@@ -8,17 +8,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The bumps stand on a 50 um grid from (25, 25), VDD and VSS alternating. Each bump row and
 # column gets a VDD strap 3 um below or west of it and a VSS strap 3 um above or east, so that
-# every bump lands on a strap of its own net.
+# every bump lands on a strap of its own net. The M8 and M9 pairs repeat every 12.5 um, four to
+# a bump pitch, because M8 and M9 carry no signals and a mesh at the bump pitch alone left 4.5%
+# of drop between the bumps and the slices.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set bump_pitch 50.0
+set mesh_pitch [expr {$bump_pitch / 4}]
 set mesh_width 1.6
 set mesh_spacing [expr {6.0 - $mesh_width}]
-set mesh_x [expr {25.0 - 3.0 - $core_x0}]
-set mesh_y [expr {25.0 - 3.0 - $core_y0}]
+set mesh_x [expr {fmod(25.0 - 3.0 - $core_x0, $mesh_pitch)}]
+set mesh_y [expr {fmod(25.0 - 3.0 - $core_y0, $mesh_pitch)}]
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE
@@ -27,9 +30,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TOP_M5_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TOP_M6_PITCH) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset $mesh_y -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset $mesh_x -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

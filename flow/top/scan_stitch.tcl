@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set chains 8
 set slice_order {u_slice0 u_slice1 u_slice3 u_slice2}
 set latch_master [[ord::get_db] findMaster $::env(TOP_LOCKUP_LATCH)]
+set link_buffer_master [[ord::get_db] findMaster $::env(TOP_LINK_BUFFER)]
 set clock_nets [dict create]
 foreach clock {clk hclk} {
   dict set clock_nets $clock [[$block findBTerm $clock] getNet]
@@ -258,6 +259,21 @@ for {set i 0} {$i < $chains} {incr i} {
       $output connect [odb::dbNet_create $block "scan_link_[string map {[ _ ] {} . _} [$inst getName]]_$i"]
     }
     set previous [$output getNet]
+
+    # Buffer a slice's scan output at its pin. The link to the next element is long, and the
+    # placement's repair leaves a net that a slice's timing model drives without buffers.
+    if {$kind eq "slice"} {
+      set link_name "scan_link_[string map {[ _ ] {}} [$inst getName]]_${i}_buffered"
+      set buffer [odb::dbInst_create $block $link_buffer_master "${link_name}_buffer"]
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block $link_name]
+      [$buffer findITerm Y] connect $previous
+      lassign [pin_location $output] x y
+      if {$y < [[$inst getBBox] yCenter]} {
+        set y [expr {$y - [$link_buffer_master getHeight]}]
+      }
+      place_near $buffer $x $y
+    }
     set branch $element_branch
     set clock $element_clock
   }

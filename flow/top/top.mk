@@ -1,6 +1,6 @@
 # Top level layout
 
-.PHONY: top top-floorplan top-place top-cts top-grt top-route top-picture top-routed-picture \
+.PHONY: top top-eco top-floorplan top-place top-cts top-grt top-route top-picture top-routed-picture \
   top-bumps check-floorplan check-floorplan-bad clean-top
 
 TOP_WORK     := $(abspath $(BUILD)/top)
@@ -38,6 +38,7 @@ TOP_CTS       := $(TOP_RESULTS)/4_cts.def
 TOP_GROUTED   := $(TOP_RESULTS)/5_1_grt.def
 TOP_ROUTED    := $(TOP_RESULTS)/5_route.def
 TOP_GDS       := $(TOP_RESULTS)/6_final.gds
+TOP_FINAL_STAGE := 7_eco
 
 # floorplan, macros, taps, grid and scan swap
 TOP_FLOORPLAN_FILES := $(TOP_NETLIST) $(TOP_FLOW_SDC) $(SLICE_VIEW_FILES) \
@@ -124,12 +125,37 @@ $(TOP_GDS): $(BUILD)/top/final.sha
 	$(TOP_FLOW) do-finish do-gds
 	$(call top_report,6_final)
 
+# ECO on the routed layout for the last timing and slew misses, then its GDS, merged as the
+# flow merges its own, with the fakerams left empty
+TOP_ECO     := $(TOP_RESULTS)/7_eco.def
+TOP_ECO_GDS := $(TOP_RESULTS)/7_eco.gds
+TOP_ECO_FILES := $(TOP_GDS) $(TOP_FLOW_SDC) $(SLICE_VIEW_FILES) flow/top/config.mk flow/top/eco.tcl \
+  flow/top/final_rc.tcl flow/top/report_timing.tcl tools/tools.mk $(TOP_ECO_HOOK)
+TOP_GDS_INPUTS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(TOP_SLICE_RESULTS)/6_final.gds
+
+$(BUILD)/top/eco.sha: $(TOP_GDS) FORCE
+	$(call write_stamp,$(TOP_ECO_FILES),$(LAYOUT_SETTINGS))
+
+$(TOP_ECO_GDS): $(BUILD)/top/eco.sha
+	@echo "top: ECO"
+	rm -f $(TOP_RESULTS)/7_* $(TOP_LOGS)/7_* $(TOP_REPORTS)/7_*
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=7_eco $(TOP_ECO_TOOL) \
+	  TOP_SDC_FILE=$(abspath $(TOP_FLOW_SDC)) > /dev/null
+	@sed -n '/^eco: before/,/^eco: after/p;/^eco: after/,/^$$/p' $(TOP_LOGS)/7_eco.log | grep -E '^eco|^worst|^tns|^max'
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pmsc_top -rd in_def=$(TOP_ECO) -rd in_files="$(TOP_GDS_INPUTS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_WORK)/objects/asap7/pmsc_top/base/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/7_eco_merge.log 2>&1
+	$(call top_report,7_eco)
+
+top-eco: $(TOP_ECO_GDS)
+
 top-floorplan: $(TOP_FLOORPLAN)
 top-place: $(TOP_PLACED) check-floorplan top-picture
 top-cts: $(TOP_CTS)
 top-grt: $(TOP_GROUTED)
 top-route: $(TOP_ROUTED)
-top: $(TOP_GDS) top-picture top-routed-picture scan-chains-top
+top: $(TOP_GDS) $(TOP_ECO_GDS) top-picture top-routed-picture scan-chains-top
 
 # floorplan check on the placed top
 TOP_LEFS = $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -161,8 +187,8 @@ $(BUILD)/top_placed.png: $(TOP_PLACED)
 	@$(call top_picture,$(TOP_RESULTS)/3_place.def,$@)
 
 top-routed-picture: $(BUILD)/top/top_routed.png
-$(BUILD)/top/top_routed.png: $(TOP_GDS)
-	@$(call top_picture,$(TOP_RESULTS)/6_final.def,$@)
+$(BUILD)/top/top_routed.png: $(TOP_ECO_GDS)
+	@$(call top_picture,$(TOP_ECO),$@)
 
 clean-top:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects \
