@@ -110,7 +110,7 @@ $(SLICE_ROUTED): $(BUILD)/slice/route.sha
 	$(call slice_report,6_final)
 
 # abstract and timing views for the top, one session a corner
-slice_view = SLICE_VIEW_CORNER=$(1) SLICE_VIEWS=$(2) SLICE_VIEWS_SDC=$(abspath $(SLICE_VIEWS_SDC)) \
+slice_view = SLICE_VIEW_CORNER=$(1) VIEW_DIR=$(2) SLICE_VIEWS_SDC=$(abspath $(SLICE_VIEWS_SDC)) \
   SLICE_VIEW_DB=$(SLICE_RESULTS)/$(3).odb SLICE_VIEW_SPEF=$(4) \
   $(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/slice/write_views.tcl) RUN_LOG_NAME_STEM=views_$(1) > /dev/null
 
@@ -221,7 +221,7 @@ signoff: slice slice-views top
 # hand-off views: GDS, LEF, Liberty, netlist, SPEF and constraints of both levels
 HANDOFF := $(abspath $(BUILD)/handoff)
 TOP_VIEW_SDC := $(SDC_DIR)/pmsc_top_func.sdc
-top_view = SLICE_VIEW_CORNER=$(1) SLICE_VIEWS=$(HANDOFF)/views SLICE_VIEWS_SDC=$(abspath $(TOP_VIEW_SDC)) \
+top_view = SLICE_VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF)/views SLICE_VIEWS_SDC=$(abspath $(TOP_VIEW_SDC)) \
   SLICE_VIEW_DB=$(TOP_RESULTS)/$(TOP_FINAL_STAGE).odb SLICE_VIEW_SPEF=$(TOP_RESULTS)/$(TOP_FINAL_STAGE).spef \
   $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/slice/write_views.tcl) RUN_LOG_NAME_STEM=handoff_$(1) > /dev/null
 .PHONY: handoff

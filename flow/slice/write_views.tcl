@@ -26,7 +26,7 @@ set_clock_latency -source 0 [all_clocks]
 
 # name the views after the block
 set name [[ord::get_db_block] getName]
-set views $::env(SLICE_VIEWS)
+set views $::env(VIEW_DIR)
 file mkdir $views
 write_timing_model -corner $view_corner -library_name ${name}_$view_corner $views/${name}_$view_corner.lib
 puts "write_views: $views/${name}_$view_corner.lib"
