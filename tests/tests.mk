@@ -3,7 +3,7 @@
 include tools/sim.mk
 
 .PHONY: scan-chains-slice scan-chains-top scan-sim-slice scan-sim-top scan-sim-bad \
-  mbist-sim mbist-sim-bad mbist-sim-rtl xcheck xcheck-bad
+  mbist-sim mbist-sim-bad mbist-sim-rtl xcheck xcheck-bad bench-run
 
 DFT_WORK := $(BUILD)/dft
 
@@ -69,3 +69,18 @@ xcheck:
 xcheck-bad:
 	SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/xcheck/run_xcheck.py --work $(DFT_WORK)/xcheck/bad \
 	  --patch tests/cases/xcheck_credit_no_reset.patch
+
+# One run of the top's bench on the RTL, with the plusargs in PLUSARGS, for example
+# make bench-run PLUSARGS='+test=probe_slice3 +trace_from=1060 +trace_to=1085'
+BENCH_WORK := $(BUILD)/bench
+PLUSARGS   ?= +test=workload
+
+bench-run:
+	mkdir -p $(BENCH_WORK)
+	python3 -c 'import json; d = json.load(open("design.json")); \
+	  print("\n".join(["rtl/models/" + m + ".v" for m in d["macros"] if m != "pmsc_slice"] + d["files"] + d["bench"]["files"]))' \
+	  > $(BENCH_WORK)/files.f
+	{ $(call sim_command,$(BENCH_WORK)/files.f,pmsc_tb) $(PLUSARGS) +period_ns=1.176; echo "simulator exit $$?"; } 2>&1 \
+	  | tee $(BENCH_WORK)/run.log
+	grep -qx 'simulator exit 0' $(BENCH_WORK)/run.log
+	grep -qx 'BENCH PASS' $(BENCH_WORK)/run.log
