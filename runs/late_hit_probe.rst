@@ -36,7 +36,7 @@ The port should hold issue for one cycle and ask again only after the freed slot
 Testbench queue rule
 --------------------
 
-The testbench excused a late hit behind older requests of its slice only when one of them was itself past cycle 10. With the proposed fix, every fast move command adds one entry to a backlog in the queue that saturated ingress never drains, and the next hit behind that backlog leaves in cycle 11 while the older ones left in cycles 9 and 10. The section Ordering excuses such a hit, because the older requests were still waiting for their lookups when it reached the queue. The reference model now also counts an older request of the slice whose command left in or after this hit's nominal cycle, because such a request was looked up in or after the hit's cycle 4. The first late hit of the frozen RTL has no such request ahead of it and still fails. The twelve listed runs give the same counts with the new rule as without it in both simulators, and the sign-off's bench check passes all 17 items with it.
+The testbench excused a late hit behind older requests of its slice only when one of them was itself past cycle 10. With the proposed fix, every fast move command adds one entry to a backlog in the queue that saturated ingress never drains, and the next hit behind that backlog leaves in cycle 11 while the older ones left in cycles 9 and 10. The section Ordering excuses such a hit, because the older requests were still waiting for their lookups when it reached the queue. The reference model now also counts an older request of the slice whose command left in or after this hit's nominal cycle, because such a request was looked up in or after the hit's cycle 4. The first late hit of the frozen RTL has no such request ahead of it and still fails. The twelve listed runs give the same counts with the new rule as without it in both simulators, and the sign-off's bench check passes with it, at the top (17 of 17 items) and at the slice (15 of 15).
 
 ==============  ===================  ===============================================  ====================
 RTL             Reference model      probe_slice3                                     Twelve listed runs
@@ -54,4 +54,5 @@ Open points
 
 * The run is not in the bench's list, because it fails, and because the list already holds the twelve runs that the sign-off allows. Once the fix is in, it must replace or join one of them.
 * The proposed fix has run only on the RTL, in the simulator and in Verilator. The netlists, the equivalence check and the mutant check have not seen it.
+* The mutant check has not been rerun with the new queue rule. The rule excuses more hits than before, so a mutant that only delays hits by a cycle or two may now survive.
 * Under saturated ingress into one slice the backlog grows by one entry for each fast move or fetch command, and with the fix hits reached cycle 21 in this run, each one excused behind older waiting requests. The specification says that hits to other groups keep their rate of one per cycle while moves wait, but a slice has one fast port for hits and move commands alike, and the specification does not say how they share it.
