@@ -28,6 +28,7 @@ module pmsc_cmd_port
 
   logic [CREDIT_W-1:0] credits;
   logic [1:0]          side_wait;
+  logic [2:0]          hold_age;
   logic                send;
   logic                valid_q;
 
@@ -37,16 +38,19 @@ module pmsc_cmd_port
   assign send        = pipe_valid | side_grant;
 
   // A move or fetch command that has lost the port to the pipeline in
-  // three cycles holds lookup issue, which frees a cycle 8 slot for it
-  // four cycles later. Cycles without a credit do not count, and no hold
-  // is asked for while the port has none, because holding issue would not
-  // bring a credit back.
-  assign side_starved = (side_wait == 2'd3) & has_credit;
+  // three cycles holds lookup issue for one cycle, which frees a cycle 8
+  // slot for it four cycles later. The hold is not repeated while that
+  // slot travels, because every held cycle adds a cycle to the hits
+  // behind it. Cycles without a credit do not count, and no hold is asked
+  // for while the port has none, because holding issue would not bring a
+  // credit back.
+  assign side_starved = (side_wait == 2'd3) & has_credit & (hold_age == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits   <= CREDIT_W'(CMD_CREDITS);
       side_wait <= '0;
+      hold_age  <= '0;
       valid_q   <= 1'b0;
       cmd_data  <= '0;
     end else begin
@@ -61,6 +65,13 @@ module pmsc_cmd_port
         side_wait <= '0;
       end else if (pipe_valid && (side_wait != 2'd3)) begin
         side_wait <= side_wait + 2'd1;
+      end
+      if (!side_valid || side_grant) begin
+        hold_age <= '0;
+      end else if (side_starved) begin
+        hold_age <= 3'd4;
+      end else if (hold_age != '0) begin
+        hold_age <= hold_age - 3'd1;
       end
     end
   end
