@@ -135,8 +135,8 @@ lib = { slow = "$views/pmsc_slice_slow.lib", typical = "$views/pmsc_slice_typica
 
 # scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
@@ -162,7 +162,24 @@ reason = "test_mode takes the resets straight from their ports, and the tester c
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "trst_n", "hresetn"]
+to = ["u_resets.*"]
 reason = "each clock domain takes the raw resets through pmsc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "trst_n"]
+to = ["u_tap.*"]
+reason = "the TAP resets at once on trst_n or rst_n, as IEEE 1149.1 asks, and leaves reset on tck only after the release of rst_n has passed its pmsc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "hresetn is released on an hclk edge, so the register file's hclk registers take it as a synchronous reset, and only the core clock takes it through pmsc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "synthesis builds each reset bypass mux with a consensus term, which leaves a structural path from rst_n past its pmsc_reset_sync that test_mode = 0 blocks logically; the command valids drop with rst_n at once"
 
 # levels and toggles
 [[crossing]]

@@ -90,9 +90,10 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks 
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # functional data pins in shift
-# No exception is needed for the register file's crossings that end on a D pin: with scan_en
-# held at 1 the scan flops' D checks are off, so only the chain links, which end on SI, carry
-# hold checks from hclk to clk.
+# Drop hold from hclk registers to the data pins of clk registers, because scan_en selects SI
+# through the whole shift and the register file's crossings that end on D carry nothing then.
+# The chain links end on SI and keep their hold checks.
+set_false_path -hold -from [all_registers -clock hclk] -to [get_pins -of_objects [all_registers -clock clk] -filter "name == D"]
 # Bound hresetn into the core clock as in the functional mode, and drop its hold there, because
 # its synchronizer takes the release in any cycle. It keeps its hold check on hclk.
 set_max_delay 2352 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]

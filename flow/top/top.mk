@@ -142,7 +142,7 @@ $(TOP_ECO_GDS): $(BUILD)/top/eco.sha
 	rm -f $(TOP_RESULTS)/7_* $(TOP_LOGS)/7_* $(TOP_REPORTS)/7_*
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=7_eco $(TOP_ECO_TOOL) \
 	  TOP_SDC_FILE=$(abspath $(TOP_FLOW_SDC)) > /dev/null
-	@sed -n '/^eco: before/,/^eco: after/p;/^eco: after/,/^$$/p' $(TOP_LOGS)/7_eco.log | grep -E '^eco|^worst|^tns|^max'
+	@grep -E '^eco|^worst|^tns' $(TOP_LOGS)/7_eco.log
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pmsc_top -rd in_def=$(TOP_ECO) -rd in_files="$(TOP_GDS_INPUTS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_WORK)/objects/asap7/pmsc_top/base/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/7_eco_merge.log 2>&1
