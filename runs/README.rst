@@ -105,3 +105,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 21,507 cells
      - `first whole runs <first_whole_runs.rst>`_
+   * - top-4
+     - 355597f (layout 3cb1666)
+     - top
+     - routed, ECO, GDS, sign-off checks of IR drop, electrical, slack, exceptions, crossings, equivalence, rtl and structure
+     - 0 (latch D), +19.7 on registers
+     - 0
+     - +15.3
+     - 856 tracks, all with free tracks
+     - 0 before the ECO
+     - 
+     - `top mesh, scan links and ECO stage <top_mesh_eco.rst>`_
