@@ -101,7 +101,7 @@ Reviewers who had no part in the Pandeiro-MSC architecture plan worked concrete 
      - No production test covers the remap read and compare path at speed, because shift leaves the way macros' contents unknown.
      - serious
      - Macro writes are blocked while test_mode is 1, and the pattern bit of MBIST_CTRL makes the engines load an address-derived pattern before scan, so capture reads are predictable.
-     - test=mbist (pattern load), capture-mode timing
+     - test=mbist (pattern load, and a run with test_mode high in which every macro must fail), capture-mode timing
    * - R19
      - Under saturated ingress the mode table update never finds a free cycle, so a mode change can wait forever.
      - serious

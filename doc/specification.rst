@@ -277,13 +277,13 @@ The reference model and this specification come before the RTL. The self-checkin
    * - test=reset_core, test=reset_fabric, test=reset_tap
      - each reset alone in mid-traffic, then an access in the first cycle after it ends
    * - test=errors
-     - illegal members and reserved bits, SEC-DED errors injected through INJECT_MASK and in fetched entries
+     - illegal members and reserved bits, SEC-DED errors injected through INJECT_MASK (a tag bit in each way of a set among them) and in fetched entries, and 8,196 corrected fetches, which carry ECC_CORRECTED past bit 13
    * - test=sweep, test=mode_saturated
      - mode changes in both directions, and a mode change under saturated ingress
    * - test=moves, test=reorder
-     - threshold crossings, swaps in swapped groups, fills and flushes, reordered returns
+     - threshold crossings, swaps in swapped groups, fills and flushes (a fill over a clean copy takes one SEG_RD and one SEG_WR), three fetches outstanding in one set of every slice with one META_RD each, reordered returns
    * - test=mbist, test=random
-     - MBIST in mid-traffic and the pattern load, and a random mix of all of these
+     - MBIST in mid-traffic, the pattern load and a run with test_mode high, in which all 19 fail bits must be set, and a random mix of all of these
 
 Two Murphi models check the remap protocol before the slice RTL. The message model covers demand, swap, fill, flush, sweep, metadata fetch and write-through for one slice, two groups with three members each, and two requesters. The pipeline model follows the slice cycle by cycle with the queue, the write buffer and its forwarding, the miss table, and the squash and replay. The table below holds their last results, what their writer had to decide, and what each model leaves out.
 
