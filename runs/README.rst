@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command that decided something. Figures are at the slow corner with 5% derates and the clock uncertainty, unless the row says otherwise. WNS and TNS are setup slack, hold the worst hold slack, overflow the global router's, and area the standard cell area. A record of each decision is linked from its row. The mutant check's first baseline, which ran on the RTL alone, is recorded in `mutant baseline <mutant_baseline.rst>`_.
+Each row is one run of the flow or of the sign-off command that decided something. Figures are at the slow corner with 5% derates and the clock uncertainty, unless the row says otherwise. WNS and TNS are setup slack, hold the worst hold slack, overflow the global router's, and area the standard cell area. A record of each decision is linked from its row. The mutant check's first baseline, which ran on the RTL alone, is recorded in `mutant baseline <mutant_baseline.rst>`_. The checks written for the survivors of both levels, with the scores before and after them, are recorded in `mutant tests <mutant_tests.rst>`_.
 
 .. list-table::
    :header-rows: 1
