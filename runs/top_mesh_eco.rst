@@ -13,7 +13,7 @@ In top-3 the M8 and M9 pairs stood only at the bump pitch, so an M7 strap over a
    PASS  drop/VDD   1.5186 % (at most 1.9), 10.6 mV at u_staging.g_macro[1].u_stage.u_macro (291.34, 51.12)
    PASS  drop/VSS   1.732 % (at most 1.9), 12.1 mV at u_mode_table.u_table.u_macro (283.075, 173.136)
 
-The worst drop moved from slice 3 to the top's macros in the east column.
+These figures leave the slices out. The IR check takes each slice's current from the slice's own whole sign-off run in the same build folder, and the build of top-4 had none, so it gave each slice 0 W without a note (its feed file lists ``"u_slice0" "0.0"``). The release run of ``make signoff``, which ran the slice first, gave 2.66% on VDD and 2.95% on VSS with this mesh, worst in slice 3, so the mesh alone does not close the drop.
 
 Scan links
 ----------
@@ -44,7 +44,7 @@ Without the shift-mode hold exception from hclk registers to the D pins of clk r
 =====================================  ====================  ====================
 Figure                                 top-3                 top-4
 =====================================  ====================  ====================
-IR drop, VDD / VSS                     4.47% / 4.49%         1.52% / 1.73%
+IR drop, VDD / VSS                     4.47% / 4.49%         1.52% / 1.73% (slices at 0 W)
 worst slew, SS                         0.603 ns (26 over)    0.287 ns (0 over)
 setup, SS, every mode                  -23.5 ps              met
 hold, SS, shift                        passed                passed (exception)

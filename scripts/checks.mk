@@ -51,13 +51,15 @@ CHECK_SLICE_ABSTRACT ?= $(BUILD)/slice/views/pmsc_slice.lef
 CHECK_SLICE_DEF      ?= $(CHECK_SLICE_BASE)/6_final.def
 CHECK_TOP_DEF        ?= $(CHECK_TOP_BASE)/$(TOP_FINAL_STAGE).def
 CHECK_REPAIR_STAGES  := 4_1_cts 5_1_grt
+# the top's ECO stage adds hold buffers of its own
+CHECK_TOP_REPAIR_STAGES := $(CHECK_REPAIR_STAGES) 7_eco
 
 check-targets:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/check_targets.py --lef $(TARGET_LEFS) $(CHECK_SLICE_ABSTRACT) \
 	  --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
 	  --slice-repair-logs $(foreach stage,$(CHECK_REPAIR_STAGES),$(CHECK_SLICE_LOGS)/$(stage).log) \
-	  --top-repair-logs $(foreach stage,$(CHECK_REPAIR_STAGES),$(CHECK_TOP_LOGS)/$(stage).log) \
+	  --top-repair-logs $(foreach stage,$(CHECK_TOP_REPAIR_STAGES),$(CHECK_TOP_LOGS)/$(stage).log) \
 	  --repair-pattern '$(HOLD_REPAIR_MESSAGE)' --out $(CHECKS_DIR)
 
 # A small slice that misses every target must fail each check.
