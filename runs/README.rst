@@ -116,3 +116,47 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0 before the ECO
      - 
      - `top mesh, scan links and ECO stage <top_mesh_eco.rst>`_
+   * - release-1 (slice-5, top-5)
+     - 85f009b (commit 0bc2090)
+     - both
+     - ``make signoff`` from a clean clone: RTL to GDS, whole sign-off runs of both levels, own checks
+     - slice +33.5, top +38.0
+     - 0
+     - slice +12.5, top +9.8
+     - 
+     - slice 0, top 1,115 markers (M4)
+     - slice 21,725, top 14,314 synthesized cells
+     - `release run 1 <release_1.rst>`_
+   * - fn-1
+     - 85f009b (commit b8b9498)
+     - both
+     - bench, coverage, mutants and gate-level runs on the layouts of release-1, with the newer testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release run 1 <release_1.rst>`_, `mutant tests <mutant_tests.rst>`_
+   * - top-6
+     - 85f009b
+     - top
+     - routed, ECO, GDS; IR and DRC checks, with M8 and M9 at 2.0 um
+     - 0 (flow, ECO)
+     - 0
+     - +10.0
+     - 
+     - see record
+     - 
+     - `release run 1 <release_1.rst>`_
+   * - top-7
+     - 85f009b
+     - top
+     - routed, ECO, GDS; IR check, with M8 and M9 at 2.0 um every 10 um
+     - 0 (flow, ECO)
+     - 0
+     - +10.5
+     - 
+     - not run
+     - 
+     - `release run 1 <release_1.rst>`_
