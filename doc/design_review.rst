@@ -95,7 +95,7 @@ Reviewers who had no part in the Pandeiro-MSC architecture plan worked concrete 
    * - R17
      - The top's IR-drop analysis needs the current that the four slices draw through the top mesh, and nothing supplied it.
      - serious
-     - The top's analysis takes each slice's power from that slice's own sign-off run, which is the sign-off command's default for a hardened block. The first whole top run (top-3) drew that current and dropped 4.47%, worst inside slice 3, so the M8 and M9 mesh was made four times finer. Run release-1 then dropped 2.95%, still worst inside slice 3, and the drop is open.
+     - The top's analysis takes each slice's power from that slice's own sign-off run, which is the sign-off command's default for a hardened block. The first whole top run (top-3) drew that current and dropped 4.47%, worst inside slice 3, so the M8 and M9 mesh was made four times finer. Run release-1 then dropped 2.95%, still worst inside slice 3. With 2.0 um pairs every 10 um, run top-7 dropped 1.82%.
      - top IR drop run
    * - R18
      - No production test covers the remap read and compare path at speed, because shift leaves the way macros' contents unknown.

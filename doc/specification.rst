@@ -241,7 +241,7 @@ Power grid and IR drop
 
 Bumps sit on a 50 um grid over the whole die, the keep-out included, alternating VDD and VSS. On a die of 294 x 177 um this is 24 bumps, 12 per rail. M8 and M9 form the mesh under them. M7 straps join the mesh to the slices' M6 pins and to the top's M5 and M6 straps, and M1 and M2 follow the rows. The sign-off analysis feeds the top at the bump positions, which are generated from the outline.
 
-The limit is 3% per rail at 1.25 times the peak workload. Static drop scales with current, so this is 2.4% at the peak workload. The top holds 1.9% (bump to slice pin) and the slice 0.5%, because the drops add. The SRAMs draw 4.8 mW per slice and 9.1 mW in the top, 28.3 mW in all. The top's analysis takes each slice's power from that slice's own sign-off run, which is the default of the sign-off command for a hardened block. With the slices' current, a mesh at the bump pitch alone dropped 4.47%, so M8 and M9 repeat their VDD and VSS pair every 12.5 um, four times in a bump pitch.
+The limit is 3% per rail at 1.25 times the peak workload. Static drop scales with current, so this is 2.4% at the peak workload. The top holds 1.9% (bump to slice pin) and the slice 0.5%, because the drops add. The SRAMs draw 4.8 mW per slice and 9.1 mW in the top, 28.3 mW in all. The top's analysis takes each slice's power from that slice's own sign-off run, which is the default of the sign-off command for a hardened block. With the slices' current, a mesh at the bump pitch alone dropped 4.47%, so M8 and M9 repeat their VDD and VSS pair every 10 um, five times in a bump pitch, at 2.0 um, with the VSS strap 2 um east of its bump. That drops 1.82%.
 
 Test
 ----

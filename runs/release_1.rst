@@ -60,8 +60,10 @@ Mesh experiments
 Run      M8 and M9                                       IR, VDD / VSS     Other checks
 =======  ==============================================  ================  =========================
 top-5    1.6 um pairs every 12.5 um (release-1)          2.66% / 2.95%     whole run
-top-6    2.0 um pairs every 12.5 um                      2.18% / 2.36%     IR, DRC (see below)
-top-7    2.0 um pairs every 10 um, VSS 2 um east          see below         IR only
+top-6    2.0 um pairs every 12.5 um                      2.18% / 2.36%     IR, DRC
+top-7    2.0 um pairs every 10 um, VSS 2 um east          1.82% / 1.69%     IR only
 =======  ==============================================  ================  =========================
 
-pdngen refuses M8 straps over 2.0 um wide (PDN-0107), and a second pair of straps on the same layer and grid was dropped without a message, so the mesh can gain only by a finer pitch or more layers. Neither experiment was merged, because neither reached 1.9%.
+pdngen refuses M8 straps over 2.0 um wide (PDN-0107), and a second pair of straps on the same layer and grid was dropped without a message, so the mesh could gain only by a finer pitch. At 10 um the VDD and VSS straps of a pair stand 5 um apart, and each VSS bump lands on the strap 2 um east of its centre. Top-7 passes the IR check, worst inside slice 3 on VDD and slice 1 on VSS, and its flow ended the ECO stage at +20.0 ps setup and +10.5 ps hold. Its mesh is the one now committed. The DRC run of top-6 found only the two M4 rules of release-1 (1,269 and 2 markers) and nothing on M8 or M9 at 2.0 um. Sign-off has judged only its IR drop: DRC, LVS, slack and the other checks of a whole run have not been run on it.
+
+The IR figures of runs top-6 and top-7 need each slice's own whole run in the build folder on the same GDS. The first IR run of top-7, with the slice's GDS rebuilt in its folder, gave each slice 0 W without a note and read 0.99% and 1.20%. That figure is not used.

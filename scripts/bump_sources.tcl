@@ -1,8 +1,8 @@
 # Bump feed points for sign-off
 
 # Bumps stand on a 50 um grid from (25, 25) over the whole outline, VDD where the row and
-# column numbers add up even. Each feeds the M9 strap of its net 3 um west (VDD) or east (VSS)
-# of its centre, at three points under a 16 um pad.
+# column numbers add up even. Each feeds the M9 strap of its net 3 um west (VDD) or 2 um east
+# (VSS) of its centre, at three points under a 16 um pad.
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
@@ -24,7 +24,7 @@ for {set column 0} {25.0 + 50 * $column < $width} {incr column} {
       set strap [expr {$x - 3}]
     } else {
       set net VSS
-      set strap [expr {$x + 3}]
+      set strap [expr {$x + 2}]
     }
     foreach offset {-6 0 6} {
       lappend points($net) [format {["M9", %.1f, %.1f]} $strap [expr {$y + $offset}]]

@@ -248,40 +248,40 @@ sources.VDD = [
   ["M9", 272.0, 181.0],
 ]
 sources.VSS = [
-  ["M9", 28.0, 69.0],
-  ["M9", 28.0, 75.0],
-  ["M9", 28.0, 81.0],
-  ["M9", 28.0, 169.0],
-  ["M9", 28.0, 175.0],
-  ["M9", 28.0, 181.0],
-  ["M9", 78.0, 19.0],
-  ["M9", 78.0, 25.0],
-  ["M9", 78.0, 31.0],
-  ["M9", 78.0, 119.0],
-  ["M9", 78.0, 125.0],
-  ["M9", 78.0, 131.0],
-  ["M9", 128.0, 69.0],
-  ["M9", 128.0, 75.0],
-  ["M9", 128.0, 81.0],
-  ["M9", 128.0, 169.0],
-  ["M9", 128.0, 175.0],
-  ["M9", 128.0, 181.0],
-  ["M9", 178.0, 19.0],
-  ["M9", 178.0, 25.0],
-  ["M9", 178.0, 31.0],
-  ["M9", 178.0, 119.0],
-  ["M9", 178.0, 125.0],
-  ["M9", 178.0, 131.0],
-  ["M9", 228.0, 69.0],
-  ["M9", 228.0, 75.0],
-  ["M9", 228.0, 81.0],
-  ["M9", 228.0, 169.0],
-  ["M9", 228.0, 175.0],
-  ["M9", 228.0, 181.0],
-  ["M9", 278.0, 19.0],
-  ["M9", 278.0, 25.0],
-  ["M9", 278.0, 31.0],
-  ["M9", 278.0, 119.0],
-  ["M9", 278.0, 125.0],
-  ["M9", 278.0, 131.0],
+  ["M9", 27.0, 69.0],
+  ["M9", 27.0, 75.0],
+  ["M9", 27.0, 81.0],
+  ["M9", 27.0, 169.0],
+  ["M9", 27.0, 175.0],
+  ["M9", 27.0, 181.0],
+  ["M9", 77.0, 19.0],
+  ["M9", 77.0, 25.0],
+  ["M9", 77.0, 31.0],
+  ["M9", 77.0, 119.0],
+  ["M9", 77.0, 125.0],
+  ["M9", 77.0, 131.0],
+  ["M9", 127.0, 69.0],
+  ["M9", 127.0, 75.0],
+  ["M9", 127.0, 81.0],
+  ["M9", 127.0, 169.0],
+  ["M9", 127.0, 175.0],
+  ["M9", 127.0, 181.0],
+  ["M9", 177.0, 19.0],
+  ["M9", 177.0, 25.0],
+  ["M9", 177.0, 31.0],
+  ["M9", 177.0, 119.0],
+  ["M9", 177.0, 125.0],
+  ["M9", 177.0, 131.0],
+  ["M9", 227.0, 69.0],
+  ["M9", 227.0, 75.0],
+  ["M9", 227.0, 81.0],
+  ["M9", 227.0, 169.0],
+  ["M9", 227.0, 175.0],
+  ["M9", 227.0, 181.0],
+  ["M9", 277.0, 19.0],
+  ["M9", 277.0, 25.0],
+  ["M9", 277.0, 31.0],
+  ["M9", 277.0, 119.0],
+  ["M9", 277.0, 125.0],
+  ["M9", 277.0, 131.0],
 ]

@@ -7,19 +7,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The bumps stand on a 50 um grid from (25, 25), VDD and VSS alternating. Each bump row and
-# column gets a VDD strap 3 um below or west of it and a VSS strap 3 um above or east, so that
-# every bump lands on a strap of its own net. The M8 and M9 pairs repeat every 12.5 um, four to
-# a bump pitch, because M8 and M9 carry no signals and a mesh at the bump pitch alone left 4.5%
-# of drop between the bumps and the slices.
+# column gets a VDD strap 3 um below or west of it and a VSS strap 2 um above or east, so that
+# every bump lands on a strap of its own net. The M8 and M9 pairs repeat every 10 um, five to a
+# bump pitch, at 2.0 um, the widest that M8 takes, because M8 and M9 carry no signals and
+# coarser meshes left 2.95% (1.6 um every 12.5 um) and 2.36% (2.0 um every 12.5 um) of drop.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set bump_pitch 50.0
-set mesh_pitch [expr {$bump_pitch / 4}]
-set mesh_width 1.6
-set mesh_spacing [expr {6.0 - $mesh_width}]
+set mesh_pitch [expr {$bump_pitch / 5}]
+set mesh_width 2.0
+set mesh_spacing [expr {5.0 - $mesh_width}]
 set mesh_x [expr {fmod(25.0 - 3.0 - $core_x0, $mesh_pitch)}]
 set mesh_y [expr {fmod(25.0 - 3.0 - $core_y0, $mesh_pitch)}]
 
