@@ -146,13 +146,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - +10.0
      - 
-     - see record
+     - 1,271 markers (M4), none on M8 or M9
      - 
      - `release run 1 <release_1.rst>`_
    * - top-7
      - 85f009b
      - top
-     - routed, ECO, GDS; IR check, with M8 and M9 at 2.0 um every 10 um
+     - routed, ECO, GDS; IR check, with M8 and M9 at 2.0 um every 10 um (the committed mesh)
      - 0 (flow, ECO)
      - 0
      - +10.5
