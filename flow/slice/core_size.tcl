@@ -32,14 +32,16 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {sqrt($core_area * 1.5)}]
-set core_height [expr {$core_width / 1.5}]
 
 # Sites are kept at 12 modulo 16 and rows at 4 modulo 8. The M5 tracks then lie symmetric across
 # the die's width, with an even count of steps between the outer ones, and the M4 tracks across its
 # height, so mirrored copies keep their pins on track.
 set sites [expr {16 * int(ceil(($core_width / $site_width - 12) / 16.0)) + 12}]
-set rows [expr {8 * int(ceil(($core_height / $row_height - 4) / 8.0)) + 4}]
 set core_width [expr {$sites * $site_width}]
+
+# Take the row count nearest the area left for the width, not the next one up, because eight rows
+# are 2.16 um and rounding up would push the outline past its goal.
+set rows [expr {8 * int(round(($core_area / $core_width / $row_height - 4) / 8.0)) + 4}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
