@@ -1,8 +1,9 @@
 # Bump feed points for sign-off
 
 # Bumps stand on a 50 um grid from (25, 25) over the whole outline, VDD where the row and
-# column numbers add up even. Each feeds the M9 strap of its net 3 um west (VDD) or 2 um east
-# (VSS) of its centre, at three points under a 16 um pad.
+# column numbers add up even. The mesh puts a VDD strap 3 um west of each bump column and a VSS
+# strap 2 um east of it, and repeats the pair every 10 um. Each bump feeds every M9 strap of its
+# net whose centre lies under its 16 um pad, at three points along the strap.
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
@@ -21,13 +22,19 @@ for {set column 0} {25.0 + 50 * $column < $width} {incr column} {
     set y [expr {25.0 + 50 * $row}]
     if {($row + $column) % 2 == 0} {
       set net VDD
-      set strap [expr {$x - 3}]
+      set first [expr {$x - 3}]
     } else {
       set net VSS
-      set strap [expr {$x + 2}]
+      set first [expr {$x + 2}]
     }
-    foreach offset {-6 0 6} {
-      lappend points($net) [format {["M9", %.1f, %.1f]} $strap [expr {$y + $offset}]]
+    foreach step {-10 0 10} {
+      set strap [expr {$first + $step}]
+      if {abs($strap - $x) > 8.0 || $strap < 1.0 || $strap > $width - 1.0} {
+        continue
+      }
+      foreach offset {-6 0 6} {
+        lappend points($net) [format {["M9", %.1f, %.1f]} $strap [expr {$y + $offset}]]
+      }
     }
   }
 }

@@ -206,81 +206,154 @@ from = ["u_tap.tap_mbist_pattern"]
 to = ["u_mbist_ctrl.request_pattern"]
 reason = "pattern bit held with the start request and sampled after the request's synchronized toggle"
 
-# Bumps on the 50 um grid of the routed outline (300.78 x 197.91 um, 24 bumps); 'make top-bumps'
-# prints this table anew after a change of the outline.
+# Bumps on the 50 um grid of the routed outline (300.78 x 184.95 um, 24 bumps), each feeding the
+# straps of its net under its 16 um pad; 'make top-bumps' prints this table anew after a change
+# of the outline.
 [power]
 sources.VDD = [
   ["M9", 22.0, 19.0],
   ["M9", 22.0, 25.0],
   ["M9", 22.0, 31.0],
+  ["M9", 32.0, 19.0],
+  ["M9", 32.0, 25.0],
+  ["M9", 32.0, 31.0],
   ["M9", 22.0, 119.0],
   ["M9", 22.0, 125.0],
   ["M9", 22.0, 131.0],
+  ["M9", 32.0, 119.0],
+  ["M9", 32.0, 125.0],
+  ["M9", 32.0, 131.0],
   ["M9", 72.0, 69.0],
   ["M9", 72.0, 75.0],
   ["M9", 72.0, 81.0],
+  ["M9", 82.0, 69.0],
+  ["M9", 82.0, 75.0],
+  ["M9", 82.0, 81.0],
   ["M9", 72.0, 169.0],
   ["M9", 72.0, 175.0],
   ["M9", 72.0, 181.0],
+  ["M9", 82.0, 169.0],
+  ["M9", 82.0, 175.0],
+  ["M9", 82.0, 181.0],
   ["M9", 122.0, 19.0],
   ["M9", 122.0, 25.0],
   ["M9", 122.0, 31.0],
+  ["M9", 132.0, 19.0],
+  ["M9", 132.0, 25.0],
+  ["M9", 132.0, 31.0],
   ["M9", 122.0, 119.0],
   ["M9", 122.0, 125.0],
   ["M9", 122.0, 131.0],
+  ["M9", 132.0, 119.0],
+  ["M9", 132.0, 125.0],
+  ["M9", 132.0, 131.0],
   ["M9", 172.0, 69.0],
   ["M9", 172.0, 75.0],
   ["M9", 172.0, 81.0],
+  ["M9", 182.0, 69.0],
+  ["M9", 182.0, 75.0],
+  ["M9", 182.0, 81.0],
   ["M9", 172.0, 169.0],
   ["M9", 172.0, 175.0],
   ["M9", 172.0, 181.0],
+  ["M9", 182.0, 169.0],
+  ["M9", 182.0, 175.0],
+  ["M9", 182.0, 181.0],
   ["M9", 222.0, 19.0],
   ["M9", 222.0, 25.0],
   ["M9", 222.0, 31.0],
+  ["M9", 232.0, 19.0],
+  ["M9", 232.0, 25.0],
+  ["M9", 232.0, 31.0],
   ["M9", 222.0, 119.0],
   ["M9", 222.0, 125.0],
   ["M9", 222.0, 131.0],
+  ["M9", 232.0, 119.0],
+  ["M9", 232.0, 125.0],
+  ["M9", 232.0, 131.0],
   ["M9", 272.0, 69.0],
   ["M9", 272.0, 75.0],
   ["M9", 272.0, 81.0],
+  ["M9", 282.0, 69.0],
+  ["M9", 282.0, 75.0],
+  ["M9", 282.0, 81.0],
   ["M9", 272.0, 169.0],
   ["M9", 272.0, 175.0],
   ["M9", 272.0, 181.0],
+  ["M9", 282.0, 169.0],
+  ["M9", 282.0, 175.0],
+  ["M9", 282.0, 181.0],
 ]
 sources.VSS = [
+  ["M9", 17.0, 69.0],
+  ["M9", 17.0, 75.0],
+  ["M9", 17.0, 81.0],
   ["M9", 27.0, 69.0],
   ["M9", 27.0, 75.0],
   ["M9", 27.0, 81.0],
+  ["M9", 17.0, 169.0],
+  ["M9", 17.0, 175.0],
+  ["M9", 17.0, 181.0],
   ["M9", 27.0, 169.0],
   ["M9", 27.0, 175.0],
   ["M9", 27.0, 181.0],
+  ["M9", 67.0, 19.0],
+  ["M9", 67.0, 25.0],
+  ["M9", 67.0, 31.0],
   ["M9", 77.0, 19.0],
   ["M9", 77.0, 25.0],
   ["M9", 77.0, 31.0],
+  ["M9", 67.0, 119.0],
+  ["M9", 67.0, 125.0],
+  ["M9", 67.0, 131.0],
   ["M9", 77.0, 119.0],
   ["M9", 77.0, 125.0],
   ["M9", 77.0, 131.0],
+  ["M9", 117.0, 69.0],
+  ["M9", 117.0, 75.0],
+  ["M9", 117.0, 81.0],
   ["M9", 127.0, 69.0],
   ["M9", 127.0, 75.0],
   ["M9", 127.0, 81.0],
+  ["M9", 117.0, 169.0],
+  ["M9", 117.0, 175.0],
+  ["M9", 117.0, 181.0],
   ["M9", 127.0, 169.0],
   ["M9", 127.0, 175.0],
   ["M9", 127.0, 181.0],
+  ["M9", 167.0, 19.0],
+  ["M9", 167.0, 25.0],
+  ["M9", 167.0, 31.0],
   ["M9", 177.0, 19.0],
   ["M9", 177.0, 25.0],
   ["M9", 177.0, 31.0],
+  ["M9", 167.0, 119.0],
+  ["M9", 167.0, 125.0],
+  ["M9", 167.0, 131.0],
   ["M9", 177.0, 119.0],
   ["M9", 177.0, 125.0],
   ["M9", 177.0, 131.0],
+  ["M9", 217.0, 69.0],
+  ["M9", 217.0, 75.0],
+  ["M9", 217.0, 81.0],
   ["M9", 227.0, 69.0],
   ["M9", 227.0, 75.0],
   ["M9", 227.0, 81.0],
+  ["M9", 217.0, 169.0],
+  ["M9", 217.0, 175.0],
+  ["M9", 217.0, 181.0],
   ["M9", 227.0, 169.0],
   ["M9", 227.0, 175.0],
   ["M9", 227.0, 181.0],
+  ["M9", 267.0, 19.0],
+  ["M9", 267.0, 25.0],
+  ["M9", 267.0, 31.0],
   ["M9", 277.0, 19.0],
   ["M9", 277.0, 25.0],
   ["M9", 277.0, 31.0],
+  ["M9", 267.0, 119.0],
+  ["M9", 267.0, 125.0],
+  ["M9", 267.0, 131.0],
   ["M9", 277.0, 119.0],
   ["M9", 277.0, 125.0],
   ["M9", 277.0, 131.0],
