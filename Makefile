@@ -180,15 +180,23 @@ model:
 
 # continuous integration
 CI_OUT := $(BUILD)/ci
-.PHONY: ci ci-function ci-layout ci-early
+.PHONY: ci ci-slice-function ci-top-function ci-layout-early ci-layout ci-early
 
-ci: ci-function ci-layout ci-early
+# The two levels' function checks and the layout checks run side by side, THREADS each.
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-slice-function ci-top-function ci-layout-early
 	@echo "ci: PASS"
 
-ci-function:
-	signoff run signoff/pmsc_slice.toml --only lock,design,bench --out $(CI_OUT)/slice-function -j $(THREADS)
+ci-slice-function:
+	signoff run signoff/pmsc_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice-function -j $(THREADS)
+
+ci-top-function:
 	signoff run signoff/pmsc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function -j $(THREADS)
-	$(MAKE) xcheck xcheck-bad
+	$(MAKE) --no-print-directory xcheck xcheck-bad
+
+ci-layout-early:
+	$(MAKE) --no-print-directory ci-layout
+	$(MAKE) --no-print-directory ci-early
 
 ci-layout: ci-slice equiv-slice equiv-slice-bad equiv-top check-floorplan-bad
 
