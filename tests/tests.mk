@@ -3,7 +3,7 @@
 include tools/sim.mk
 
 .PHONY: scan-chains-slice scan-chains-top scan-sim-slice scan-sim-top scan-sim-bad \
-  mbist-sim mbist-sim-bad mbist-sim-rtl xcheck xcheck-bad bench-run
+  mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-rtl mbist-sim-slice mbist-sim-slice-bad xcheck xcheck-bad bench-run
 
 DFT_WORK := $(BUILD)/dft
 
@@ -46,20 +46,36 @@ scan-sim-bad: $(SLICE_CHAINS)
 	  --netlist $(SLICE_FINAL) --work $(DFT_WORK)/scan/broken --broken
 
 # Memory test through the TAP, on the routed top once it exists and on the synthesized top
-# until then, with the routed slice in both cases.
+# until then, with the routed slice in both cases. Each run is March C-, then the pattern load,
+# then shift and capture in test mode, after which every macro must still hold the pattern.
 MBIST_TOP := $(if $(wildcard $(TOP_FINAL)),$(TOP_FINAL),$(BUILD)/synth/pmsc_top/netlist.v)
 
 mbist-sim: $(MBIST_TOP) $(SLICE_FINAL)
-	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_mbist.py --netlist $(MBIST_TOP) \
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_mbist.py --level top --netlist $(MBIST_TOP) \
 	  --netlist $(SLICE_FINAL) --work $(DFT_WORK)/mbist/netlist
 
 # Bit 7 of slice 2 way 1 stuck at 1 must set MBIST_STATUS bit 11 and no other fail bit.
 mbist-sim-bad: $(MBIST_TOP) $(SLICE_FINAL)
-	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_mbist.py --netlist $(MBIST_TOP) \
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_mbist.py --level top --netlist $(MBIST_TOP) \
 	  --netlist $(SLICE_FINAL) --stuck 2,1 --work $(DFT_WORK)/mbist/stuck
 
+# The mode table written in test mode must fail the pattern check.
+mbist-sim-leak: $(MBIST_TOP) $(SLICE_FINAL)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_mbist.py --level top --netlist $(MBIST_TOP) \
+	  --netlist $(SLICE_FINAL) --leak 'mode table' --work $(DFT_WORK)/mbist/leak
+
 mbist-sim-rtl:
-	SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/mbist/run_mbist.py --rtl --work $(DFT_WORK)/mbist/rtl
+	SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/mbist/run_mbist.py --level top --rtl --work $(DFT_WORK)/mbist/rtl
+
+# The slice alone, with its memory test ports driven as the top's controller drives them.
+mbist-sim-slice: $(SLICE_FINAL)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_mbist.py --level slice --netlist $(SLICE_FINAL) \
+	  --work $(DFT_WORK)/mbist/slice
+
+# Bit 7 of way 1 stuck at 1 must set mbist_fail bit 1 and no other.
+mbist-sim-slice-bad: $(SLICE_FINAL)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_mbist.py --level slice --netlist $(SLICE_FINAL) \
+	  --stuck 1 --work $(DFT_WORK)/mbist/slice_stuck
 
 # four-state check of the control outputs
 xcheck:

@@ -1,6 +1,6 @@
 // Top instance for the testbenches
 
-// Every input but the clocks, resets, JTAG and test_mode is held idle.
+// Every input but the clocks, resets, JTAG and the test pins is held idle.
 pmsc_top dut (
   .clk                (clk),
   .rst_n              (rst_n),
@@ -50,7 +50,7 @@ pmsc_top dut (
   .tdi                (tdi),
   .tdo                (tdo),
   .test_mode          (test_mode),
-  .scan_en            (1'b0),
-  .scan_in            (8'd0),
+  .scan_en            (scan_en),
+  .scan_in            (scan_in),
   .scan_out           ()
 );

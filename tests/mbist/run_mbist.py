@@ -16,6 +16,14 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 STUCK_BIT = 7
 
+# macro instances of each level: name, path below the level, address bits, data bits
+WAYS = [(f"way {way}", ["u_cache", f"g_way[{way}]", "u_way", "u_macro"], 8, 32) for way in range(4)]
+TOP_MACROS = [(f"slice {index} {name}", [f"u_slice{index}"] + path, address, data)
+              for index in range(4) for name, path, address, data in WAYS]
+TOP_MACROS += [("mode table", ["u_mode_table", "u_table", "u_macro"], 6, 256),
+               ("staging 0", ["u_staging", "g_macro[0]", "u_stage", "u_macro"], 8, 128),
+               ("staging 1", ["u_staging", "g_macro[1]", "u_stage", "u_macro"], 8, 128)]
+
 
 def log(message):
     print(f"mbist-sim: {message}", flush=True)
@@ -35,11 +43,48 @@ def stuck_model(work):
     return path
 
 
+def macro_path(path, rtl):
+    """Give the hierarchical name of a macro, with the netlist's flattened names escaped."""
+    if rtl:
+        return "dut." + ".".join(path)
+    parts = path[:]
+    blocks = [parts.pop(0)] if parts[0].startswith("u_slice") else []
+    return "dut." + "".join(block + "." for block in blocks) + "\\" + ".".join(parts) + " "
+
+
+def write_macro_checks(work, macros, rtl):
+    """Write the task that compares every macro word with the address-derived pattern."""
+    lines = [f"localparam int MACROS = {len(macros)};", "",
+             "task automatic check_pattern(output int bad_words, output int words);",
+             "  logic [255:0] expected;",
+             "  bad_words = 0;",
+             "  words = 0;"]
+    for name, path, address_bits, data_bits in macros:
+        lines += [f"  // {name}",
+                  f"  for (int a = 0; a < {1 << address_bits}; a++) begin",
+                  f"    expected = pattern_word(a, {address_bits});",
+                  f"    if ({macro_path(path, rtl)}.mem[a] !== expected[{data_bits - 1}:0]) begin",
+                  "      if (bad_words < 10) begin",
+                  f"        $display(\"mbist: {name} word %0d is %h, expected %h\", a, "
+                  f"{macro_path(path, rtl)}.mem[a], expected[{data_bits - 1}:0]);",
+                  "      end",
+                  "      bad_words++;",
+                  "    end",
+                  "    words++;",
+                  "  end"]
+    lines.append("endtask")
+    with open(os.path.join(work, "mbist_macros.svh"), "w") as output:
+        output.write("\n".join(lines) + "\n")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Run March C- on every macro through the TAP.")
-    parser.add_argument("--netlist", action="append", default=[], help="the top's netlist, then the slice's")
+    parser = argparse.ArgumentParser(description="Run March C- and the pattern load on every macro of a level.")
+    parser.add_argument("--level", choices=["top", "slice"], default="top")
+    parser.add_argument("--netlist", action="append", default=[], help="the level's own netlist, then the slice's")
     parser.add_argument("--rtl", action="store_true", help="run the RTL instead of netlists")
-    parser.add_argument("--stuck", help="SLICE,WAY: a way whose read bit 7 is stuck at 1")
+    parser.add_argument("--stuck", help="SLICE,WAY: a way whose read bit 7 is stuck at 1 (WAY alone for the slice)")
+    parser.add_argument("--leak", help="a macro, by its name in the status table, that writes in test mode; "
+                        "the run must then fail")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -49,12 +94,14 @@ def main():
         return 1
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
+    top = args.level == "top"
+    macros = TOP_MACROS if top else WAYS
 
     # choose the design files
     package = os.path.join(ROOT, "rtl/pmsc_pkg.sv")
     if args.rtl:
         design = [package] + sorted(set(glob.glob(os.path.join(ROOT, "rtl/*.sv"))) - {package})
-        log("design: RTL")
+        log(f"design: RTL of pmsc_{args.level}")
     else:
         design = write_cell_models(os.path.join(work, "cells")) + [package]
         design += [os.path.abspath(path) for path in args.netlist]
@@ -62,31 +109,46 @@ def main():
     models = sorted(glob.glob(os.path.join(ROOT, "rtl/models/*.v")))
 
     # set up the case
-    expected = 1
+    expected = 1 if top else 0
     case = []
     if args.stuck:
-        slice_index, way = (int(value) for value in args.stuck.split(","))
+        numbers = [int(value) for value in args.stuck.split(",")]
+        name = f"slice {numbers[0]} way {numbers[1]}" if top else f"way {numbers[0]}"
+        path = next(path for macro, path, _, _ in macros if macro == name)
         models = [stuck_model(work) if model.endswith("fakeram7_256x32.v") else model for model in models]
-        if args.rtl:
-            path = f"dut.u_slice{slice_index}.u_cache.g_way[{way}].u_way.u_macro"
-        else:
-            path = f"dut.u_slice{slice_index}.\\u_cache.g_way[{way}].u_way.u_macro "
-        stuck_name = f"slice {slice_index} way {way}"
-        expected |= 1 << (2 + 4 * slice_index + way)
-        case.append(f"initial {path}.stuck = 1'b1;")
-        log(f"bit {STUCK_BIT} of slice {slice_index} way {way} is stuck at 1, so MBIST_STATUS "
-            f"bit {2 + 4 * slice_index + way} must be set")
-    case.insert(0, f"localparam logic [20:0] EXPECTED_STATUS = 21'h{expected:06x};")
+        bit = 2 + 4 * numbers[0] + numbers[1] if top else numbers[0]
+        expected |= 1 << bit
+        case.append(f"initial {macro_path(path, args.rtl)}.stuck = 1'b1;")
+        log(f"bit {STUCK_BIT} of {name} is stuck at 1, so {'MBIST_STATUS' if top else 'mbist_fail'} "
+            f"bit {bit} must be set")
+    if args.leak:
+        path = next((path for macro, path, _, _ in macros if macro == args.leak), None)
+        if path is None:
+            log(f"FAIL no macro named {args.leak}")
+            return 1
+        reference = macro_path(path, args.rtl)
+        case += ["initial begin",
+                 "  wait (test_mode === 1'b1);",
+                 f"  force {reference}.ce_in = 1'b1;",
+                 f"  force {reference}.we_in = 1'b1;",
+                 "end"]
+        log(f"{args.leak} writes in test mode, so the pattern check must fail")
+    if top:
+        case.insert(0, f"localparam logic [20:0] EXPECTED_STATUS = 21'h{expected:06x};")
+    else:
+        case.insert(0, f"localparam logic [3:0] EXPECTED_FAIL = 4'b{expected:04b};")
     with open(os.path.join(work, "mbist_case.svh"), "w") as output:
         output.write("\n".join(case) + "\n")
+    write_macro_checks(work, macros, args.rtl)
 
+    bench = "tb_mbist" if top else "tb_mbist_slice"
     files = os.path.join(work, "files.f")
     with open(files, "w") as output:
         output.write(f"+incdir+{work}\n+incdir+{os.path.join(ROOT, 'tests/common')}\n")
-        output.write("\n".join(design + models + [os.path.join(HERE, "tb_mbist.sv")]) + "\n")
+        output.write("\n".join(design + models + [os.path.join(HERE, bench + ".sv")]) + "\n")
 
     # run the simulator
-    run = command.format(files=files, top="tb_mbist")
+    run = command.format(files=files, top=bench)
     log(f"simulating ({run})")
     log_path = os.path.join(work, "mbist.log")
     with open(log_path, "w") as log_file:
@@ -97,10 +159,19 @@ def main():
             if line.startswith("mbist:") or "error" in line.lower() or "fatal" in line.lower():
                 print(line, end="", flush=True)
         status = process.wait()
-    passed = status == 0 and any(line.startswith("mbist: PASS") for line in open(log_path))
+    lines = open(log_path).read().splitlines()
+    passed = status == 0 and any(line.startswith("mbist: PASS") for line in lines)
     log(f"log in {log_path}")
+
+    if args.leak:
+        lost = any(re.match(r"mbist: pattern in \d+ words of \d+ macros, [1-9]\d* differ", line) for line in lines)
+        if passed or not lost:
+            log("FAIL the pattern check did not see the writes in test mode")
+            return 1
+        log(f"the pattern check failed on {args.leak}, as it must")
+        return 0
     if passed and args.stuck:
-        log(f"MBIST failed {stuck_name} and no other macro, as it must")
+        log(f"March C- failed {name} and no other macro, as it must")
     log("PASS" if passed else f"FAIL (exit {status})")
     return 0 if passed else 1
 

@@ -13,6 +13,9 @@ module tb_mbist;
   localparam int  READY_LIMIT  = 2000;
   localparam int  RUN_LIMIT    = 20000;
   localparam int  POLL_IDLE    = 8;
+  localparam int  STATUS_WAIT  = 40;
+  localparam int  TEST_CYCLES  = 2000;
+  localparam int  SHIFT_CYCLES = 100;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -23,6 +26,8 @@ module tb_mbist;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
   wire  tdo;
 
   wire         req_ready;
@@ -42,13 +47,13 @@ module tb_mbist;
 
   `include "mbist_case.svh"
 
+  `include "mbist_macros.svh"
+
   always #(CLK_PERIOD / 2) clk = ~clk;
   always #(HCLK_PERIOD / 2) hclk = ~hclk;
 
   int  clk_cycles = 0;
   real start_time = 0.0;
-  real quiet_time = 0.0;
-  real ready_time = 0.0;
 
   always @(posedge clk) begin
     clk_cycles++;
@@ -68,19 +73,31 @@ module tb_mbist;
     return $sformatf("staging %0d", index - 19);
   endfunction
 
+  function automatic logic [255:0] pattern_word(int address, int address_bits);
+    for (int i = 0; i < 256; i++) begin
+      pattern_word[i] = address[i % address_bits] ^ (i % 2 == 0);
+    end
+  endfunction
+
   function automatic int cycles_since_start(real time_ns);
     return $rtoi((time_ns - start_time) / CLK_PERIOD + 0.5);
   endfunction
 
-  // follow req_ready through the run
+  // follow req_ready through each run
+  int  run_index = 0;
+  real quiet_times [2];
+  real ready_times [2];
+
   initial begin
     wait (req_ready === 1'b1);
-    @(negedge req_ready);
-    quiet_time = $realtime;
-    note("req_ready low, the unit is quiesced");
-    @(posedge req_ready);
-    ready_time = $realtime;
-    note("req_ready high again, the run has ended");
+    for (int i = 0; i < 2; i++) begin
+      @(negedge req_ready);
+      quiet_times[i] = $realtime;
+      note("req_ready low, the unit is quiesced");
+      @(posedge req_ready);
+      ready_times[i] = $realtime;
+      note("req_ready high again, the run has ended");
+    end
   end
 
   initial begin
@@ -88,6 +105,9 @@ module tb_mbist;
     logic [20:0] status;
     int          polls;
     int          errors;
+    logic [20:0] first_status;
+    int          bad_words;
+    int          words;
 
     // reset everything with the clocks running
     note("resets low");
@@ -130,6 +150,7 @@ module tb_mbist;
       polls++;
     end
     note($sformatf("MBIST_STATUS %06h after %0d polls", status, polls));
+    first_status = status;
 
     // compare every bit
     errors = 0;
@@ -151,16 +172,64 @@ module tb_mbist;
       end
     end
     jtag_idle(4);
-    if (ready_time == 0.0 || req_ready !== 1'b1) begin
+    if (ready_times[0] == 0.0 || req_ready !== 1'b1) begin
       $error("mbist: req_ready did not return after the run");
       errors++;
     end
+    $display("mbist: March C- from Update-DR, req_ready low after %0d clk cycles and high again after %0d, done read after %0d",
+             cycles_since_start(quiet_times[0]), cycles_since_start(ready_times[0]), cycles_since_start($realtime));
+    $display("mbist: March C- took %0d tck cycles from the TAP reset", tck_cycles);
 
-    $display("mbist: from Update-DR, req_ready low after %0d clk cycles and high again after %0d, done read after %0d",
-             cycles_since_start(quiet_time), cycles_since_start(ready_time), cycles_since_start($realtime));
-    $display("mbist: %0d tck cycles in all", tck_cycles);
-    $display("mbist: %s with MBIST_STATUS %06h, expected %06h, %0d unknown tdo bits",
-             errors == 0 && tdo_unknown == 0 ? "PASS" : "FAIL", status, EXPECTED_STATUS, tdo_unknown);
+    // load the address-derived pattern for scan
+    jtag_instruction(IR_MBIST_CTRL);
+    note("IR MBIST_CTRL (1000)");
+    jtag_data(2, 64'b11, scanned);
+    start_time = update_time;
+    note("DR 11 shifted, pattern load requested at Update-DR");
+    while (ready_times[1] == 0.0 && cycles_since_start($realtime) < RUN_LIMIT) begin
+      jtag_idle(POLL_IDLE);
+    end
+
+    // Done stays set from the March C- run, so wait out the status hold before the read.
+    jtag_idle(STATUS_WAIT);
+    jtag_instruction(IR_MBIST_STAT);
+    jtag_data(21, 64'd0, scanned);
+    status = scanned[20:0];
+    note($sformatf("MBIST_STATUS %06h after the pattern load", status));
+    if (ready_times[1] == 0.0) begin
+      $error("mbist: the pattern load did not end within %0d cycles", RUN_LIMIT);
+      errors++;
+    end
+    if (status !== 21'h000001) begin
+      $error("mbist: MBIST_STATUS %06h after the pattern load, expected 000001", status);
+      errors++;
+    end
+    $display("mbist: pattern load from Update-DR, req_ready low after %0d clk cycles and high again after %0d",
+             cycles_since_start(quiet_times[1]), cycles_since_start(ready_times[1]));
+
+    // shift and capture in test mode with the TAP held in reset
+    trst_n    = 1'b0;
+    test_mode = 1'b1;
+    note("test_mode high, trst_n low");
+    for (int cycle = 0; cycle < TEST_CYCLES; cycle++) begin
+      @(negedge clk);
+      scan_en = (cycle % SHIFT_CYCLES) < SHIFT_CYCLES - 2;
+      scan_in = 8'($urandom);
+    end
+    @(negedge clk);
+    scan_en = 1'b0;
+    note($sformatf("%0d test-mode cycles run, shift and capture", TEST_CYCLES));
+
+    // every macro must still hold the pattern
+    check_pattern(bad_words, words);
+    $display("mbist: pattern in %0d words of %0d macros, %0d differ", words, MACROS, bad_words);
+    if (bad_words != 0) begin
+      $error("mbist: %0d words lost the pattern in test mode", bad_words);
+      errors++;
+    end
+
+    $display("mbist: %s with MBIST_STATUS %06h after March C-, expected %06h, %0d unknown tdo bits",
+             errors == 0 && tdo_unknown == 0 ? "PASS" : "FAIL", first_status, EXPECTED_STATUS, tdo_unknown);
     if (tdo_unknown != 0) begin
       $error("mbist: tdo was unknown while shifting");
     end

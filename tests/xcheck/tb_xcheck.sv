@@ -21,6 +21,8 @@ module tb_xcheck;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
   wire  tdo;
 
   wire         req_ready;
