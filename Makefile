@@ -196,7 +196,8 @@ ci-early: slice-views-placed
 	signoff run signoff/pmsc_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CI_OUT)/slice-early -j $(THREADS)
 	signoff run signoff/pmsc_top.toml --early $(SYNTH_DIR)/pmsc_top/netlist.v -D views=$(SLICE_PLACED_VIEWS) --out $(CI_OUT)/top-early -j $(THREADS)
 
-# sign-off of every level, then the project's own checks; every step runs, and the verdicts are summed up at the end
+# sign-off of every level, then the project's own checks and the bad cases that each must fail;
+# every step runs, and the verdicts are summed up at the end
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LOG := $(SIGNOFF_OUT)/verdicts.txt
 SIGNOFF_THREADS ?= 4
@@ -211,7 +212,8 @@ signoff: slice slice-views top
 	  echo "pmsc_slice: $$(tail -1 $(SIGNOFF_OUT)/pmsc_slice.log)" >> $(SIGNOFF_LOG)
 	-signoff run signoff/pmsc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/pmsc_top.log 2>&1; \
 	  echo "pmsc_top: $$(tail -1 $(SIGNOFF_OUT)/pmsc_top.log)" >> $(SIGNOFF_LOG)
-	-for check in flat-timing check-targets check-floorplan scan-sim-slice scan-sim-top mbist-sim xcheck; do \
+	-for check in flat-timing check-targets check-floorplan scan-sim-slice scan-sim-top scan-sim-bad \
+	  mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-slice mbist-sim-slice-bad xcheck xcheck-bad; do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; \
 	  then echo "$$check: PASS" >> $(SIGNOFF_LOG); else echo "$$check: FAIL" >> $(SIGNOFF_LOG); fi; \
 	done
