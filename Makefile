@@ -242,5 +242,17 @@ handoff: slice-views top
 	$(call top_view,fast)
 	$(call top_view,typical)
 	$(call top_view,slow)
-	cp $(TOP_CHAINS) $(BUILD)/top/scan_chains.rst doc/mbist_sequence.rst $(HANDOFF)/test/
+	$(MAKE) --no-print-directory handoff-test
 	@ls -R $(HANDOFF)
+
+# Test files of the hand-off. The chain description must match the committed one, or the
+# hand-off would carry a description of another layout than the one the repository records.
+.PHONY: handoff-test
+handoff-test: $(TOP_CHAINS)
+	@if cmp -s $(TOP_CHAINS:.json=.rst) doc/scan_chains.rst; \
+	then echo "handoff-test: the chain description matches doc/scan_chains.rst"; \
+	else diff doc/scan_chains.rst $(TOP_CHAINS:.json=.rst) | head -20; \
+	  echo "handoff-test: FAIL doc/scan_chains.rst describes another layout; run make scan-chains-doc and commit it"; \
+	  exit 1; fi
+	mkdir -p $(HANDOFF)/test
+	cp $(TOP_CHAINS) $(TOP_CHAINS:.json=.rst) doc/mbist_sequence.rst $(HANDOFF)/test/

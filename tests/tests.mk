@@ -2,7 +2,7 @@
 
 include tools/sim.mk
 
-.PHONY: scan-chains-slice scan-chains-top scan-sim-slice scan-sim-top scan-sim-bad \
+.PHONY: scan-chains-slice scan-chains-top scan-chains-doc scan-sim-slice scan-sim-top scan-sim-bad \
   mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-rtl mbist-sim-slice mbist-sim-slice-bad xcheck xcheck-bad bench-run
 
 DFT_WORK := $(BUILD)/dft
@@ -30,6 +30,11 @@ $(TOP_CHAINS): $(TOP_FINAL) $(SLICE_FINAL) scripts/scan_chains.py
 
 scan-chains-slice: $(SLICE_CHAINS)
 scan-chains-top: $(TOP_CHAINS)
+
+# The committed chain description is the top's table, written again from the final layout.
+scan-chains-doc: $(TOP_CHAINS)
+	cp $(TOP_CHAINS:.json=.rst) doc/scan_chains.rst
+	@echo "scan-chains-doc: doc/scan_chains.rst written from the final layout, commit it with the layout"
 
 # scan shift
 scan-sim-slice: $(SLICE_CHAINS)
