@@ -71,3 +71,32 @@ check-targets-bad:
 	if grep -q 'FAIL, 6 of 6 checks failed' $(CHECKS_DIR)/check_targets_bad.log; \
 	then grep 'FAIL' $(CHECKS_DIR)/check_targets_bad.log; echo "check-targets-bad: failed as it must"; \
 	else tail -10 $(CHECKS_DIR)/check_targets_bad.log; echo "check-targets-bad: the bad slice passed a check"; exit 1; fi
+
+# scan_en settling before the launch pulse, flat across the hierarchy in capture mode
+SCAN_ENABLE_DIR := $(CHECKS_DIR)/scan_enable
+# one shift cycle at 100 MHz, which the procedure leaves before the launch and after the capture pulse
+SCAN_ENABLE_WINDOW_PS := 10000
+scan_enable_timing = SCAN_ENABLE_CORNER=$(1) SCAN_ENABLE_LIBS='$(2)' SCAN_ENABLE_SDC=$(SDC_DIR)/pmsc_top_capture.sdc \
+  SCAN_ENABLE_SLICES='$(FLAT_SLICES)' SCAN_ENABLE_TOP_NETLIST=$(FLAT_TOP_NETLIST) SCAN_ENABLE_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  SCAN_ENABLE_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SCAN_ENABLE_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+  SCAN_ENABLE_FLOPS=$$(python3 -c 'import json, sys; print(sum(c["length"] for c in json.load(open(sys.argv[1]))["chains"]))' $(3)) \
+  SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/$(1).rpt SCAN_ENABLE_WINDOW_PS=$(SCAN_ENABLE_WINDOW_PS) $(TIMING_TOOL) scripts/scan_enable_timing.tcl > $(SCAN_ENABLE_DIR)/$(1).log 2>&1; \
+  status=$$?; grep -E '^scan_enable: (RESULT|ERROR)' $(SCAN_ENABLE_DIR)/$(1).log | sed 's/^/$(1): /'; \
+  grep -q '^scan_enable: RESULT settle_ps' $(SCAN_ENABLE_DIR)/$(1).log && test $$status -eq 0
+
+.PHONY: scan-enable-timing scan-enable-timing-bad
+
+scan-enable-timing: $(TOP_CHAINS)
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@rm -f $(SCAN_ENABLE_DIR)/slow.* $(SCAN_ENABLE_DIR)/fast.*
+	@$(call scan_enable_timing,slow,$(FLAT_SLOW_LIBS),$(TOP_CHAINS))
+	@$(call scan_enable_timing,fast,$(FLAT_FAST_LIBS),$(TOP_CHAINS))
+	@echo "scan-enable-timing: PASS, reports in $(SCAN_ENABLE_DIR)"
+
+# The slice's chain count in place of the top's must fail the check of the scan enable pins.
+scan-enable-timing-bad: $(SLICE_CHAINS)
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@rm -f $(SCAN_ENABLE_DIR)/bad.*
+	@if $(call scan_enable_timing,bad,$(FLAT_SLOW_LIBS),$(SLICE_CHAINS)); \
+	then echo "scan-enable-timing-bad: the wrong flop count passed"; exit 1; \
+	else echo "scan-enable-timing-bad: failed as it must"; fi
