@@ -1,7 +1,7 @@
 MBIST sequence
 ==============
 
-Pandeiro-MSC tests its 19 macros with March C- at clk: the 16 ways (fakeram7_256x32, four in each slice), the mode table (fakeram7_64x256) and the two staging memories (fakeram_256x128). One engine in each slice tests its four ways in parallel, and the top has one engine for the mode table and one for both staging memories. You start a run and read its result through the TAP. The values and cycle counts below come from the MBIST simulation (``make mbist-sim``), with clk at 850 MHz, hclk at 400 MHz and tck at 50 MHz.
+Pandeiro-MSC tests its 19 macros with March C- at clk: the 16 ways (fakeram7_256x32, four in each slice), the mode table (fakeram7_64x256) and the two staging memories (fakeram_256x128). One engine in each slice tests its four ways in parallel, and the top has one engine for the mode table and one for both staging memories. You start a run and read its result through the TAP. The values and cycle counts below come from the MBIST simulations of run test-1 on the final netlists (``make mbist-sim`` and ``make mbist-sim-slice``), with clk at 850 MHz (1,176 ps), hclk at 400 MHz and tck at 50 MHz.
 
 TAP registers
 -------------
@@ -35,39 +35,69 @@ Step   Action                                              tck cycles  What you 
        low, and repeat until bit 0 is 1                                has ended
 =====  ==================================================  ==========  ======================================
 
-To load the address-derived pattern for the scan test instead, shift 11 in step 4. The pattern load was not simulated here.
+To load the address-derived pattern for the scan test instead, shift 11 in step 4. The pattern load writes every row once and reads nothing, so it reports done with no fail bit (0x000001). Because done is already set from an earlier run, wait for the status hold described below before you read it.
+
+==========  ===================  =========================================
+MBIST_CTRL  Data register value  Run
+==========  ===================  =========================================
+start       01                   March C- on all 19 macros
+start       11                   pattern load for the scan test (see the
+                                 integration notes, section At-speed test)
+none        00 or 10             no run, and the stored pattern bit is kept
+==========  ===================  =========================================
 
 Timing of a run
 ---------------
 
 The request crosses from tck to clk through a synchronizer. The controller then quiesces the unit, waits for four idle cycles in a row, and starts all engines together. The slice and staging engines take 2,560 cycles (10 operations on each of 256 rows), and the mode table engine 640. The status word crosses back to tck, where each word is held for 512 clk cycles before the next one is sent.
 
-==================================================  =======================
-Event, counted from the Update-DR edge of step 4    clk cycles (850 MHz)
-==================================================  =======================
-req_ready low, the unit quiesced                    4
-req_ready high, the run ended                       2,574
-done read through the TAP (fifth poll of step 6)    3,138
-==================================================  =======================
+================================================  ==========  ==========
+Event, counted from the Update-DR edge of step 4  clk cycles  at 850 MHz
+================================================  ==========  ==========
+req_ready low, the unit quiesced                  4           4.7 ns
+req_ready high, the run ended                     2,574       3.03 us
+done read through the TAP (fifth poll of step 6)  3,138       3.69 us
+================================================  ==========  ==========
+
+A pattern load takes 269 clk cycles (0.32 us) from Update-DR to req_ready high, because it runs only the first March element. Steps 2 to 6 took 203 tck cycles in the simulation, which waits eight idle cycles before each of its five polls.
+
+At the slice level, with the slice's memory test ports driven as the top's controller drives them, a run takes 2,568 clk cycles (3.02 us) from mbist_quiesce high to mbist_done, and a pattern load 262 (0.31 us).
 
 Read the status no earlier than 2,574 clk cycles plus three tck cycles after Update-DR, or poll as in step 6. Polling is harmless, because a capture of MBIST_STATUS does not disturb the run.
 
 Expected status
 ---------------
 
-A passing run reads 0x000001: done set, refused clear and no fail bit.
+A passing run reads 0x000001: done set, refused clear and no fail bit. Each macro has its own fail bit, which is set when the macro failed.
 
-========  ==============================================================
-Bits      Meaning when set
-========  ==============================================================
-[0]       done, the last run has ended
-[1]       refused, the start came while a run was busy or before the
-          post-reset clear had ended
-[2+4k+w]  way w of slice k failed (k, w from 0 to 3)
-[18]      the mode table failed
-[19]      staging memory 0 failed
-[20]      staging memory 1 failed
-========  ==============================================================
+===  ===========================================  ===============  ===========
+Bit  Meaning when set, or the macro that failed   Macro            Status mask
+===  ===========================================  ===============  ===========
+0    done, the last run has ended                                  0x000001
+1    refused, the start came while a run was                       0x000002
+     busy or before the post-reset clear ended
+2    ``u_slice0/u_cache.g_way[0].u_way.u_macro``  fakeram7_256x32  0x000004
+3    ``u_slice0/u_cache.g_way[1].u_way.u_macro``  fakeram7_256x32  0x000008
+4    ``u_slice0/u_cache.g_way[2].u_way.u_macro``  fakeram7_256x32  0x000010
+5    ``u_slice0/u_cache.g_way[3].u_way.u_macro``  fakeram7_256x32  0x000020
+6    ``u_slice1/u_cache.g_way[0].u_way.u_macro``  fakeram7_256x32  0x000040
+7    ``u_slice1/u_cache.g_way[1].u_way.u_macro``  fakeram7_256x32  0x000080
+8    ``u_slice1/u_cache.g_way[2].u_way.u_macro``  fakeram7_256x32  0x000100
+9    ``u_slice1/u_cache.g_way[3].u_way.u_macro``  fakeram7_256x32  0x000200
+10   ``u_slice2/u_cache.g_way[0].u_way.u_macro``  fakeram7_256x32  0x000400
+11   ``u_slice2/u_cache.g_way[1].u_way.u_macro``  fakeram7_256x32  0x000800
+12   ``u_slice2/u_cache.g_way[2].u_way.u_macro``  fakeram7_256x32  0x001000
+13   ``u_slice2/u_cache.g_way[3].u_way.u_macro``  fakeram7_256x32  0x002000
+14   ``u_slice3/u_cache.g_way[0].u_way.u_macro``  fakeram7_256x32  0x004000
+15   ``u_slice3/u_cache.g_way[1].u_way.u_macro``  fakeram7_256x32  0x008000
+16   ``u_slice3/u_cache.g_way[2].u_way.u_macro``  fakeram7_256x32  0x010000
+17   ``u_slice3/u_cache.g_way[3].u_way.u_macro``  fakeram7_256x32  0x020000
+18   ``u_mode_table.u_table.u_macro``             fakeram7_64x256  0x040000
+19   ``u_staging.g_macro[0].u_stage.u_macro``     fakeram_256x128  0x080000
+20   ``u_staging.g_macro[1].u_stage.u_macro``     fakeram_256x128  0x100000
+===  ===========================================  ===============  ===========
+
+Inside a slice, way w reports on mbist_fail[w] and reaches MBIST_STATUS bit 2 + 4k + w for slice k.
 
 Note that a run that was refused leaves done as it was, so you must check bit 1 before you trust bit 0.
 
@@ -76,12 +106,23 @@ Afterwards the ways and the mode table are zero, as after a reset. You must prog
 Simulations
 -----------
 
-The simulations run the synthesized top netlist with the routed slice netlist in each slice, because the top is not yet routed. Once it is, the same targets run its final netlist.
+Each simulation runs March C-, then the pattern load, then 2,000 cycles of shift and capture with test_mode high, after which it compares every word of every macro with the pattern. The netlist runs of test-1 used the top's final netlist (``7_eco``) with the slice's final netlist (``6_final``) in each slice, or the slice's final netlist alone.
 
-==================  ===========================================================  =================
-Target              Case                                                         MBIST_STATUS
-==================  ===========================================================  =================
-``mbist-sim``       every macro good                                             0x000001
-``mbist-sim-bad``   bit 7 of slice 2 way 1 reads as 1 (a copy of the way model)  0x000801 (bit 11)
-``mbist-sim-rtl``   every macro good, on the RTL                                 0x000001
-==================  ===========================================================  =================
+=======================  ========================================  =====================  ======================
+Target                   Case                                      Status after March C-  Result in run test-1
+=======================  ========================================  =====================  ======================
+``mbist-sim``            top, every macro good                     0x000001               pass, 4,672 words kept
+                                                                                          the pattern
+``mbist-sim-bad``        top, bit 7 of slice 2 way 1 reads as 1    0x000801 (bit 11)      bit 11 alone, as
+                         (a copy of the way model)                                        expected
+``mbist-sim-leak``       top, the mode table written in test mode  0x000001               43 words lost, fails
+                                                                                          as it must
+``mbist-sim-slice``      slice, every way good                     mbist_fail 0000        pass, 1,024 words kept
+                                                                                          the pattern
+``mbist-sim-slice-bad``  slice, bit 7 of way 1 reads as 1          mbist_fail 0010        bit 1 alone, as
+                                                                                          expected
+``mbist-sim-rtl``        top RTL, every macro good                 0x000001               pass, 4,672 words kept
+                                                                                          the pattern
+=======================  ========================================  =====================  ======================
+
+The macro models are the project's own, so a fault of a real macro that the models do not reproduce is not covered.
