@@ -178,7 +178,7 @@ module tb_mbist;
     end
     $display("mbist: March C- from Update-DR, req_ready low after %0d clk cycles and high again after %0d, done read after %0d",
              cycles_since_start(quiet_times[0]), cycles_since_start(ready_times[0]), cycles_since_start($realtime));
-    $display("mbist: March C- took %0d tck cycles from the TAP reset", tck_cycles);
+    $display("mbist: %0d tck cycles from the start of the bench to the March C- result", tck_cycles);
 
     // load the address-derived pattern for scan
     jtag_instruction(IR_MBIST_CTRL);
