@@ -204,7 +204,8 @@ ci-early: slice-views-placed
 	signoff run signoff/pmsc_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CI_OUT)/slice-early -j $(THREADS)
 	signoff run signoff/pmsc_top.toml --early $(SYNTH_DIR)/pmsc_top/netlist.v -D views=$(SLICE_PLACED_VIEWS) --out $(CI_OUT)/top-early -j $(THREADS)
 
-# sign-off of every level, then the project's own checks; every step runs, and the verdicts are summed up at the end
+# sign-off of every level, then the project's own checks and the bad cases that each must fail;
+# every step runs, and the verdicts are summed up at the end
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LOG := $(SIGNOFF_OUT)/verdicts.txt
 SIGNOFF_THREADS ?= 4
@@ -219,7 +220,9 @@ signoff: slice slice-views top
 	  echo "pmsc_slice: $$(tail -1 $(SIGNOFF_OUT)/pmsc_slice.log)" >> $(SIGNOFF_LOG)
 	-signoff run signoff/pmsc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/pmsc_top.log 2>&1; \
 	  echo "pmsc_top: $$(tail -1 $(SIGNOFF_OUT)/pmsc_top.log)" >> $(SIGNOFF_LOG)
-	-for check in flat-timing check-targets check-floorplan scan-sim-slice scan-sim-top mbist-sim xcheck; do \
+	-for check in flat-timing check-targets check-floorplan scan-sim-slice scan-sim-top scan-sim-bad \
+	  mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-slice mbist-sim-slice-bad xcheck xcheck-bad \
+	  scan-enable-timing scan-enable-timing-bad; do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; \
 	  then echo "$$check: PASS" >> $(SIGNOFF_LOG); else echo "$$check: FAIL" >> $(SIGNOFF_LOG); fi; \
 	done
@@ -248,5 +251,17 @@ handoff: slice-views top
 	$(call top_view,fast)
 	$(call top_view,typical)
 	$(call top_view,slow)
-	cp $(TOP_CHAINS) $(BUILD)/top/scan_chains.rst doc/mbist_sequence.rst $(HANDOFF)/test/
+	$(MAKE) --no-print-directory handoff-test
 	@ls -R $(HANDOFF)
+
+# Test files of the hand-off. The chain description must match the committed one, or the
+# hand-off would carry a description of another layout than the one the repository records.
+.PHONY: handoff-test
+handoff-test: $(TOP_CHAINS)
+	@if cmp -s $(TOP_CHAINS:.json=.rst) doc/scan_chains.rst; \
+	then echo "handoff-test: the chain description matches doc/scan_chains.rst"; \
+	else diff doc/scan_chains.rst $(TOP_CHAINS:.json=.rst) | head -20; \
+	  echo "handoff-test: FAIL doc/scan_chains.rst describes another layout; run make scan-chains-doc and commit it"; \
+	  exit 1; fi
+	mkdir -p $(HANDOFF)/test
+	cp $(TOP_CHAINS) $(TOP_CHAINS:.json=.rst) doc/mbist_sequence.rst $(HANDOFF)/test/
