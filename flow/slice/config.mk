@@ -39,7 +39,8 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export SLICE_WAY_CHANNEL   = 12
 
 # power grid
-export PDN_TCL = $(SLICE_DIR)/pdn.tcl
+export PDN_TCL      = $(SLICE_DIR)/pdn.tcl
+export POST_PDN_TCL = $(SLICE_DIR)/pdn_vias.tcl
 
 # placement
 export PLACE_DENSITY          = 0.58

@@ -19,5 +19,6 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The way macros carry their supplies on M4 bars across their width, under the M5 straps.
+# pdn_vias.tcl redraws these vias once pdngen has built them.
 define_pdn_grid -name ways -macro -cells fakeram7_256x32 -voltage_domains CORE -halo 1.08
 add_pdn_connect -grid ways -layers {M4 M5}
