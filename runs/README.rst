@@ -160,3 +160,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not run
      - 
      - `release run 1 <release_1.rst>`_
+   * - drc-1
+     - 85f009b
+     - slice
+     - slice rebuilt from the floorplan with the way macros' vias redrawn, put into the top GDS of release-1
+     - +28.9 (flow)
+     - 0
+     - +9.5
+     - 
+     - M4.W.3 and M4.S.2: none in the scan of all four copies (release-1: 3,419 per copy)
+     - 
+     - `top DRC on M4 <top_drc_m4.rst>`_
