@@ -137,5 +137,5 @@ foreach bar $bars {
 }
 puts "pdn_vias: [llength $bars] bars, $redrawn vias redrawn, $dropped dropped near bar ends"
 if {[llength $bare] > 0} {
-  error "pdn_vias: [llength $bare] supply pins of macros keep no via, first [lindex $bare 0]"
+  error "pdn_vias: [llength $bare] supply bars of macros keep no via, first [lindex $bare 0]"
 }
