@@ -71,7 +71,9 @@ on an M4 supply bar of a macro it does the following:
 * It stops the build if a bar keeps no via.
 
 The rule uses only the bars and vias that pdngen has drawn, so it holds for any outline, strap
-offset or macro position.
+offset or macro position. The guard was seen to fail on the floorplan of run release-1 with the
+end spacing set to 5 um, where every via is dropped and the stage stops with "440 supply bars
+of macros keep no via".
 
 =================================  ===================  ===================
 Slice grid, way macros             Run release-1        Run drc-1
