@@ -90,6 +90,7 @@ Run drc-1
 
 Run drc-1 rebuilt the slice from the floorplan with the fix (``make slice slice-views
 THREADS=2``, with the synthesized netlists of run release-1 kept by ``-o``). It took 4 minutes.
+The scripts it ran differ from the committed ones only in comments and one error message.
 The router reported no violation, and the flow's timing report reads setup +28.9 ps and hold
 +9.5 ps at 53.0% utilization (release-1: +26.2 ps, +13.0 ps, 52.7%). The abstract LEF for the
 top is unchanged. The top was not rebuilt. Instead the slice cell of run release-1's final top
