@@ -31,10 +31,9 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_LIB_SLOW)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_LIB_FAST)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_LIB_TYPICAL)
 
-# routing: M8 takes signals between its straps, because it is the only horizontal layer over the
-# slices, and M9 carries power only
+# routing: M8 and M9 carry power only
 export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M8
+export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL         = $(TOP_DIR)/fastroute.tcl
 
@@ -44,8 +43,8 @@ export TOP_GROWTH         = 1.20
 export TOP_CHANNEL        = 10
 export TOP_KEEPOUT        = 40
 export TOP_COLUMN_GAP     = 10.56
-export TOP_NORTH_STRIP    = 5.94
-export TOP_SOUTH_STRIP    = 4.59
+export TOP_NORTH_STRIP    = 11
+export TOP_SOUTH_STRIP    = 8
 export PRE_FLOORPLAN_TCL  = $(TOP_DIR)/die_size.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
 

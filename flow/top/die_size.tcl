@@ -50,8 +50,9 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# The strips are set by routing, not by area. The slices block M1 to M6 and M7 runs vertical,
-# so a horizontal wire runs in a strip, in the middle channel or on M8 over the slices.
+# The strips are set by routing, not by area. Every horizontal wire of the top runs in them,
+# because the slices block M1 to M6, M7 runs vertical and the keep-out closes the middle
+# channel, so thinner strips overflow.
 set channel $::env(TOP_CHANNEL)
 set cluster_width [expr {2 * $slice_width + $channel}]
 set cluster_height [expr {2 * $slice_height + $channel}]

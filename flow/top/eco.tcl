@@ -40,8 +40,8 @@ remove_fillers
 source $::env(ECO_REPAIR_TCL)
 
 # Reroute the nets that the router left with violations, from scratch and with a new seed each
-# round. On M8 it can end a wrong-way jog on a via, whose wider enclosure leaves a min-step.
-# From the third round on, the nets with wires near a marker are rerouted too, to free its tracks.
+# round, because its own last iterations can stall on a few markers. From the third round on,
+# the nets with wires near a marker are rerouted too, to free its tracks.
 proc eco_drc_markers {report} {
   set markers {}
   if {[file exists $report]} {

@@ -9,10 +9,3 @@ set_global_routing_layer_adjustment M6-M7 0.10
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# M8 carries signals only where the top opens it: its straps take 40% of the layer, which the
-# router counts as blockage, and the platform gives it no RC, so it takes M7's capacitance
-# per micron and the extraction rules' resistance.
-if {$::env(MAX_ROUTING_LAYER) eq "M8"} {
-  set_global_routing_layer_adjustment M8 0.10
-  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
-}

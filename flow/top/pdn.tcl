@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The bumps stand on a 50 um grid from (25, 25), VDD and VSS alternating. Each bump row and
 # column gets a VDD strap 3 um below or west of it and a VSS strap 2 um above or east, so that
 # every bump lands on a strap of its own net. The M8 and M9 pairs repeat every 10 um, five to a
-# bump pitch, at 2.0 um, the widest that M8 takes, because M9 carries no signals and
+# bump pitch, at 2.0 um, the widest that M8 takes, because M8 and M9 carry no signals and
 # coarser meshes left 2.95% (1.6 um every 12.5 um) and 2.36% (2.0 um every 12.5 um) of drop.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
