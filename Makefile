@@ -218,27 +218,5 @@ signoff: slice slice-views top
 	@cat $(SIGNOFF_LOG)
 	@! grep -q -v 'SIGNOFF PASS\|: PASS' $(SIGNOFF_LOG)
 
-# hand-off views: GDS, LEF, Liberty, netlist, SPEF and constraints of both levels
-HANDOFF := $(abspath $(BUILD)/handoff)
-TOP_VIEW_SDC := $(SDC_DIR)/pmsc_top_func.sdc
-top_view = SLICE_VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF)/views SLICE_VIEWS_SDC=$(abspath $(TOP_VIEW_SDC)) \
-  SLICE_VIEW_DB=$(TOP_RESULTS)/$(TOP_FINAL_STAGE).odb SLICE_VIEW_SPEF=$(TOP_RESULTS)/$(TOP_FINAL_STAGE).spef \
-  $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/slice/write_views.tcl) RUN_LOG_NAME_STEM=handoff_$(1) > /dev/null
-.PHONY: handoff
-
-handoff: slice-views top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/views $(HANDOFF)/test
-	cp $(TOP_RESULTS)/$(TOP_FINAL_STAGE).gds $(HANDOFF)/gds/pmsc_top.gds
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/gds/pmsc_slice.gds
-	cp $(TOP_RESULTS)/$(TOP_FINAL_STAGE).v $(HANDOFF)/netlist/pmsc_top.v
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/netlist/pmsc_slice.v
-	cp $(TOP_RESULTS)/$(TOP_FINAL_STAGE).spef $(HANDOFF)/spef/pmsc_top.spef
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/spef/pmsc_slice.spef
-	cp $(SDC_DIR)/pmsc_top_*.sdc $(SDC_DIR)/pmsc_slice_*.sdc $(HANDOFF)/sdc/
-	cp $(SLICE_VIEWS)/pmsc_slice* $(HANDOFF)/views/
-	$(call top_view,fast)
-	$(call top_view,typical)
-	$(call top_view,slow)
-	cp $(TOP_CHAINS) $(BUILD)/top/scan_chains.rst doc/mbist_sequence.rst $(HANDOFF)/test/
-	@ls -R $(HANDOFF)
+# hand-off views of both levels
+include flow/handoff/handoff.mk

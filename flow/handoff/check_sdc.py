@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Read each hand-off SDC in a fresh timer session on its level's final netlist."""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+TIME_LIMIT_S = 900
+READER_MESSAGE = re.compile(r'^(Warning|Error)\b')
+
+
+def judge(log, code):
+    """Return the problems in one session's output."""
+    problems = []
+    lines = log.splitlines()
+    start = next((i for i, line in enumerate(lines) if line.startswith('check_sdc: reading')), None)
+    end = next((i for i, line in enumerate(lines) if line == 'check_sdc: read'), None)
+    if start is None:
+        problems.append('the session stopped before the SDC was read')
+    elif end is None:
+        problems.append('the SDC reader did not finish')
+    else:
+        for line in lines[start + 1:end]:
+            if READER_MESSAGE.match(line) or line.startswith('check_sdc: error'):
+                problems.append(line.strip())
+    # messages that the timer prints later but that come from the SDC's names
+    for line in lines[(end or 0) + 1:]:
+        if READER_MESSAGE.match(line) and '.sdc' in line:
+            problems.append(line.strip())
+    if 'check_sdc: done' not in lines:
+        problems.append('the session did not finish')
+    if code != 0:
+        problems.append(f'the timer exited with {code}')
+    return problems
+
+
+def slack_lines(log):
+    figures = []
+    lines = log.splitlines()
+    for label in ('setup at slow', 'hold at fast'):
+        marker = f'check_sdc: {label}'
+        if marker in lines:
+            after = lines[lines.index(marker) + 1:]
+            value = next((line for line in after if re.search(r'-?\d+\.\d', line)), 'none')
+            figures.append(f'{label} {value.strip()}')
+    return '; '.join(figures)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--tool', required=True)
+    parser.add_argument('--script', required=True)
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--level', action='append', required=True,
+                        help='NAME:NETLIST:SLOW_SPEF:FAST_SPEF')
+    parser.add_argument('--libs', action='append', required=True, help='CORNER=LIBERTY FILES')
+    parser.add_argument('sdc', nargs='+')
+    args = parser.parse_args()
+
+    levels = {}
+    for entry in args.level:
+        name, netlist, slow_spef, fast_spef = entry.split(':')
+        levels[name] = (netlist, slow_spef, fast_spef)
+    libs = {}
+    for entry in args.libs:
+        corner, files = entry.split('=', 1)
+        libs[corner] = files.split()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    failed = 0
+    for sdc in args.sdc:
+        name = Path(sdc).name
+        level = next((level for level in levels if name.startswith(level + '_')), None)
+        missing = [path for path in [sdc, *(levels[level] if level else []), *libs.get('slow', []), *libs.get('fast', [])]
+                   if not Path(path).is_file() or Path(path).stat().st_size == 0]
+        if level is None or missing or set(libs) != {'slow', 'fast'}:
+            reason = 'no level matches the name' if level is None else f"missing input {' '.join(missing)}" if missing else 'the slow and fast libraries are needed'
+            print(f'check_sdc: {name} FAIL {reason}')
+            failed += 1
+            continue
+        netlist, slow_spef, fast_spef = levels[level]
+        environment = dict(os.environ, CHECK_SDC=str(Path(sdc).resolve()), CHECK_TOP=level,
+                           CHECK_NETLIST=netlist, CHECK_SPEF_SLOW=slow_spef, CHECK_SPEF_FAST=fast_spef,
+                           CHECK_LIBS_SLOW=' '.join(libs['slow']), CHECK_LIBS_FAST=' '.join(libs['fast']))
+        overran = False
+        try:
+            run = subprocess.run([*shlex.split(args.tool), args.script], env=environment, text=True,
+                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=TIME_LIMIT_S)
+            log, code = run.stdout, run.returncode
+        except subprocess.TimeoutExpired as expired:
+            log = expired.stdout.decode() if isinstance(expired.stdout, bytes) else (expired.stdout or '')
+            code, overran = 1, True
+        (out / (name + '.log')).write_text(log)
+        problems = judge(log, code)
+        if overran:
+            problems.append(f'the session ran over {TIME_LIMIT_S} s')
+        if problems:
+            failed += 1
+            print(f'check_sdc: {name} FAIL')
+            for problem in problems:
+                print(f'  {problem}')
+        else:
+            print(f'check_sdc: {name} PASS ({slack_lines(log)})')
+
+    verdict = 'PASS' if not failed else f'FAIL, {failed} of {len(args.sdc)} SDC files'
+    print(f'check_sdc: {verdict}')
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,89 @@
+# Hand-off views
+
+.PHONY: handoff handoff-check handoff-check-bad handoff-spread
+
+HANDOFF         := $(abspath $(BUILD)/handoff)
+HANDOFF_WORK    := $(abspath $(BUILD)/handoff-work)
+HANDOFF_CORNERS := slow typical fast
+SLICE_MODES     := func shift capture mbist
+TOP_MODES       := func shift capture mbist jtag
+TOP_VIEWS_SDC   := $(SDC_DIR)/pmsc_top_views.sdc
+HANDOFF_SCRIPT  := $(abspath flow/handoff/views.tcl)
+SDC_CHECK_TOOL  := sta -no_splash -threads $(THREADS) -exit
+
+# One session of a level's flow at one corner: mean clock arrivals, and the timing model,
+# abstract and netlists as the level needs them.
+# $(call handoff_session,FLOW,NAME,DATABASE,SPEF,VIEWS_SDC,CORNER,MODEL)
+handoff_session = HANDOFF_CORNER=$(6) HANDOFF_DB=$(3) HANDOFF_SPEF=$(4) \
+  HANDOFF_VIEWS_SDC=$(abspath $(5)) HANDOFF_MODEL=$(7) HANDOFF_DIR=$(HANDOFF) \
+  HANDOFF_ARRIVALS=$(HANDOFF_WORK)/$(2)_$(6).arrivals \
+  $(1) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$(6) > $(HANDOFF_WORK)/$(2)_$(6).log 2>&1 \
+  || { tail -20 $(HANDOFF_WORK)/$(2)_$(6).log; exit 1; }; grep '^handoff:' $(HANDOFF_WORK)/$(2)_$(6).log
+
+# Liberty of each corner for the timer's own sessions
+HANDOFF_MACRO_LIBS := $(call macro_libs,$(SLICE_MACROS) $(TOP_MACROS))
+handoff_libs = $(subst _SS_,_$(1)_,$(SLOW_STDCELL_LIBS)) $(HANDOFF_MACRO_LIBS)
+
+# $(call handoff_check,SDC_DIR,OUT_DIR)
+handoff_check = python3 flow/handoff/check_sdc.py --tool '$(SDC_CHECK_TOOL)' \
+  --script flow/handoff/check_sdc.tcl --out $(2) \
+  --level 'pmsc_slice:$(HANDOFF)/netlist/pmsc_slice.v:$(HANDOFF)/spef/pmsc_slice_slow.spef:$(HANDOFF)/spef/pmsc_slice_fast.spef' \
+  --level 'pmsc_top:$(HANDOFF)/netlist/pmsc_top.v:$(HANDOFF)/spef/pmsc_top_slow.spef:$(HANDOFF)/spef/pmsc_top_fast.spef' \
+  --libs 'slow=$(call handoff_libs,SS) $(HANDOFF)/views/pmsc_slice_slow.lib' \
+  --libs 'fast=$(call handoff_libs,FF) $(HANDOFF)/views/pmsc_slice_fast.lib' \
+  $(foreach mode,$(SLICE_MODES),$(1)/pmsc_slice_$(mode).sdc) $(foreach mode,$(TOP_MODES),$(1)/pmsc_top_$(mode).sdc)
+
+handoff: slice-views top
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/views $(HANDOFF)/test $(HANDOFF_WORK)
+	@echo "handoff: layouts, parasitics and the slice's views"
+	cp $(TOP_RESULTS)/$(TOP_FINAL_STAGE).gds $(HANDOFF)/gds/pmsc_top.gds
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/gds/pmsc_slice.gds
+	cp $(SLICE_VIEWS)/pmsc_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/pmsc_slice_$(corner).lib) $(HANDOFF)/views/
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(TOP_RESULTS)/$(TOP_FINAL_STAGE).spef $(HANDOFF)/spef/pmsc_top_$$corner.spef && \
+	  cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/spef/pmsc_slice_$$corner.spef || exit 1; \
+	done
+	@echo "handoff: slice sessions"
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(SLICE_FLOW),pmsc_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,$(SLICE_VIEWS_SDC),$(corner),0);)
+	@echo "handoff: top sessions"
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(TOP_FLOW),pmsc_top,$(TOP_RESULTS)/$(TOP_FINAL_STAGE).odb,$(TOP_RESULTS)/$(TOP_FINAL_STAGE).spef,$(TOP_VIEWS_SDC),$(corner),1);)
+	for file in $(foreach level,pmsc_slice pmsc_top,$(foreach corner,$(HANDOFF_CORNERS),views/$(level)_$(corner).lib \
+	  spef/$(level)_$(corner).spef) views/$(level).lef netlist/$(level).v netlist/$(level)_physical.v); do \
+	  test -s $(HANDOFF)/$$file || { echo "handoff: $$file is missing"; exit 1; }; done
+	@echo "handoff: constraints"
+	python3 flow/handoff/write_sdc.py --slow $(HANDOFF_WORK)/pmsc_slice_slow.arrivals \
+	  --fast $(HANDOFF_WORK)/pmsc_slice_fast.arrivals --out $(HANDOFF)/sdc \
+	  $(foreach mode,$(SLICE_MODES),$(SDC_DIR)/pmsc_slice_$(mode).sdc)
+	python3 flow/handoff/write_sdc.py --slow $(HANDOFF_WORK)/pmsc_top_slow.arrivals \
+	  --fast $(HANDOFF_WORK)/pmsc_top_fast.arrivals --out $(HANDOFF)/sdc \
+	  $(foreach mode,$(TOP_MODES),$(SDC_DIR)/pmsc_top_$(mode).sdc)
+	cp $(TOP_CHAINS) $(BUILD)/top/scan_chains.rst doc/mbist_sequence.rst $(HANDOFF)/test/
+	@echo "handoff: constraint check"
+	@$(call handoff_check,$(HANDOFF)/sdc,$(HANDOFF_WORK)/check)
+	@echo "handoff: manifest"
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | LC_ALL=C sort | xargs sha256sum > MANIFEST.sha256
+	@wc -l < $(HANDOFF)/MANIFEST.sha256 | xargs echo "handoff: files in the manifest:"
+
+# the constraint check alone, on the hand-off folder as it stands
+handoff-check:
+	@$(call handoff_check,$(HANDOFF)/sdc,$(HANDOFF_WORK)/check)
+
+# A hand-off SDC with one port name that matches nothing must fail the check.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+handoff-check-bad:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/sdc
+	@cp $(HANDOFF)/sdc/*.sdc $(HANDOFF_BAD)/sdc/
+	@sed -i 's/get_ports disp_credit\]/get_ports disp_credits]/' $(HANDOFF_BAD)/sdc/pmsc_slice_func.sdc
+	@grep -q disp_credits $(HANDOFF_BAD)/sdc/pmsc_slice_func.sdc
+	@if $(call handoff_check,$(HANDOFF_BAD)/sdc,$(HANDOFF_BAD)/check) > $(HANDOFF_BAD)/check.log 2>&1; \
+	then cat $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: the bad SDC passed"; exit 1; \
+	else grep -E 'FAIL|Warning' $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: failed as it must"; fi
+
+# the slice's timing models against the flat timing of its final layout, on the port paths
+handoff-spread:
+	@python3 flow/handoff/model_spread.py --tool '$(SDC_CHECK_TOOL)' --script flow/handoff/model_spread.tcl \
+	  --netlist $(HANDOFF)/netlist/pmsc_slice.v --spef $(HANDOFF)/spef/pmsc_slice_slow.spef \
+	  $(foreach corner,slow typical fast,--model $(corner)=$(HANDOFF)/views/pmsc_slice_$(corner).lib) \
+	  --libs 'slow=$(call handoff_libs,SS)' --libs 'typical=$(call handoff_libs,TT)' --libs 'fast=$(call handoff_libs,FF)' \
+	  --out $(HANDOFF_WORK)/spread

@@ -1,0 +1,69 @@
+# Hand-off views of one level
+
+# One corner is loaded in each session, because with several loaded the fast model takes
+# the slow corner's clock-to-output.
+source $::env(SCRIPTS_DIR)/load.tcl
+set view_corner $::env(HANDOFF_CORNER)
+set ::env(CORNERS) $view_corner
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(HANDOFF_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set name [[ord::get_db_block] getName]
+set out $::env(HANDOFF_DIR)
+puts "handoff: $name at $view_corner"
+
+# time the final layout as the views' SDC asks, after the tree
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_VIEWS_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(HANDOFF_SPEF)
+
+# Record each clock's arrival at the register nearest the mean, early and late, as the
+# port budgets of the sign-off SDC take it.
+set arrivals [open $::env(HANDOFF_ARRIVALS) w]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set reference [dict get [at_mean_arrival $clock_name] -reference_pin]
+  with_output_to_variable text [list report_arrival -digits 6 $reference]
+  set head "($clock_name ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "handoff: no arrival of $clock_name at [get_full_name $reference]"
+  }
+  puts $arrivals [format "%s %s %.1f %.1f" $clock_name $view_corner $early $late]
+  puts [format "handoff: %s arrives at %s at %.1f to %.1f ps" $clock_name [get_full_name $reference] $early $late]
+}
+close $arrivals
+
+# The model would count the clocks' source latency into its arcs.
+set_clock_latency -source 0 [all_clocks]
+
+# write the timing model and, once, the abstract
+if {$::env(HANDOFF_MODEL)} {
+  file mkdir $out/views
+  write_timing_model -corner $view_corner -library_name ${name}_$view_corner $out/views/${name}_$view_corner.lib
+  puts "handoff: $out/views/${name}_$view_corner.lib"
+  if {$view_corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/views/$name.lef
+    puts "handoff: $out/views/$name.lef"
+  }
+}
+
+# write the netlist with and without the physical-only cells
+if {$view_corner eq "slow"} {
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signal 0
+      foreach terminal [$master getMTerms] {
+        if {[$terminal getSigType] ni {POWER GROUND}} { set signal 1 }
+      }
+      if {!$signal} { lappend physical [$master getName] }
+    }
+  }
+  file mkdir $out/netlist
+  write_verilog -remove_cells $physical $out/netlist/$name.v
+  write_verilog $out/netlist/${name}_physical.v
+  puts "handoff: $out/netlist/$name.v without [llength $physical] physical-only masters"
+}

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Hand-off SDC with plain port delays."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+HELPER = re.compile(r'^source\s+\S*/sdc\.tcl\s*$')
+REFERENCE = re.compile(r'^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$')
+PORT_DELAY = re.compile(r'^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(?:(-max|-min)\s+)?(-?[0-9.]+)\s+(\[.*\])\s*$')
+LEFTOVER = re.compile(r'\$|at_mean_arrival|mean_clock_arrival|^\s*source\b')
+
+
+def read_arrivals(path):
+    arrivals = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 4:
+            sys.exit(f"write_sdc: unreadable arrival line in {path}: {line!r}")
+        arrivals[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+    if not arrivals:
+        sys.exit(f"write_sdc: no arrivals in {path}")
+    return arrivals
+
+
+def plain_delay(command, side, budget, slow, fast):
+    # The sign-off SDC counts each budget from the clock at a reference register. Setup
+    # is judged at the slow corner and hold at the fast one, so an input takes the late
+    # arrival there in -max and the early one in -min. An output is captured outside at
+    # that arrival plus a period, so it takes the early arrival off in -max and the late
+    # one in -min.
+    _, slow_early, slow_late = slow
+    _, fast_early, fast_late = fast
+    if command == 'set_input_delay':
+        return budget + (slow_late if side == '-max' else fast_early)
+    return budget - (slow_early if side == '-max' else fast_late)
+
+
+def convert(sdc, slow, fast):
+    clocks = {}
+    lines = []
+    used = set()
+    for number, line in enumerate(sdc.read_text().splitlines(), 1):
+        if line.lstrip().startswith('#') or not line.strip():
+            lines.append(line)
+            continue
+        if HELPER.match(line):
+            continue
+        match = REFERENCE.match(line)
+        if match:
+            variable, clock = match.groups()
+            if clock not in slow or clock not in fast:
+                sys.exit(f"write_sdc: {sdc}:{number}: no arrival of clock {clock}")
+            clocks[variable] = clock
+            continue
+        match = PORT_DELAY.match(line)
+        if match:
+            command, variable, side, budget, objects = match.groups()
+            if variable not in clocks:
+                sys.exit(f"write_sdc: {sdc}:{number}: ${variable} names no clock")
+            clock = clocks[variable]
+            used.add(clock)
+            for each_side in ([side] if side else ['-max', '-min']):
+                delay = plain_delay(command, each_side, float(budget), slow[clock], fast[clock])
+                lines.append(f"{command} -clock {clock} {each_side} {delay:.1f} {objects}")
+            continue
+        if LEFTOVER.search(line):
+            sys.exit(f"write_sdc: {sdc}:{number}: can't make this line plain: {line}")
+        lines.append(line)
+
+    # say where the numbers came from, under the title
+    note = ['',
+            '# Port delays against a clock are the budgets below moved by the clock\'s arrival at the',
+            '# register nearest the mean arrival of the final layout (early to late, in ps):']
+    for clock in sorted(used):
+        note.append(f"#   {clock}: {slow[clock][1]:.1f} to {slow[clock][2]:.1f} ({slow[clock][0]}), "
+                    f"{fast[clock][1]:.1f} to {fast[clock][2]:.1f} ({fast[clock][0]})")
+    note += ['# Inputs add the slow corner\'s late arrival in -max and the fast corner\'s early one in -min.',
+             '# Outputs take off the slow corner\'s early arrival in -max and the fast corner\'s late one in -min.']
+    title = 1 if lines and lines[0].startswith('#') else 0
+    text = '\n'.join(lines[:title] + note + lines[title:]) + '\n'
+    return re.sub(r'\n{3,}', '\n\n', text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--slow', required=True, help='arrivals at the slow corner')
+    parser.add_argument('--fast', required=True, help='arrivals at the fast corner')
+    parser.add_argument('--out', required=True)
+    parser.add_argument('sdc', nargs='+')
+    args = parser.parse_args()
+
+    slow = read_arrivals(args.slow)
+    fast = read_arrivals(args.fast)
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for name in args.sdc:
+        sdc = Path(name)
+        (out / sdc.name).write_text(convert(sdc, slow, fast))
+        print(f"write_sdc: {out / sdc.name}")
+
+
+if __name__ == '__main__':
+    main()
