@@ -39,14 +39,23 @@ def judge(log, code):
 
 
 def slack_lines(log):
+    """The worst slack of any clock group at each figure, for the record."""
     figures = []
     lines = log.splitlines()
     for label in ('setup at slow', 'hold at fast'):
         marker = f'check_sdc: {label}'
-        if marker in lines:
-            after = lines[lines.index(marker) + 1:]
-            value = next((line for line in after if re.search(r'-?\d+\.\d', line)), 'none')
-            figures.append(f'{label} {value.strip()}')
+        if marker not in lines:
+            continue
+        values = []
+        for line in lines[lines.index(marker) + 1:]:
+            if line.startswith('check_sdc:'):
+                break
+            match = re.match(r'^(\S.*?)\s+(-?\d+\.\d+)$', line)
+            if match and match.group(1) not in ('asynchronous', 'path delay'):
+                values.append((float(match.group(2)), match.group(1)))
+        if values:
+            slack, group = min(values)
+            figures.append(f'{label} {slack:+.1f} ps on {group}')
     return '; '.join(figures)
 
 

@@ -24,14 +24,15 @@ handoff_session = HANDOFF_CORNER=$(6) HANDOFF_DB=$(3) HANDOFF_SPEF=$(4) \
 HANDOFF_MACRO_LIBS := $(call macro_libs,$(SLICE_MACROS) $(TOP_MACROS))
 handoff_libs = $(subst _SS_,_$(1)_,$(SLOW_STDCELL_LIBS)) $(HANDOFF_MACRO_LIBS)
 
-# $(call handoff_check,SDC_DIR,OUT_DIR)
+# $(call handoff_check,SDC_FILES,OUT_DIR)
 handoff_check = python3 flow/handoff/check_sdc.py --tool '$(SDC_CHECK_TOOL)' \
   --script flow/handoff/check_sdc.tcl --out $(2) \
   --level 'pmsc_slice:$(HANDOFF)/netlist/pmsc_slice.v:$(HANDOFF)/spef/pmsc_slice_slow.spef:$(HANDOFF)/spef/pmsc_slice_fast.spef' \
   --level 'pmsc_top:$(HANDOFF)/netlist/pmsc_top.v:$(HANDOFF)/spef/pmsc_top_slow.spef:$(HANDOFF)/spef/pmsc_top_fast.spef' \
   --libs 'slow=$(call handoff_libs,SS) $(HANDOFF)/views/pmsc_slice_slow.lib' \
   --libs 'fast=$(call handoff_libs,FF) $(HANDOFF)/views/pmsc_slice_fast.lib' \
-  $(foreach mode,$(SLICE_MODES),$(1)/pmsc_slice_$(mode).sdc) $(foreach mode,$(TOP_MODES),$(1)/pmsc_top_$(mode).sdc)
+  $(1)
+HANDOFF_SDC = $(foreach mode,$(SLICE_MODES),$(1)/pmsc_slice_$(mode).sdc) $(foreach mode,$(TOP_MODES),$(1)/pmsc_top_$(mode).sdc)
 
 handoff: slice-views top
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
@@ -60,25 +61,24 @@ handoff: slice-views top
 	  $(foreach mode,$(TOP_MODES),$(SDC_DIR)/pmsc_top_$(mode).sdc)
 	cp $(TOP_CHAINS) $(BUILD)/top/scan_chains.rst doc/mbist_sequence.rst $(HANDOFF)/test/
 	@echo "handoff: constraint check"
-	@$(call handoff_check,$(HANDOFF)/sdc,$(HANDOFF_WORK)/check)
+	@$(call handoff_check,$(call HANDOFF_SDC,$(HANDOFF)/sdc),$(HANDOFF_WORK)/check)
 	@echo "handoff: manifest"
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | LC_ALL=C sort | xargs sha256sum > MANIFEST.sha256
 	@wc -l < $(HANDOFF)/MANIFEST.sha256 | xargs echo "handoff: files in the manifest:"
 
 # the constraint check alone, on the hand-off folder as it stands
 handoff-check:
-	@$(call handoff_check,$(HANDOFF)/sdc,$(HANDOFF_WORK)/check)
+	@$(call handoff_check,$(call HANDOFF_SDC,$(HANDOFF)/sdc),$(HANDOFF_WORK)/check)
 
 # A hand-off SDC with one port name that matches nothing must fail the check.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 handoff-check-bad:
-	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/sdc
-	@cp $(HANDOFF)/sdc/*.sdc $(HANDOFF_BAD)/sdc/
-	@sed -i 's/get_ports disp_credit\]/get_ports disp_credits]/' $(HANDOFF_BAD)/sdc/pmsc_slice_func.sdc
-	@grep -q disp_credits $(HANDOFF_BAD)/sdc/pmsc_slice_func.sdc
-	@if $(call handoff_check,$(HANDOFF_BAD)/sdc,$(HANDOFF_BAD)/check) > $(HANDOFF_BAD)/check.log 2>&1; \
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@sed 's/get_ports disp_credit\]/get_ports disp_credits]/' $(HANDOFF)/sdc/pmsc_slice_func.sdc > $(HANDOFF_BAD)/pmsc_slice_func.sdc
+	@grep -q 'disp_credits' $(HANDOFF_BAD)/pmsc_slice_func.sdc
+	@if $(call handoff_check,$(HANDOFF_BAD)/pmsc_slice_func.sdc,$(HANDOFF_BAD)/check) > $(HANDOFF_BAD)/check.log 2>&1; \
 	then cat $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: the bad SDC passed"; exit 1; \
-	else grep -E 'FAIL|Warning' $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: failed as it must"; fi
+	else cat $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: failed as it must"; fi
 
 # the slice's timing models against the flat timing of its final layout, on the port paths
 handoff-spread:
