@@ -12,47 +12,208 @@ Every port is timed to one of three clocks, which are asynchronous to each other
 Clock  Function            Ports timed to it                                   Scan shift
 =====  ==================  ==================================================  ==========================
 clk    850 MHz             req_*, cmd_*, swap_*, scan_in, scan_out             100 MHz, same edge as hclk
-hclk   400 MHz             ahb_*                                               100 MHz, same edge as clk
+hclk   400 MHz             ahb_*, hresetn                                      100 MHz, same edge as clk
 tck    50 MHz              tms, tdi, tdo                                       50 MHz
 =====  ==================  ==================================================  ==========================
 
-The input and output delays that the unit was closed against are the specification's port budgets (see its section Targets). test_mode and scan_en are static within a mode, and scan_en is not timed at speed.
+test_mode and scan_en are static within a mode, and scan_en is not timed at speed. You must treat the three clocks as asynchronous in the SoC's constraints, because the unit synchronizes every signal that passes between them.
 
-Resets at the boundary
-----------------------
+Port budgets
+~~~~~~~~~~~~
 
-========  =====  =======================================================================================
-Reset     Clock  What you must provide
-========  =====  =======================================================================================
-rst_n     clk    Low for at least four clk cycles with clk running, because it is synchronized by two flops and the core flops reset synchronously. Assertion may be asynchronous.
-hresetn   hclk   Released synchronously to hclk, as AMBA requires. The AHB port then takes a transfer in its first hclk cycle.
-trst_n    tck    Asynchronous, as IEEE 1149.1 allows. You can also reset the TAP with five tck cycles of tms high.
-========  =====  =======================================================================================
+The unit was closed against these budgets, which are the delays outside the unit. Each counts from the mean arrival of the port's clock at the unit's own registers, so you meet them by clocking your flops at the port's boundary with the same insertion delay as the unit's registers.
 
-What each reset alone does is given in the interface document, section Resets. req_ready stays low from rst_n until the post-reset clear ends (about 260 cycles), so you need no other handshake before the first request. In test_mode, rst_n reaches the core flops directly from its port, so you must hold it high during shift and capture.
+============================================  =====  ========  =========  =========
+Ports                                         Clock  Input     Output     Hold
+============================================  =====  ========  =========  =========
+req_valid, req_header                         clk    530 ps                0 ps
+req_ready                                     clk              530 ps     0 ps
+cmd_*_valid, cmd_*_data                       clk              470 ps     0 ps
+cmd_*_credit                                  clk    470 ps               0 ps
+swap_* in and out                             clk    590 ps    590 ps     0 ps
+ahb_*, hresetn                                hclk   1,250 ps  1,250 ps   0 ps
+tms, tdi, tdo                                 tck    8 ns      8 ns       0 ps
+scan_in, scan_out                             clk    40%       40%        0 ps
+============================================  =====  ========  =========  =========
+
+The hold column is the least delay outside the unit, with the same reference. The scan ports take 40% of the clock period, 470 ps at speed and 4 ns in shift. rst_n and trst_n are asynchronous and have no hold check: each must reach every register within 1,176 ps of its pin.
+
+Resets
+------
+
+Each clock domain takes its reset through a two-flop reset synchronizer (``pmsc_reset_sync``), except where the table says otherwise. Every reset can be asserted alone.
+
+==========  ========  ========================================================================================
+Domain      Reset     What resets it and what you must provide
+==========  ========  ========================================================================================
+clk, top    rst_n     rst_n through its synchronizer. Hold rst_n low for at least four clk cycles with clk running. Assertion may be asynchronous. Core flops reset synchronously.
+clk, slice  rst_n     The same synchronized core reset, which the top sends to each slice's rst_n port. The slice port has 600 ps of the cycle outside it.
+clk, AHB    hresetn   The core ends of the AHB crossings take rst_n and hresetn together through a synchronizer of their own.
+clk, TAP    trst_n    The core ends of the TAP crossings take rst_n and trst_n together through a synchronizer of their own.
+hclk        hresetn   hresetn reaches the register file directly, so you must release it on an hclk edge, as AMBA requires. rst_n also resets the register file through a synchronizer on hclk.
+tck         trst_n    The TAP resets asynchronously on trst_n or on rst_n, as IEEE 1149.1 allows. Its release from rst_n waits for a synchronizer on tck. You can also reset the TAP with five tck cycles of tms high.
+==========  ========  ========================================================================================
+
+What each reset alone does is given in the interface document, section Resets. req_ready stays low from rst_n until the post-reset clear ends (about 260 cycles), so you need no other handshake before the first request. In test_mode every synchronizer is bypassed and each reset reaches its flops directly from its port, so you must hold rst_n, hresetn and trst_n high during shift and capture.
+
+Clock crossings
+---------------
+
+Every crossing is inside the unit, and none needs a constraint from you. The hand-off constraints bound each crossing path to one core cycle (1,176 ps, ignoring clock latency) and drop its hold check.
+
+===============  ============================================================  ==========================================
+Direction        Signals                                                       Scheme
+===============  ============================================================  ==========================================
+clk to hclk      CORE_READY, the sweep busy level, the MBIST-ran level          two-flop synchronizer (``pmsc_sync``)
+clk to hclk      sweep done                                                    toggle into a two-flop synchronizer
+hclk to clk      mode commands (15 bits), configuration (45 bits)              held word with a request and acknowledge
+                                                                               toggle (``pmsc_hold_cross``)
+clk to hclk      event counters (97 bits)                                      held word with a request and acknowledge
+                                                                               toggle, copied again and again
+tck to clk       MBIST request and its pattern bit                             toggle into a synchronizer, the pattern
+                                                                               bit held with it
+clk to tck       MBIST status (21 bits)                                        held for 512 core cycles, captured on its
+                                                                               synchronized toggle
+===============  ============================================================  ==========================================
 
 Memory controllers
 ------------------
 
 The unit relies on the memory controllers for data order, and they must be built to the interface document, section Controller integration rules. In short, each controller serves one port's commands in issue order, returns the beats of one tag in order, returns a credit only after a command has left its input queue, and resets its port logic with rst_n. The fast controller clears the whole metadata area after every rst_n before it serves the next command, and this clear is what makes every group read as identity, flat and clean after a core reset.
 
+Power, IR drop and bumps
+------------------------
+
+The IR limit of 3% per rail at 1.25 times the peak workload is 2.4% at the peak workload. It is shared between the levels: the top may drop 1.9% from the bumps to each slice's supply pins, and the slice 0.5% from its pins to its cells, because the drops add. The top's IR analysis takes each slice's power from that slice's own sign-off run.
+
+Every power figure below includes the SRAMs at the requirements' figures (1.2 mW for each way macro, 3.5 mW for the mode table and 2.8 mW for each staging macro, each active in every cycle), so all of them, and the IR drops that rest on them, are estimates.
+
+The figures that depend on the final layout are gathered here, each with the run that gave it. Update this table when the floorplan changes. The hand-off build of commit 403b678, which these notes quote, is a layout of the RTL before its freeze at commit 85f009b, so its figures must be taken again on a build of the frozen RTL.
+
+================================================  ======================  ================================
+Figure                                            Value                   Source
+================================================  ======================  ================================
+die of pmsc_top                                   300.780 x 197.910 um    run release-1 and the hand-off
+                                                                          build of commit 403b678
+keep-out, lower left to upper right               (108.124, 77.340) to    hand-off build of commit 403b678
+                                                  (148.124, 117.340) um
+power of one slice, TT, peak workload (estimate)  21.6 mW                 run release-1
+power of pmsc_top with its slices, TT (estimate)  109.1 mW                run release-1
+IR drop of the slice, VDD / VSS (estimate)        0.073% / 0.091%         run release-1
+IR drop of the top, VDD / VSS (estimate)          1.82% / 1.69%           run top-7, IR check alone
+IR drop of the top, VDD / VSS (estimate)          2.66% / 2.95%, over     run release-1, earlier mesh
+                                                  the 1.9% share
+================================================  ======================  ================================
+
+The bumps stand on a 50 um grid whose first bump is at (25, 25) um from the lower left corner of the outline, over the whole die, the keep-out included. A bump is VDD where its row and column numbers add up to an even number, and VSS elsewhere. The outline above holds 24 bumps, 12 on each rail:
+
+========  =====  =====  =====  =====  =====  =====
+Row (y)   x=25   x=75   x=125  x=175  x=225  x=275
+========  =====  =====  =====  =====  =====  =====
+y=175     VSS    VDD    VSS    VDD    VSS    VDD
+y=125     VDD    VSS    VDD    VSS    VDD    VSS
+y=75      VSS    VDD    VSS    VDD    VSS    VDD
+y=25      VDD    VSS    VDD    VSS    VDD    VSS
+========  =====  =====  =====  =====  =====  =====
+
+Each bump lands on the M9 strap of its own net. The M8 and M9 mesh repeats a VDD and VSS pair every 10 um, at 2.0 um wide, with the VDD strap 3 um below or west of a bump line and the VSS strap 2 um above or east of it.
+
+Keep-out
+--------
+
+The keep-out is the 40 x 40 um square between the four slices, made of their notches and the channel cross. The unit places no cell there, no tap, fill or decap, and draws no shape on M1 to M7. Only the M8 and M9 mesh crosses it, and the bump grid continues over it. The keep-out is reserved for the SoC's thermal sensor and process monitor. In the routed top of the hand-off build of commit 403b678, no instance and no wire below M8 stands in it. The slices' notches, which are part of it, were not checked in the GDS.
+
+Note that the abstract does not show the keep-out. It blocks every layer over the whole outline, the keep-out included, so a placer or router of the SoC sees the square as occupied. To place a cell in the keep-out you need an abstract with the square opened on the layers that cell uses, and a route to it, since every layer up to M7 is blocked around the square and M8 and M9 carry the mesh. Neither is delivered yet.
+
+Crosstalk
+---------
+
+Crosstalk is not checked. The top's router no longer buffers the long nets over the slices against crosstalk, and no check of the project or of sign-off judges coupling. The hand-off SPEF files hold the extracted coupling capacitance, but every timing of the project reads it as capacitance to ground, and no noise or crosstalk delay analysis has been run on either level.
+
 Hand-off views
 --------------
 
-Each level is delivered with these views, built from the signed-off database.
+``make handoff`` writes the views of both levels into ``build/handoff``, from the final layouts (``6_final`` of the slice and ``7_eco`` of the top), and ends with a manifest that holds a SHA-256 checksum for every file. You can verify a copy with ``sha256sum -c MANIFEST.sha256`` in the folder.
 
-=======================  ==============================================================
-View                     Content
-=======================  ==============================================================
-GDS                      layout of pmsc_top with the slices and macros merged
-LEF                      abstract of pmsc_top with pins, keep-out and routing blockages
-Liberty                  timing model of pmsc_top at SS and FF
-netlist                  gate-level Verilog of pmsc_top and pmsc_slice, scan inserted
-SPEF                     extracted parasitics of each level
-SDC                      one file per mode: func, shift, capture, mbist and jtag
-=======================  ==============================================================
+========================================  ==================================================================
+File                                      Content
+========================================  ==================================================================
+``gds/pmsc_top.gds``                      layout of the top, with the slices and the cells merged in
+``gds/pmsc_slice.gds``                    layout of the slice, with the cells merged in
+``views/pmsc_top.lef``                    abstract of the top, pins and obstructions over the whole outline
+``views/pmsc_slice.lef``                  abstract of the slice
+``views/LEVEL_slow.lib``                  timing model at SS, 0.63 V, 100 C
+``views/LEVEL_typical.lib``               timing model at TT
+``views/LEVEL_fast.lib``                  timing model at FF
+``netlist/LEVEL.v``                       final netlist without physical-only cells, for timing and simulation
+``netlist/LEVEL_physical.v``              final netlist with taps, fill and decap, for LVS
+``spef/LEVEL_CORNER.spef``                parasitics of the final routing, one file for each corner
+``sdc/pmsc_top_MODE.sdc``                 constraints of the top in func, shift, capture, mbist and jtag
+``sdc/pmsc_slice_MODE.sdc``               constraints of the slice in func, shift, capture and mbist
+``test/scan_chains.json``, ``.rst``       order of every flop and lockup latch of the eight block chains
+``test/mbist_sequence.rst``               the MBIST sequence through the TAP
+``MANIFEST.sha256``                       checksum of every file above
+========================================  ==================================================================
 
-Note that the LEF keeps M1 to M7 blocked over the 40 x 40 um keep-out, where the SoC places its thermal sensor and process monitor. Bumps continue over it on the 50 um grid.
+LEVEL is ``pmsc_top`` or ``pmsc_slice``. The top's GDS holds the slices' own layout, and its netlist instantiates ``pmsc_slice``, so you read the slice's netlist or timing model beside it. The SRAM macros are empty cells in both GDS files, because the kit has no layout of them, so you must merge the SRAMs' own layout before DRC and LVS.
+
+The kit has one set of extraction rules, so the three SPEF files of a level hold the same parasitics under each corner's name.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written in a session of its own, with only its corner's libraries loaded, from the level's views SDC. That SDC has no driving cells, because the model would add the driver's delay to every arc from a clock pin, and it leaves test_mode and scan_en free, so that the model has their arcs. Load the model of each corner in that corner only.
+
+The setup and hold arcs of a model hold the unit's on-chip variation (5% on cells and wires, 10% on the SRAMs). Its clock-to-output arcs do not, so you must give the instance a cell derate of 0.95 early and 1.05 late, as the unit's own SDCs do for the slices.
+
+``make handoff-spread`` compares the slice's models with the flat timing of its final layout on every port path, with no driving cells, 10 fF on each output and the views' derates on the flat netlist. For the layout of the hand-off build of commit 403b678, the model less the flat timing spread as follows (262 inputs, 136 outputs). A positive setup or hold figure means that the model asks more of the port than the layout does.
+
+===========================  ==================  ==================  ==================
+Port path                    Slow, ps            Typical, ps         Fast, ps
+===========================  ==================  ==================  ==================
+input setup                  -0.1 to +5.2        0.0 to +3.6         0.0 to +2.8
+input hold                   -0.3 to +14.6       -0.2 to +10.4       -0.1 to +8.3
+clock-to-output, latest      -24.9 to -17.8      -17.1 to -12.4      -12.6 to -9.2
+clock-to-output, earliest    +16.7 to +20.9      +11.5 to +14.4      +8.6 to +10.8
+with the 5% cell derate:
+clock-to-output, latest      -0.1 to +0.6        -0.3 to +0.3        -0.2 to +0.4
+clock-to-output, earliest    -0.4 to 0.0         -0.3 to 0.0         -0.3 to +0.1
+===========================  ==================  ==================  ==================
+
+The widest setup figure is at test_mode and the widest hold figures at meta_data and cfg_threshold, all on the safe side. Once the cell derate is given, the model is nowhere more than 0.4 ps optimistic.
+
+Constraints
+~~~~~~~~~~~
+
+Each hand-off SDC reads on its own. It sources no file, and its port delays are plain numbers against the clock edge at the port. The unit's own SDCs express each budget against the clock arrival at the register nearest the mean arrival of the clock tree, at each corner. A plain number can hold one corner's arrival only, so each delay is the budget moved by the arrival at the corner that binds it:
+
+========================  ====================================================
+Delay                     Value
+========================  ====================================================
+input, -max               budget + late arrival at the slow corner
+input, -min               budget + early arrival at the fast corner
+output, -max              budget - early arrival at the slow corner
+output, -min              budget - late arrival at the fast corner
+========================  ====================================================
+
+The arrivals of each build are written at the head of every file. Setup at the slow corner and hold at the fast corner are therefore timed as the unit was closed. The file is pessimistic for input setup and hold at the other corners, and optimistic for output setup at the fast corner and output hold at the slow one, by the difference of the clock's arrival between the corners (100 to 125 ps on clk at the top). The asynchronous resets keep their own bounds, which do not depend on the arrival.
+
+Every hand-off SDC is read in a fresh session of OpenROAD's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. ``make handoff-check-bad`` shows it failing on a port name that matches nothing. For the hand-off build of commit 403b678, every file read cleanly, and the timer gave these worst slacks with them:
+
+========================================  ==============================  =========================
+Files                                     Setup, slow, ps                 Hold, fast, ps
+========================================  ==============================  =========================
+pmsc_slice, func, capture and mbist       +52.8                           +11.1
+pmsc_slice, shift                         +5,696.8                        +11.1
+pmsc_top, func, capture, mbist and jtag   clk 0.0, hclk +555.0,           clk +15.3, hclk +13.0,
+                                          tck +1,553.6                    tck +18.4
+pmsc_top, shift                           clk +4,409.5,                   clk +15.3, hclk +13.0,
+                                          hclk +4,847.0, tck +1,553.6     tck +18.4
+========================================  ==============================  =========================
+
+The 0.0 ps at the top is a lockup latch behind ``u_slice2/scan_out[4]``, which borrows 2.5 ps of its open phase and meets its check. In func the worst flop endpoint has +28.3 ps.
+
+Every timing figure of a path through a way, the mode table or a staging macro rests on the SRAMs' typical-only views with their doubled derate, in the models, the SDCs and these notes alike, and is an estimate.
 
 Scan chains
 -----------
