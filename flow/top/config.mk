@@ -43,8 +43,8 @@ export TOP_GROWTH         = 1.20
 export TOP_CHANNEL        = 10
 export TOP_KEEPOUT        = 40
 export TOP_COLUMN_GAP     = 10.56
-export TOP_NORTH_STRIP    = 11
-export TOP_SOUTH_STRIP    = 8
+export TOP_NORTH_STRIP    = 8.1
+export TOP_SOUTH_STRIP    = 6.48
 export PRE_FLOORPLAN_TCL  = $(TOP_DIR)/die_size.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
 
