@@ -6,7 +6,7 @@ include tools/tools.mk
 include tests/tests.mk
 include scripts/checks.mk
 
-.PHONY: all synth slice-floorplan slice-place slice slice-views slice-views-placed slice-picture ci-slice clean-slice FORCE
+.PHONY: all synth slice-floorplan slice-place slice slice-views slice-views-placed slice-picture slice-routed-picture ci-slice clean-slice FORCE
 .DELETE_ON_ERROR:
 
 all: synth slice slice-views slice-picture
@@ -155,6 +155,13 @@ slice-picture: $(BUILD)/slice_placed.png
 $(BUILD)/slice_placed.png: $(SLICE_PLACED)
 	PICTURE_LEFS='$(SLICE_LEFS)' PICTURE_DEF=$(SLICE_RESULTS)/3_place.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/slice/picture.log 2>&1
+	@test -s $@ && echo "picture: $@"
+
+# picture of the routed slice
+slice-routed-picture: $(BUILD)/slice/slice_routed.png
+$(BUILD)/slice/slice_routed.png: $(SLICE_ROUTED)
+	PICTURE_LEFS='$(SLICE_LEFS)' PICTURE_DEF=$(SLICE_RESULTS)/6_final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/slice/picture_routed.log 2>&1
 	@test -s $@ && echo "picture: $@"
 
 # The CI check fails on an unconstrained endpoint, a constraint that matches nothing, an

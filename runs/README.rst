@@ -171,3 +171,113 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - M4.W.3 and M4.S.2: none in the scan of all four copies (release-1: 3,419 per copy)
      - 
      - `top DRC on M4 <top_drc_m4.rst>`_
+   * - slice-4
+     - 85f009b (commit 14faeaa)
+     - slice
+     - routed, GDS, at the nearest row count: die 122.04 x 81.00 um
+     - +18.7 (flow)
+     - 0
+     - +11.1
+     - 0
+     - 0 (router)
+     - 54.2% utilization
+     - `outlines <top_outline.rst>`_
+   * - top-att-A
+     - 85f009b (commit 14faeaa)
+     - top
+     - global route, strips 5.94 / 4.59 um on M2 to M7, 4 threads
+     - +40.8 at the tree
+     - 
+     - +10.0
+     - 12,064 tracks, failed
+     - 
+     - 51.8% at the tree
+     - `outlines <top_outline.rst>`_
+   * - top-att-B
+     - 85f009b (commit 14faeaa)
+     - top
+     - global route, strips 5.94 / 4.59 um with M8 open to signals, 4 threads
+     - +40.3
+     - 0
+     - +10.0
+     - 153 tracks, all with free tracks
+     - 
+     - 51.9%
+     - `outlines <top_outline.rst>`_
+   * - top-att-C
+     - 85f009b (commit 14faeaa)
+     - top
+     - global route, strips 3.24 / 3.24 um with M8 open, 4 threads
+     - +54.1 at the tree
+     - 
+     - +10.1
+     - 4,100 tracks, failed
+     - 
+     - 56.3% at the tree
+     - `outlines <top_outline.rst>`_
+   * - top-8
+     - 85f009b (commit f1bf747)
+     - top
+     - routed, ECO, GDS with B's settings at 8 threads; not used, since M8 is kept for power
+     - +52.0 (flow, ECO)
+     - 0
+     - +12.9
+     - 235 tracks, all with free tracks
+     - 26 router markers on M8, none after the ECO's reroute
+     - 51.9%
+     - `outlines <top_outline.rst>`_
+   * - top-att-D
+     - 85f009b (commit 90f83f9)
+     - top
+     - global route, strips 9.45 / 7.02 um on M2 to M7, 4 threads
+     - -207.1
+     - 
+     - +11.2
+     - 1,536 tracks, all with free tracks
+     - 
+     - 46.5%
+     - `outlines <top_outline.rst>`_
+   * - top-att-E
+     - 85f009b (commit 90f83f9)
+     - top
+     - routed, ECO, strips 8.1 / 6.48 um on M2 to M7, 4 threads
+     - 0.0 (flow, ECO; a lockup latch borrows)
+     - 0
+     - +11.6
+     - 1,940 tracks, all with free tracks
+     - 0 (router)
+     - 48.0%
+     - `outlines <top_outline.rst>`_
+   * - slice-5
+     - 85f009b (commit a066c79)
+     - slice
+     - routed, GDS, with the way macros' vias redrawn; whole sign-off run
+     - +34.2 (flow)
+     - 0
+     - +9.9
+     - 0
+     - 0 (router)
+     - 54.4% utilization
+     - `outlines <top_outline.rst>`_
+   * - top-9
+     - 85f009b (commit 90f83f9)
+     - top
+     - routed, ECO, GDS, strips 11.07 / 8.10 um on slice-5, 8 threads
+     - +54.9 (flow, ECO)
+     - 0
+     - +10.5
+     - 1,021 tracks, all with free tracks
+     - 0 (router)
+     - 44.2%
+     - `outlines <top_outline.rst>`_
+   * - top-10
+     - 85f009b (commit 7e079f2)
+     - top
+     - routed, ECO, GDS, strips 8.1 / 6.48 um on slice-5, 8 threads
+     - +9.9 (flow, ECO)
+     - 0
+     - +10.9
+     - 2,752 tracks, all with free tracks
+     - 0 (router)
+     - 48.6% utilization, 56,847 um2 die
+     - `outlines <top_outline.rst>`_
