@@ -1,13 +1,19 @@
 # Slice repair after the clock tree
 
-# hang each way macro on the leaf net of the register nearest its clock pin
+# Hang each way macro on the leaf net of the register nearest its clock pin, one macro to a
+# leaf. Two facing macros on one leaf put 50 fF of clock pins on it, which broke the clock slew
+# limit at the typical corner.
 set block [ord::get_db_block]
+set taken {}
 foreach pin $::way_clock_pins {
   lassign [$pin getAvgXY] found x y
   set best ""
   foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[[$clock_pin getNet] getName] in $taken} {
       continue
     }
     set box [$inst getBBox]
@@ -18,6 +24,7 @@ foreach pin $::way_clock_pins {
     }
   }
   $pin connect $leaf
+  lappend taken [$leaf getName]
   puts "post_cts: [[$pin getInst] getName]/clk on [$leaf getName]"
 }
 
