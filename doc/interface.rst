@@ -282,7 +282,7 @@ Where requests meet on one address or resource, the outcome is as follows.
    * - mode commands
      - one at a time; a write to MODE_CMD while a sweep is busy gets an ERROR response
 
-A hit leaves as a command 8 cycles after the ingress register (cycle 0), and never later than cycle 10, when its group has no move or fetch pending, its port has a credit, and no older request of its slice is still waiting in the queue for its lookup (an older request that has just been woken by a returned fetch or a finished move is looked up first).
+A hit leaves as a command 8 cycles after the ingress register (cycle 0), and no later than cycle 10 unless one of the causes in the Pandeiro-MSC specification, section Hit latency, applies to it. The same document gives how hits and move or fetch commands share the command ports of a slice (section Sharing the command ports) and the victim order of the remap cache (section Victim order).
 
 Mode table
 ----------

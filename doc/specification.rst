@@ -36,7 +36,7 @@ command ports, MBIST engine      slice  credit-based fast and slow ports, and Ma
 Pipeline of a remap hit
 -----------------------
 
-Cycle 0 is the ingress register, and every cycle ends in a register. A hit leaves in cycle 8, within the limit of 10 cycles, and the testbench checks that bound on every hit.
+Cycle 0 is the ingress register, and every cycle ends in a register. A hit leaves in cycle 8, within the limit of 10 cycles. The cases in which it may leave later are listed under Hit latency below, and the testbench judges every hit against them.
 
 The budget below is for the slow corner (SS, 0.63 V, 100 C). The period is 1,176 ps, setup uncertainty takes 35 ps, and every path delay is raised by a 5% derate. A flop's clock-to-output is about 90 ps and its setup about 25 ps (DFFHQNx1, RVT, at 20 ps slew). A macro's clock-to-output is 240 ps, which is the 218 ps of its typical-only view with a 10% derate, and its inputs need 50 ps of setup. The budget left for logic and wire is therefore (1,176 − 35 − setup − 1.05 × launch) / 1.05, or 973 ps between flops. All macro figures rest on the typical-only views and are estimates.
 
@@ -60,6 +60,53 @@ The way hit of cycle 6 is the tightest cycle. The compare needs an XNOR and a th
 The longest dispatch route in cycle 3 goes from the north strip around the keep-out to the input register of slice 2, about 500 um through the east column. The route must therefore stay below about 1.9 ps per um with repeaters. The commands of slices 0 and 1 leave from the north edges of those slices and reach the south pins on M7 over slices 2 and 3 (about 175 um), within the 549 ps left after the output delay.
 
 The staging write data (swap_*_wr_data) leaves from a register placed after the macro. A path straight from the macro output to the pin would leave under 300 ps for the route after the 590 ps output delay.
+
+Hit latency
+~~~~~~~~~~~
+
+A hit is a legal request whose group's entry is held in the remap cache of its slice. Its command leaves in cycle 8, and no later than cycle 10, unless one of the causes below applies to it. Each cause delays the hit only by the cycles it lasts, and a testbench can decide each one from the hit's own window, from its ingress register to its command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - What the slice does
+     - Seen at the ports
+   * - no credit on its port
+     - in cycle 8 the request finds its port without a credit, goes back to the queue and rests there, taking no lookup slot, until the port has a credit
+     - the port is down to one free credit or none in the window
+   * - older request of its group
+     - requests of one group are looked up in ingress order, and a request that goes back in cycle 8 sends every younger request of its group in cycles 4 to 7 back with it
+     - an older request of its group leaves in or after the hit's cycle 8
+   * - META_WR of its group
+     - the first write to a clean copy sends its META_WR in cycle 8 and takes one more pass, and a sweep item of the group writes its entry through
+     - a META_WR of its group leaves in the window
+   * - move of its group
+     - a request of a group with a move in flight waits from the cycle 8 of the request that starts the move until the move's entry is installed
+     - a segment command of its group leaves within 16 cycles before the window or in it
+   * - fetch of its metadata line
+     - the entry is fetched again (after a double-bit error) or installed while the request is in cycles 4 to 7
+     - a META_RD of its metadata line leaves within 16 cycles before the window or in it
+   * - lookup slots of its slice
+     - the slice issues one lookup per cycle in cycle 4, to the oldest ready request, and issue is held in a cycle in which a move or fetch command is starved (see below), a fetch or move install waits for write buffer room, or the write buffer is full
+     - the hit's delay beyond cycle 8 is at most 2 plus the count of these events in its window: older requests of its slice that leave in or after its cycle 8, other commands of its slice (each may have held issue for one cycle), fetch returns of its slice (counted twice, for the install's hold and the woken request's lookup), and cycles in which the other port of its slice is short of credits (which wakes resting requests)
+   * - sweep items of a mode change
+     - a sweep item takes a dispatch cycle and one or two lookup slots, and a sweep item of a group already in its target mode leaves no command
+     - a mode change is in progress in the window
+
+The first five causes concern the hit's own group, port or line. The lookup slots make the hit wait behind older requests of its slice. Under saturated ingress into one slice every held cycle adds one request to the queue, which the ingress does not drain, so hits then leave later by the length of that backlog. The frozen RTL behaves so, and the probe traffic at the end of ``+test=moves`` has hits up to cycle 21 behind such a backlog.
+
+Sharing the command ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has one fast and one slow command port, and each port takes one command per cycle. Requests in cycle 8 (RD, WR, ERR, and the META_WR of a first write to a clean copy) always win the port. Move commands (SEG_RD, SEG_WR and a move's META_WR) and fetch commands (META_RD) take a cycle in which the pipeline sends nothing on that port and the port has a credit. On the fast port a move command goes before a fetch command.
+
+A move or fetch command that has lost the port to the pipeline in three cycles holds lookup issue of its slice for one cycle, if its port has a credit. The cycle 8 slot of that held cycle, four cycles later, is then empty on both ports, and the command takes it. A port asks for no second hold while that slot travels. Both ports have this limit of three lost cycles. A move or fetch command with credits therefore leaves at most eight cycles after it becomes valid. The slow SEG_RD of a swap becomes valid when its fast SEG_RD is granted, so it leaves at most eight cycles after the fast SEG_RD while the slow port has credits. A request that rests for a credit is woken only by a credit of its own port, and a request that goes back for another reason does not rest.
+
+Victim order
+~~~~~~~~~~~~
+
+A fetch takes an invalid way of the set first, the lowest one first. When all four ways are valid, it takes the way of the slice's victim turn, or the next way after it that no fill or move holds. The turn is one register per slice, not per set. It moves to the way after the victim of every fetch, and starts at way 0 after rst_n and after MBIST.
 
 Queue depth
 ~~~~~~~~~~~
