@@ -160,3 +160,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not run
      - 
      - `release run 1 <release_1.rst>`_
+   * - hit-rule-1
+     - 85f009b
+     - top
+     - testbench in Verilator, twelve runs, with the hit latency rule judged hit by hit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `hit latency rule <hit_latency_rule.rst>`_
