@@ -171,3 +171,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 
      - `hit latency rule <hit_latency_rule.rst>`_
+   * - hit-rule-2
+     - 85f009b
+     - top
+     - sign-off bench check, 17 of 17 items passed, with installs' woken requests in the lookup evidence
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `hit latency rule <hit_latency_rule.rst>`_

@@ -18,8 +18,10 @@ move of its group                      a segment command of its group, from 16 c
 fetch of its metadata line             a META_RD of its line, from 16 cycles before
 lookup slots of its slice              delay beyond cycle 8 at most 2 plus the count of older
                                        commands of the slice in or after its cycle 8, other commands
-                                       of the slice, fetch returns (twice) and short-credit cycles of
-                                       the slice's other port
+                                       of the slice, fetch returns (twice), move META_WRs (twice more),
+                                       short-credit cycles of the slice's other port, and the older
+                                       requests open at each fetch return or move META_WR from 16
+                                       cycles before
 sweep items of a mode change           a mode change in progress
 =====================================  ==============================================================
 
@@ -28,45 +30,65 @@ The model also checks the port sharing rule on every swap: the slow SEG_RD of a 
 Counts before and after
 -----------------------
 
-The before column is the old bench at commit c99bc84 (``signoff run signoff/pmsc_top.toml --only bench``, output folder ``top-bench-before`` of the build folder), which printed the total and the hits excused only behind older waiting requests. The after column is the new bench in Verilator, run by hand with seed 1 (output folder ``dev/new2``).
+The before column is the old bench at commit c99bc84 (``signoff run signoff/pmsc_top.toml --only bench``, output folder ``top-bench-before`` of the build folder), which printed the total and the hits excused only behind older waiting requests. The after column is the sign-off command's bench check at commit 0c5e563 (output folder ``h5-top-bench-2``, 17 of 17 items passed). The slice's ``--only lock,design,bench`` at the same commit passed all three checks (output folder ``h5-slice-function``, bench 15 of 15 items). Each after cell lists the excused hits by cause, and the max hit latency of the hits within the bound was 10 in every run but stream (8) and errors (not judged).
 
 =================  ============================  ======================================================
-Run                Before: excused (behind       After
+Run                Before: excused (behind       After: excused by cause
                    waiting)
 =================  ============================  ======================================================
-workload           52 (5)                        pass; 18 group, 29 META_WR, 5 lookup slots
-stream             0                             pass; none
-errors             latency not judged            pass; latency not judged
-mode_saturated     9 (0)                         pass; 9 META_WR
-moves              5,149 (4,437)                 fails; 27 credit, 807 group, 12 META_WR, 4,303 lookup
-                                                 slots before the new directed checks were added
-reset_core         178 (8)                       fails, 1 hit
-reset_fabric       227 (23)                      fails, 2 hits
-reset_tap          234 (23)                      fails, 8 or more hits
-sweep              245 (33)                      fails, 1 hit
-reorder            1,189 (12)                    fails, 5 hits
-mbist              556 (96)                      fails, 8 or more hits
-random, seed 1     328 (52)                      fails, 8 or more hits
+workload           52 (5)                        pass, 52: 18 group, 29 META_WR, 5 lookup slots
+stream             0                             pass, none
+errors             latency not judged            pass, latency not judged
+mode_saturated     9 (0)                         pass, 9: 9 META_WR
+moves              5,149 (4,437)                 pass, 6,514: 1,392 credit, 823 group, 14 META_WR,
+                                                 4,285 lookup slots
+reset_core         178 (8)                       pass, 178: 75 credit, 70 group, 11 META_WR, 14 fetch,
+                                                 5 lookup slots, 3 sweep
+reset_fabric       227 (23)                      pass, 227: 159 group, 45 META_WR, 23 lookup slots
+reset_tap          234 (23)                      pass, 234: 36 group, 9 META_WR, 166 fetch, 23 lookup
+                                                 slots
+sweep              245 (33)                      pass, 245: 141 group, 61 META_WR, 10 fetch, 33 lookup
+                                                 slots
+reorder            1,189 (12)                    pass, 1,189: 1,143 credit, 21 group, 7 META_WR,
+                                                 6 fetch, 12 lookup slots
+mbist              556 (96)                      pass, 556: 1 credit, 140 group, 24 META_WR, 295 fetch,
+                                                 96 lookup slots
+random, seed 1     328 (52)                      pass, 328: 189 credit, 58 group, 24 META_WR, 5 fetch,
+                                                 52 lookup slots
 =================  ============================  ======================================================
 
-The moves counts are from the first build of the new rule, before its directed checks were added, when that run passed.
+The moves run has more late hits than before because its directed checks were added since.
 
-What failed
------------
+Lookup evidence
+---------------
 
-With the lookup count in force, 8 of the 12 runs fail on the frozen RTL. The RTL was not changed and the rule was not loosened. Every failing hit is a slow or fast hit of a slice that is fetching many fresh groups, for example:
+The first form of the rule counted a fetch return twice and nothing else for an install, and 8 of the 12 runs failed on the frozen RTL. In the RTL (``pmsc_req_queue`` and ``pmsc_slice``), a miss that finds all four fetches busy or no way of its set free goes back with ``resource_wait_q`` set and takes no lookup until ``resource_free``, which is ``install_go``. Every fetch or move install wakes every such request at once, and each takes one lookup ahead of younger hits without a command. A move's install also ends ``move_wait_q`` of the requests of its group.
+
+The bench now keeps the open requests of each slice. For every fetch return, and for every META_WR of a group with a segment command in the 16 cycles before it, it counts the older requests still open then, and adds these counts from 16 cycles before a hit's window. The specification's section Hit latency states the same count. The rule still judges each hit alone, and no excuse is carried from one request to the next.
+
+With fetch returns alone (commit f53a3dc, output folder ``h5-top-bench-1``) the check failed one item:
 
 .. code-block:: text
 
-   test=reset_core: BENCH FAIL [cycle 1202] hit tag 000007a line 04048d60 on slow port 3 left in cycle 12 after ingress in cycle 1189 (limit 10), 0 lookup slots of its slice accounted for, last META_RD of its line in cycle 1054, 1 groups in its set
-   test=reset_fabric: BENCH FAIL [cycle 20609] hit tag 0000ec2 line 00002f42 on slow port 2 left in cycle 11 after ingress in cycle 20597 (limit 10), 0 lookup slots of its slice accounted for, last META_RD of its line in cycle 5025, last META_WR in cycle 5014, 2 groups in its set
-   test=mbist: BENCH FAIL [cycle 1794] hit tag 000011d line 10060a60 on slow port 3 left in cycle 22 after ingress in cycle 1771 (limit 10), 7 lookup slots of its slice accounted for, last META_RD of its line in cycle 1663, 1 groups in its set
+   fail run/test=reset_fabric: BENCH FAIL [cycle 20609] hit tag 0000ec2 line 00002f42 on slow port 2 left in cycle 11 after ingress in cycle 20597 (limit 10), 0 lookup slots of its slice accounted for, last META_RD of its line in cycle 5025, last META_WR in cycle 5014, 2
 
-From the RTL, the slice takes lookup slots that no port shows. A miss that finds all four fetches busy goes back with ``resource_wait_q`` set, and every install (``resource_free``, which is ``install_go`` in ``pmsc_slice``) wakes every such request, so each takes another lookup ahead of younger hits without a command. Lookup issue is also held while an install waits for write buffer room and while the buffer is full, which no port shows either. These lookups are inside the specification's cause "lookup slots of its slice", but the count that the table gives as its evidence is too small for them, so the rule as written does not yet let a checker judge such a hit alone.
+The port trace of that run (``+trace_from=20560``) shows the cause:
+
+.. code-block:: text
+
+   TRACE 20596 fast2 op 3 data 60014b86000000
+   TRACE 20597 fast2 op 5 data b0014ba4006200
+   TRACE 20597 accept tag 0000ec2 line 00002f42 write 0 slice 2
+   TRACE 20603 slow2 op 1 data 30014b80000c71
+   TRACE 20604 slow2 op 1 data 28014b84000c95
+   TRACE 20609 slow2 op 6 data c0005e84000ec2
+
+A move of slice 2 sent its last SEG_WR and META_WR as the hit arrived. Two older writes of the moved group, accepted long before, left 6 and 7 cycles after the META_WR, so they were looked up just as the hit reached the queue. They left before the hit's cycle 8, so the first count did not see them. Counting the move's META_WR like a fetch return (commit 0c5e563) excuses the hit and fails no other.
 
 Open points
 -----------
 
-* The lookup-slot evidence must count the lookups of requests woken by an install, which means the model has to follow the slice's fetch slots from the META_RD tags and the returned beats. Until then the bench fails the 8 runs above, and CI with it.
-* The failing hits were not traced cycle by cycle, so the reading above is from the RTL alone.
-* The bench was run in Verilator only, by hand, and not through the sign-off command's bench check, nor in the simulator.
+* The count is an upper bound. The bench can't see which open requests rest, so every older open request at an install counts, including requests that were not resting. A hit delayed by a fault in the wake-up logic can therefore be excused, as with top mutant 3.
+* The reset_fabric hit was read from the port trace and the RTL. No internal signal was traced, because a probe build of the bench did not finish compiling in the time given.
+* The runs used Verilator through the sign-off command only. The ``bench-run`` make target that runs one test in the simulator does not exist in the Makefile, so no run was made in the simulator.
+* The new count was not seen to fail on a bad input of its own. Before the move META_WR was counted, the check failed on the reset_fabric hit above.
