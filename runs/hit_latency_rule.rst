@@ -91,4 +91,4 @@ Open points
 * The count is an upper bound. The bench can't see which open requests rest, so every older open request at an install counts, including requests that were not resting. A hit delayed by a fault in the wake-up logic can therefore be excused, as with top mutant 3.
 * The reset_fabric hit was read from the port trace and the RTL. No internal signal was traced, because a probe build of the bench did not finish compiling in the time given.
 * The runs used Verilator through the sign-off command only. The ``bench-run`` make target that runs one test in the simulator does not exist in the Makefile, so no run was made in the simulator.
-* The new count was not seen to fail on a bad input of its own. Before the move META_WR was counted, the check failed on the reset_fabric hit above.
+* Before the move META_WR was counted, the check failed on the reset_fabric hit above. With the final count it was seen to fail on slice mutant 21 (record Tests for the surviving mutants, section Slice score after the hit latency rule), but that mutant also stalls a sweep, so no input was found that fails the rule alone.

@@ -74,10 +74,36 @@ Top, control logic: 90 (the turn of the address in slice 1's March C-) and 103 (
 Slice, all modules:
 
 * 2, the victim turn. The specification and the interface document leave the replacement order open, so no test can expect one.
-* 12, a state constant of the miss table. The report does not name the line. Every constant written to the state array but the default branch's would stop a fetch that the existing runs use (the double-error refetch of test=errors included), so it is most likely the default branch, which no reachable state takes. This was reasoned from the RTL and not proved.
+* 12, a state constant of the miss table. The report does not name the line. It was first read as the default branch, which no reachable state takes, but that reading was wrong: it is the reset value of fetch 0's state, which is reachable. The later check that a group fetched through fetch 0 is fetched again after rst_n catches it (see Slice score after the hit latency rule).
 * 13, the move's dirty bit held as 1 after its capture. From the RTL, the plan reads the captured value, so the move's commands stay right, and the wrong bit reaches an installed entry only when the install waits for the write port. The new check of a clean fill, which runs in a quiet slice, did not fail on it.
 * 14, the move mark of queue entry 2. It needs a younger request of the moving group in exactly that entry when the move starts. That request then leaves while the move is out, and data is lost only if it passes the move's segment reads. No check written here places a request there.
 * 1, 30 and 31, the issue_older row of entry 22 and the port-credit rests of replayed entries, and 23, the slow port's starvation limit. Each changes only when a request or a move command gets a cycle, and no bound in the documents is reached by these delays.
+
+Slice score after the hit latency rule
+--------------------------------------
+
+The slice's mutant check was run again at commit a9c5861, with the bench that judges every late hit by its own cause and counts the lookups that installs wake (``signoff run signoff/pmsc_slice.toml --only mutants -j 4``, output folder ``h5-slice-mutants`` of the build folder, 584 s). The RTL and the draw were not changed.
+
+==============================  ============================  ==========================
+Draw                            Before (slice-mutants-after)  After (h5-slice-mutants)
+==============================  ============================  ==========================
+slice, all modules (bar 26)     22 of 30                      27 of 30
+slice, control logic (bar 14)   15 of 20                      14 of 20
+==============================  ============================  ==========================
+
+.. code-block:: text
+
+   all:     90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+   control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+   pending/*: nothing fails under the pending row pmsc_slice:mutants: remove the row
+
+Both draws pass their bars. The check as a whole fails only because its pending row is still in place. Of the earlier survivors, 2 (victim turn), 13 (move dirty bit), 23 (slow starvation limit) and 31 (port-credit rest) are now caught by test=moves or test=errors, and 12 (fetch 0's reset state) by test=reset_core. The survivors of the all draw are 1 (issue_older row 22), 14 (bit 2 of same_q) and 30 (slow_wait_q of a replayed entry), which all change only which request gets a cycle. The control draw's survivors are 90 and 106 (write buffer way compares of the bypass and the drain), 91 (dirty_set without the hit term), 93 (c7_victim_locked's way compare), 98 (credit rests cleared at issue) and 105 (the move's read order). They were not studied further. The control draw has one catch fewer than the previous after column, which was not traced.
+
+The hit latency rule was seen to fail on mutant 21 (a check bit of the SECDED decode), whose run also stalls a sweep:
+
+.. code-block:: text
+
+   BENCH FAIL [cycle 2546] hit tag 0000203 line 0c013041 on slow port 2 left in cycle 13 after ingress in cycle 2532 (limit 10), 1 lookup slots of its slice accounted for, last META_RD of its line in cycle 2428, 1 groups in its set
 
 Notes
 -----
