@@ -281,3 +281,25 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0 (router)
      - 48.6% utilization, 56,847 um2 die
      - `outlines <top_outline.rst>`_
+   * - hit-rule-1
+     - 85f009b
+     - top
+     - testbench in Verilator, twelve runs, with the hit latency rule judged hit by hit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `hit latency rule <hit_latency_rule.rst>`_
+   * - hit-rule-2
+     - 85f009b
+     - top
+     - sign-off bench check, 17 of 17 items passed, with installs' woken requests in the lookup evidence
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `hit latency rule <hit_latency_rule.rst>`_
