@@ -116,7 +116,7 @@ y=75      VSS    VDD    VSS    VDD    VSS    VDD
 y=25      VDD    VSS    VDD    VSS    VDD    VSS
 ========  =====  =====  =====  =====  =====  =====
 
-Each bump lands on the M9 strap of its own net. The M8 and M9 mesh repeats a VDD and VSS pair every 10 um, at 2.0 um wide, with the VDD strap 3 um below or west of a bump line and the VSS strap 2 um above or east of it.
+The M8 and M9 mesh repeats a VDD and VSS pair every 10 um, at 2.0 um wide, with the VDD strap 3 um below or west of a bump line and the VSS strap 2 um above or east of it. The sign-off analysis takes a 16 um pad for each bump and feeds every M9 strap of the bump's net whose centre lies under the pad, two straps a bump, at three points along each. ``make top-bumps`` prints these points for the current outline, and the top's sign-off configuration holds them.
 
 Keep-out
 --------
