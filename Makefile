@@ -190,10 +190,23 @@ model:
 CI_OUT := $(BUILD)/ci
 .PHONY: ci ci-slice-function ci-top-function ci-layout-early ci-layout ci-early
 
-# The two levels' function checks and the layout checks run side by side, THREADS each.
+# The two levels' function checks and the layout checks run side by side, THREADS each, as
+# three make calls of their own: under one make -j the flow's own stages would run out of order.
+CI_JOBS := slice-function top-function layout-early
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-slice-function ci-top-function ci-layout-early
-	@echo "ci: PASS"
+	@mkdir -p $(CI_OUT)
+	@for job in $(CI_JOBS); do \
+	  echo "ci: $$job started, log $(CI_OUT)/$$job.log"; \
+	  $(MAKE) --no-print-directory -j1 ci-$$job > $(CI_OUT)/$$job.log 2>&1 & \
+	  echo $$! > $(CI_OUT)/$$job.pid; \
+	done; \
+	status=0; \
+	for job in $(CI_JOBS); do \
+	  if wait $$(cat $(CI_OUT)/$$job.pid); then echo "ci: $$job PASS"; \
+	  else echo "ci: $$job FAIL"; tail -40 $(CI_OUT)/$$job.log; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "ci: PASS"; else echo "ci: FAIL"; fi; \
+	exit $$status
 
 ci-slice-function:
 	signoff run signoff/pmsc_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice-function -j $(THREADS)
