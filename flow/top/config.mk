@@ -82,6 +82,9 @@ export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
+# routing
+export POST_DETAIL_ROUTE_TCL  = $(TOP_DIR)/post_route.tcl
+
 # finish, with the slice's GDS in the merge and none for the fakerams
 export ADDITIONAL_GDS       = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY      = fakeram.*

@@ -103,7 +103,7 @@ $(TOP_GROUTED): $(BUILD)/top/grt.sha
 
 # detailed route and fill cells
 $(BUILD)/top/route.sha: $(TOP_GROUTED) FORCE
-	$(call write_stamp,$(TOP_GROUTED) flow/top/config.mk,$(LAYOUT_SETTINGS))
+	$(call write_stamp,$(TOP_GROUTED) flow/top/config.mk flow/top/post_route.tcl flow/top/reroute_marked.tcl,$(LAYOUT_SETTINGS))
 
 $(TOP_ROUTED): $(BUILD)/top/route.sha
 	@echo "top: detailed route"
@@ -130,7 +130,7 @@ $(TOP_GDS): $(BUILD)/top/final.sha
 TOP_ECO     := $(TOP_RESULTS)/7_eco.def
 TOP_ECO_GDS := $(TOP_RESULTS)/7_eco.gds
 TOP_ECO_FILES := $(TOP_GDS) $(TOP_FLOW_SDC) $(SLICE_VIEW_FILES) flow/top/config.mk flow/top/eco.tcl \
-  flow/top/final_rc.tcl flow/top/report_timing.tcl tools/tools.mk $(TOP_ECO_HOOK)
+  flow/top/final_rc.tcl flow/top/report_timing.tcl flow/top/reroute_marked.tcl tools/tools.mk $(TOP_ECO_HOOK)
 TOP_GDS_INPUTS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(TOP_SLICE_RESULTS)/6_final.gds
 
