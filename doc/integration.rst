@@ -88,22 +88,22 @@ The IR limit of 3% per rail at 1.25 times the peak workload is 2.4% at the peak 
 
 Every power figure below includes the SRAMs at the requirements' figures (1.2 mW for each way macro, 3.5 mW for the mode table and 2.8 mW for each staging macro, each active in every cycle), so all of them, and the IR drops that rest on them, are estimates.
 
-The figures that depend on the final layout are gathered here, each with the run that gave it. Update this table when the floorplan changes. The hand-off build of commit 403b678, which these notes quote, is a layout of the RTL before its freeze at commit 85f009b, so its figures must be taken again on a build of the frozen RTL.
+The figures that depend on the final layout are gathered here, each with the run that gave it. Update this table when the floorplan changes. Run release-2 is ``make signoff`` in a clean clone of commit 9e8bec4 (RTL of commit 85f009b).
 
 ================================================  ======================  ================================
 Figure                                            Value                   Source
 ================================================  ======================  ================================
-die of pmsc_top                                   300.780 x 197.910 um    run release-1 and the hand-off
-                                                                          build of commit 403b678
-keep-out, lower left to upper right               (108.124, 77.340) to    hand-off build of commit 403b678
-                                                  (148.124, 117.340) um
-power of one slice, TT, peak workload (estimate)  21.6 mW                 run release-1
-power of pmsc_top with its slices, TT (estimate)  109.1 mW                run release-1
-IR drop of the slice, VDD / VSS (estimate)        0.073% / 0.091%         run release-1
-IR drop of the top, VDD / VSS (estimate)          1.82% / 1.69%           run top-7, IR check alone
-IR drop of the top, VDD / VSS (estimate)          2.66% / 2.95%, over     run release-1, earlier mesh
-                                                  the 1.9% share
+die of pmsc_slice                                 122.040 x 81.000 um     run release-2
+die of pmsc_top                                   300.780 x 189.000 um    run release-2
+keep-out, lower left to upper right               (108.124, 73.560) to    run release-2
+                                                  (148.124, 113.560) um
+power of one slice, TT, peak workload (estimate)  21.5 mW                 run release-2
+power of pmsc_top with its slices, TT (estimate)  109.1 mW                run release-2
+IR drop of the slice, worst rail (estimate)       0.076%                  run release-2
+IR drop of the top, VDD / VSS (estimate)          1.51% / 1.42%           run release-2
 ================================================  ======================  ================================
+
+The top's drop is judged against its 1.9% share, so the margin left for a later change of the layout is 0.39 points on VDD, about a fifth of the share. Keep that margin: a new outline moves the bumps against the straps, and the drop of run release-1 on a coarser mesh (2.95%) shows how fast it is lost.
 
 The bumps stand on a 50 um grid whose first bump is at (25, 25) um from the lower left corner of the outline, over the whole die, the keep-out included. A bump is VDD where its row and column numbers add up to an even number, and VSS elsewhere. The outline above holds 24 bumps, 12 on each rail:
 
@@ -121,7 +121,7 @@ The M8 and M9 mesh repeats a VDD and VSS pair every 10 um, at 2.0 um wide, with 
 Keep-out
 --------
 
-The keep-out is the 40 x 40 um square between the four slices, made of their notches and the channel cross. The unit places no cell there, no tap, fill or decap, and draws no shape on M1 to M7. Only the M8 and M9 mesh crosses it, and the bump grid continues over it. The keep-out is reserved for the SoC's thermal sensor and process monitor. In the routed top of the hand-off build of commit 403b678, no instance and no wire below M8 stands in it. The slices' notches, which are part of it, were not checked in the GDS.
+The keep-out is the 40 x 40 um square between the four slices, made of their notches and the channel cross. The unit places no cell there, no tap, fill or decap, and draws no shape on M1 to M7. Only the M8 and M9 mesh crosses it, and the bump grid continues over it. The keep-out is reserved for the SoC's thermal sensor and process monitor. In the routed top of run release-2 the floorplan check finds no cell, no row and no wire or via on M1 to M7 in it. The slices' notches, which are part of it, were not checked in the GDS.
 
 Note that the abstract does not show the keep-out. It blocks every layer over the whole outline, the keep-out included, so a placer or router of the SoC sees the square as occupied. To place a cell in the keep-out you need an abstract with the square opened on the layers that cell uses, and a route to it, since every layer up to M7 is blocked around the square and M8 and M9 carry the mesh. Neither is delivered yet.
 
@@ -166,21 +166,21 @@ Each timing model is written in a session of its own, with only its corner's lib
 
 The setup and hold arcs of a model hold the unit's on-chip variation (5% on cells and wires, 10% on the SRAMs). Its clock-to-output arcs do not, so you must give the instance a cell derate of 0.95 early and 1.05 late, as the unit's own SDCs do for the slices.
 
-``make handoff-spread`` compares the slice's models with the flat timing of its final layout on every port path, with no driving cells, 10 fF on each output and the views' derates on the flat netlist. For the layout of the hand-off build of commit 403b678, the model less the flat timing spread as follows (262 inputs, 136 outputs). A positive setup or hold figure means that the model asks more of the port than the layout does.
+``make handoff-spread`` compares the slice's models with the flat timing of its final layout on every port path, with no driving cells, 10 fF on each output and the views' derates on the flat netlist. For the layout of run release-2, the model less the flat timing spread as follows (262 inputs, 136 outputs). A positive setup or hold figure means that the model asks more of the port than the layout does.
 
 ===========================  ==================  ==================  ==================
 Port path                    Slow, ps            Typical, ps         Fast, ps
 ===========================  ==================  ==================  ==================
-input setup                  -0.1 to +5.2        0.0 to +3.6         0.0 to +2.8
-input hold                   -0.3 to +14.6       -0.2 to +10.4       -0.1 to +8.3
-clock-to-output, latest      -24.9 to -17.8      -17.1 to -12.4      -12.6 to -9.2
-clock-to-output, earliest    +16.7 to +20.9      +11.5 to +14.4      +8.6 to +10.8
+input setup                  0.0 to +9.8         0.0 to +6.7         0.0 to +5.9
+input hold                   -0.2 to +23.7       -0.1 to +16.1       -0.1 to +11.5
+clock-to-output, latest      -26.1 to -16.5      -17.6 to -11.3      -12.6 to -8.3
+clock-to-output, earliest    +15.5 to +20.6      +10.7 to +14.0      +7.9 to +10.5
 with the 5% cell derate:
-clock-to-output, latest      -0.1 to +0.6        -0.3 to +0.3        -0.2 to +0.4
-clock-to-output, earliest    -0.4 to 0.0         -0.3 to 0.0         -0.3 to +0.1
+clock-to-output, latest      -0.3 to +0.4        -0.2 to +0.3        -0.1 to +0.4
+clock-to-output, earliest    -0.4 to +0.1        -0.3 to 0.0         -0.2 to 0.0
 ===========================  ==================  ==================  ==================
 
-The widest setup figure is at test_mode and the widest hold figures at meta_data and cfg_threshold, all on the safe side. Once the cell derate is given, the model is nowhere more than 0.4 ps optimistic.
+The widest setup figure is at cfg_threshold and the widest hold figure at meta_beat, both on the safe side. Once the cell derate is given, the model is nowhere more than 0.4 ps optimistic.
 
 Constraints
 ~~~~~~~~~~~
@@ -198,22 +198,19 @@ output, -min              budget - late arrival at the fast corner
 
 The arrivals of each build are written at the head of every file. Setup at the slow corner and hold at the fast corner are therefore timed as the unit was closed. The file is pessimistic for input setup and hold at the other corners, and optimistic for output setup at the fast corner and output hold at the slow one, by the difference of the clock's arrival between the corners (100 to 125 ps on clk at the top). The asynchronous resets keep their own bounds, which do not depend on the arrival.
 
-Every hand-off SDC is read in a fresh session of OpenROAD's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. ``make handoff-check-bad`` shows it failing on a port name that matches nothing. For the hand-off build of commit 403b678, every file read cleanly, and the timer gave these worst slacks with them:
+Every hand-off SDC is read in a fresh session of OpenROAD's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. ``make handoff-check-bad`` shows it failing on a port name that matches nothing. For run release-2, every file read cleanly, and the timer gave these worst slacks with them:
 
 ========================================  ==============================  =========================
 Files                                     Setup, slow, ps                 Hold, fast, ps
 ========================================  ==============================  =========================
-pmsc_slice, func, capture and mbist       +52.8                           +11.1
-pmsc_slice, shift                         +5,696.8                        +11.1
-pmsc_top, func, capture, mbist and jtag   clk 0.0, hclk +555.0,           clk +15.3, hclk +13.0,
-                                          tck +1,553.6                    tck +18.4
-pmsc_top, shift                           clk +4,409.5,                   clk +15.3, hclk +13.0,
-                                          hclk +4,847.0, tck +1,553.6     tck +18.4
+pmsc_slice, func, capture and mbist       +6.5                            -1.1
+pmsc_slice, shift                         +5,684.6                        -1.1
+pmsc_top, func, capture, mbist and jtag   clk +21.5                       clk +4.6, hclk +6.5,
+                                                                          tck +18.5
+pmsc_top, shift                           tck +1,611.0                    clk +4.6
 ========================================  ==============================  =========================
 
-The 0.0 ps at the top is a lockup latch behind ``u_slice2/scan_out[4]``, which borrows 2.5 ps of its open phase and meets its check. In func the worst flop endpoint has +28.3 ps.
-
-Every timing figure of a path through a way, the mode table or a staging macro rests on the SRAMs' typical-only views with their doubled derate, in the models, the SDCs and these notes alike, and is an estimate.
+Note that the slice's files read 1.1 ps of hold short at the fast corner, from input disp_tag[9] to c3_payload[38], where the sign-off command's SDC for the slice, which bounds each port against the clock arrival of its reference register, reads +7.4 ps at its worst, and its setup reads +47.3 ps against +6.5 ps here. The plain numbers are therefore up to about 9 ps stricter at the slice's ports than the constraints the slice was closed to. Flat timing of the top, in which the top drives these ports, passes in every mode. The difference was not traced further.
 
 Scan chains
 -----------

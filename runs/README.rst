@@ -303,3 +303,25 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 
      - `hit latency rule <hit_latency_rule.rst>`_
+   * - test-1
+     - 85f009b (checks at 73c1034)
+     - both
+     - scan shift, MBIST with the pattern load, the reset check and scan_en timing on a built 7_eco layout, each with its bad case
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `test hand-off <test_handoff.rst>`_
+   * - release-2
+     - 85f009b (commit 9e8bec4)
+     - both
+     - ``make signoff`` from a clean clone, then ``signoff run --release`` on each level and ``make handoff``
+     - slice +47.3, top +17.2
+     - 0
+     - slice +7.4, top +10.2
+     - 
+     - 0 (both)
+     - 116,091 placed cells, 19 SRAMs
+     - `release run 2 <release_2.rst>`_

@@ -1,30 +1,30 @@
 name,figure,value
 pmsc_slice,bench_ingress_gbps,54.4
 pmsc_slice,bench_stream_gbps,54.4
-pmsc_slice,cell_area_um2,3555.93
-pmsc_slice,core_area_um2,9710.28
-pmsc_slice,die_area_um2,10148.8
+pmsc_slice,cell_area_um2,3559.98
+pmsc_slice,core_area_um2,9451.34
+pmsc_slice,die_area_um2,9885.24
 pmsc_slice,excepted_endpoints,0
 pmsc_slice,exceptions,5
-pmsc_slice,hold_slack_ns,0.012471
+pmsc_slice,hold_slack_ns,0.007387
 pmsc_slice,period_ns,1.176
-pmsc_slice,power_mw,21.566
-pmsc_slice,setup_slack_ns,0.033465
+pmsc_slice,power_mw,21.5444
+pmsc_slice,setup_slack_ns,0.047278
 pmsc_slice,synth_cells,21725
 pmsc_slice,timed_endpoints,36672
-pmsc_slice,wire_length_um,179719
+pmsc_slice,wire_length_um,175736
 pmsc_top,bench_ingress_gbps,54.4
 pmsc_top,bench_stream_gbps,54.4
-pmsc_top,cell_area_um2,2981.1
-pmsc_top,core_area_um2,58454.9
-pmsc_top,die_area_um2,59527.4
+pmsc_top,cell_area_um2,2973.8
+pmsc_top,core_area_um2,55794.2
+pmsc_top,die_area_um2,56847.4
 pmsc_top,excepted_endpoints,10751
 pmsc_top,exceptions,59
-pmsc_top,hold_slack_ns,0.009775
+pmsc_top,hold_slack_ns,0.010227
 pmsc_top,max_delays_ns,3.528
 pmsc_top,period_ns,1.176
-pmsc_top,power_mw,109.094
-pmsc_top,setup_slack_ns,0.038048
+pmsc_top,power_mw,109.072
+pmsc_top,setup_slack_ns,0.017176
 pmsc_top,synth_cells,14314
 pmsc_top,timed_endpoints,46642
-pmsc_top,wire_length_um,377947
+pmsc_top,wire_length_um,391388
