@@ -1,7 +1,7 @@
-Release run 2
-=============
+Release run 2 (release 1.0)
+===========================
 
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a clean clone of commit 9e8bec4 (RTL of commit 85f009b), with an empty HOME and an empty build folder. It built both levels from the RTL to GDS, ran the sign-off command on the slice and then on the top, and then the project's own checks with their bad cases. It took 2 h 29 min on 8 threads, the sign-off runs on 4. ``signoff run --release`` then ran on each level in its own output folder, the slice's beside the top's whole run and the top's beside it as well, with 4 and 3 threads, and ``make handoff THREADS=8`` wrote the hand-off folder from the same build. The verdicts:
+Release 1.0 is commit 9e8bec4. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a clean clone of it (RTL of commit 85f009b), with an empty HOME and an empty build folder. It built both levels from the RTL to GDS, ran the sign-off command on the slice and then on the top, and then the project's own checks with their bad cases. It took 2 h 29 min on 8 threads, the sign-off runs on 4. ``signoff run --release`` then ran on each level in its own output folder, the slice's beside the top's whole run and the top's beside it as well, with 4 and 3 threads, and ``make handoff THREADS=8`` wrote the hand-off folder from the same build. The verdicts:
 
 .. code-block:: text
 
