@@ -58,7 +58,7 @@ Own checks
 
 Flat timing passes in all five modes at both corners (setup +17.4 ps, hold +10.1 ps, core-clock skew 39.9 ps at SS and 32.3 ps at FF). The target check fails on the top's utilization (47.7% against 52 +- 2 points) and aspect ratio (1.59 against 4:3), and passes the rest: SLVT 2.6% of all cells, hold buffers 0.72% of all cell area (top 1.80%), chains of 2,640 to 2,646 flops (0.23%) and scan wiring 4.46% of the routed wire. The floorplan check passes (channels 9.96 and 10.00 um, nothing in the keep-out). Scan shift passes through every chain at both levels, MBIST with the pattern load passes at both levels, the four-state reset check and the scan_en timing pass, and each bad case fails as it must.
 
-``make handoff THREADS=8`` then ran on the same build after the chain description was committed from it (commit 3edd7da): it took 8 min 29 s, every hand-off SDC read cleanly in the timer, and the manifest lists 32 files. ``signoff run --release`` on the slice gave SIGNOFF PASS (29 passed). ``signoff run --release`` on the top was not finished when this record was committed. Up to then it had failed clocks on the same pin as the whole run and passed lock, design, size, grid, structure, equiv, placement, lvs, crossings, routing, macros, bench, rtl, parasitics, electrical, slack, corners, power, coverage, ir, gatesim, constrained, exceptions and sdc.
+``make handoff THREADS=8`` then ran on the same build after the chain description was committed from it (commit 3edd7da): it took 8 min 29 s, every hand-off SDC read cleanly in the timer, and the manifest lists 32 files. ``signoff run --release`` on the slice gave SIGNOFF PASS (29 passed). ``signoff run --release`` on the top gave SIGNOFF FAIL (28 passed; failed: clocks, goals): the same clock slew miss, and the outline goal, which a release run does not take as open. Its DRC check took 90 min beside the whole run.
 
 Figures
 -------
