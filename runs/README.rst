@@ -281,6 +281,17 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0 (router)
      - 48.6% utilization, 56,847 um2 die
      - `outlines <top_outline.rst>`_
+   * - top-F
+     - 85f009b (commit 0252c9f and the post-CTS leaf sizing)
+     - top
+     - global route, east column gap 4.0 um, strips 8.1 / 6.48 um on slice-5, 4 threads
+     - 
+     - 
+     - 
+     - 14,148 tracks (failed)
+     - 
+     - 49.4% utilization placed, 55,602 um2 die
+     - `outlines <top_outline.rst>`_
    * - hit-rule-1
      - 85f009b
      - top

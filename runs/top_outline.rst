@@ -48,7 +48,30 @@ Overflow counts tracks over the derated capacity; in B, D, E and top-9 all of it
 
 E was taken through detailed routing and the ECO stage at 4 threads: no routing violation, setup met in the flow's own timing with a lockup latch borrowing (worst 0.0 ps, TNS 0), hold +11.6 ps, 48.0% utilization. Top-9 routed with +54.9 ps and +10.5 ps at 44.2%. E comes nearer both the die goal and the utilization target and still closes, so its strips are committed. Built with them at 8 threads (run top-10), the top routed globally with 2,752 tracks over, all on edges with free tracks, and -144.6 ps, then routed with no violation and ended the ECO stage at +9.9 ps setup and +10.9 ps hold in the flow's own timing, at 48.6% utilization by the target check.
 
-The die goal of 55,650 um² is missed by 2.2% and the utilization target by about 4 points, and both stay in the pending list with these attempts as their cause. The aspect ratio is 1.59 against about 4:3, and the floorplan favours utilization over it, as the specification explains in section Floorplan.
+Attempt F narrows the east column instead of the strips (run top-F, 4 threads, with E's strips and the gap set on the command line). The column is 44.5 um for 33.4 um of staging macros, because the two macros face each other across a 10.56 um logic gap. Their pins are on M4 and the macros block only M1 to M4, so the pin wires can leave on M5 over the macros' own edges, and the gap looked wider than pin access needs. A gap of 4.0 um (``TOP_COLUMN_GAP=4.0`` on the command line) gives a column of 37.94 um and a die of 294.19 x 189.00 um, 55,602 um², within the goal, at 49.4% utilization after placement. Global routing failed:
+
+.. code-block:: text
+
+   Total          2700238        792150           29.34%            13 /  7 / 14148
+   [WARNING GRT-1285] 1859 nets must cross the edge of the area from (133.4, 0.0) to (254.2, 189.0) um,
+     but at these settings the router counts 1726 tracks across it, so the route can't finish.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The cause is the logic, not the pins. In release-2 the 10.56 um gap holds 3,361 cells (474 um², 53% of the gap), mostly the staging read buffers (575 flops and 784 AO32 muxes) that sit against the macros' pins. In F they had no room there, and the placer moved them into the south strip and the horizontal channel east of the keep-out. Overflow by region of the die, summed from the global router's congestion report by ``flow/common/congestion_regions.py`` (column from x = 255.2 um, strips below y = 7.56 and above 179.8 um, channels at x = 123.1 to 133.2 and y = 88.5 to 98.7 um):
+
+=================  ===============  ===============
+Region             release-2        F
+=================  ===============  ===============
+south strip        1,038            8,918
+north strip        1,741            951
+middle channels    37               2,950
+over the slices    21               1,033
+east column        9                296
+=================  ===============  ===============
+
+The gap is therefore set by the staging read logic beside the macros, not by pin access, and F is not carried further. A column between the two would not reach the die goal, since the goal needs the gap at 4.2 um or less with E's strips.
+
+The die goal of 55,650 um² is missed by 2.2% and the utilization target by about 4 points, and both stay in the pending list with these attempts as their cause: the strip heights (the first sweep, A, D and E), M8 for the crossing wires (B and C, which the specification does not allow), and the east column (F). The aspect ratio is 1.59 against about 4:3, and the floorplan favours utilization over it, as the specification explains in section Floorplan.
 
 Router violations after detailed routing are now rerouted in the ECO stage (f1bf747). In B's full build at 8 threads the router left 26 min-step markers on M8, each a wrong-way jog ending on a via, and the ECO stage took them from 22 to 6, 2 and then none, rerouting the marked nets and, from its third round, the nets near a marker. That build is not used.
 
