@@ -292,6 +292,17 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 49.4% utilization placed, 55,602 um2 die
      - `outlines <top_outline.rst>`_
+   * - top-11
+     - 85f009b (commit 991d282)
+     - top
+     - routed, ECO, GDS, SRAM clock leaves at x16, 8 threads; sign-off clocks, slack and electrical (run clk1)
+     - +51.9 (sign-off)
+     - 0
+     - +10.7
+     - 
+     - 
+     - worst clock slew 45.47 ps at TT
+     - `top clock slew <top_clock_slew.rst>`_
    * - hit-rule-1
      - 85f009b
      - top
