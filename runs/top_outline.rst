@@ -33,16 +33,16 @@ Three further attempts were taken to global route with slice-4's views, the same
 
 B routed, but the specification keeps M8 and M9 for power, and the floorplan check failed it (``routing_settings: MIN_ROUTING_LAYER M2, MAX_ROUTING_LAYER M8``), so M8 was closed again (commit 90f83f9). Two strip pairs between A and release-1 followed on the specification's layers, D and E:
 
-=================  ===============  ===============  ===============  ===============  ===============  ===============  ===============
-Layout             release-1        A                B (M8)           C (M8)           D                E                top-9
-=================  ===============  ===============  ===============  ===============  ===============  ===============  ===============
-strips, um         11.07 / 8.10     5.94 / 4.59      5.94 / 4.59      3.24 / 3.24      9.45 / 7.02      8.10 / 6.48      11.07 / 8.10
-die, um            300.78 x 197.91  300.78 x 184.95  300.78 x 184.95  300.78 x 180.90  300.78 x 190.89  300.78 x 189.00  300.78 x 193.59
-die area, um²      59,527           55,629           55,629           54,411           57,416           56,847           58,228
-overflow, tracks   721              12,064 (failed)  153              4,100 (failed)   1,536            1,940            1,021
-setup at GRT, ps   -22.6            --               +40.3            --               -207.1           -124.0           +25.1
-utilization, GRT   43.3%            51.8% (tree)     51.9%            56.3% (tree)     46.5%            48.0%            44.2%
-=================  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+=================  ===============  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+Layout             release-1        A                B (M8)           C (M8)           D                E                top-9            F
+=================  ===============  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+strips, um         11.07 / 8.10     5.94 / 4.59      5.94 / 4.59      3.24 / 3.24      9.45 / 7.02      8.10 / 6.48      11.07 / 8.10     8.10 / 6.48
+die, um            300.78 x 197.91  300.78 x 184.95  300.78 x 184.95  300.78 x 180.90  300.78 x 190.89  300.78 x 189.00  300.78 x 193.59  294.19 x 189.00
+die area, um²      59,527           55,629           55,629           54,411           57,416           56,847           58,228           55,602
+overflow, tracks   721              12,064 (failed)  153              4,100 (failed)   1,536            1,940            1,021            14,148 (failed)
+setup at GRT, ps   -22.6            --               +40.3            --               -207.1           -124.0           +25.1            --
+utilization, GRT   43.3%            51.8% (tree)     51.9%            56.3% (tree)     46.5%            48.0%            44.2%            49.4% (placed)
+=================  ===============  ===============  ===============  ===============  ===============  ===============  ===============  ===============
 
 Overflow counts tracks over the derated capacity; in B, D, E and top-9 all of it is on gcell edges with free tracks left. A reported 706 nets that must cross the west slices' region on 517 tracks, and C 778 on 734. Top-9 is the 8-thread build of release-1's strips on slice-5.
 
