@@ -10,32 +10,38 @@ import sys
 from pathlib import Path
 
 TIME_LIMIT_S = 900
-READER_MESSAGE = re.compile(r'^(Warning|Error)\b')
+# sta opens a message with its bare level, and the router's timer puts level and code in brackets
+READER_MESSAGE = re.compile(r'^((Warning|Error)\b|\[(WARNING|ERROR|CRITICAL) [A-Z0-9]+-\d+\])')
+BRACKETED_WARNING = re.compile(r'^\[WARNING ([A-Z0-9]+-\d+)\]')
 
 
-def judge(log, code):
-    """Return the problems in one session's output."""
+def judge(log, code, accepted=()):
+    """Return the problems in one session's output, and the accepted warnings."""
     problems = []
+    notes = []
     lines = log.splitlines()
     start = next((i for i, line in enumerate(lines) if line.startswith('check_sdc: reading')), None)
     end = next((i for i, line in enumerate(lines) if line == 'check_sdc: read'), None)
     if start is None:
         problems.append('the session stopped before the SDC was read')
-    elif end is None:
-        problems.append('the SDC reader did not finish')
     else:
+        if end is None:
+            problems.append('the SDC reader did not finish')
         for line in lines[start + 1:end]:
-            if READER_MESSAGE.match(line) or line.startswith('check_sdc: error'):
+            tag = BRACKETED_WARNING.match(line)
+            if tag and tag.group(1) in accepted:
+                notes.append(line.strip())
+            elif READER_MESSAGE.match(line) or line.startswith('check_sdc: error'):
                 problems.append(line.strip())
     # messages that the timer prints later but that come from the SDC's names
-    for line in lines[(end or 0) + 1:]:
+    for line in lines[end + 1:] if end is not None else []:
         if READER_MESSAGE.match(line) and '.sdc' in line:
             problems.append(line.strip())
     if 'check_sdc: done' not in lines:
         problems.append('the session did not finish')
     if code != 0:
         problems.append(f'the timer exited with {code}')
-    return problems
+    return problems, notes
 
 
 def slack_lines(log):
@@ -67,6 +73,8 @@ def main():
     parser.add_argument('--level', action='append', required=True,
                         help='NAME:NETLIST:SLOW_SPEF:FAST_SPEF')
     parser.add_argument('--libs', action='append', required=True, help='CORNER=LIBERTY FILES')
+    parser.add_argument('--accept', action='append', default=[],
+                        help='code of a bracketed warning that is listed but does not fail')
     parser.add_argument('sdc', nargs='+')
     args = parser.parse_args()
 
@@ -105,7 +113,7 @@ def main():
             log = expired.stdout.decode() if isinstance(expired.stdout, bytes) else (expired.stdout or '')
             code, overran = 1, True
         (out / (name + '.log')).write_text(log)
-        problems = judge(log, code)
+        problems, notes = judge(log, code, set(args.accept))
         if overran:
             problems.append(f'the session ran over {TIME_LIMIT_S} s')
         if problems:
@@ -115,6 +123,8 @@ def main():
                 print(f'  {problem}')
         else:
             print(f'check_sdc: {name} PASS ({slack_lines(log)})')
+        for note in notes:
+            print(f'  accepted: {note}')
 
     verdict = 'PASS' if not failed else f'FAIL, {failed} of {len(args.sdc)} SDC files'
     print(f'check_sdc: {verdict}')
