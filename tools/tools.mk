@@ -25,3 +25,11 @@ TOP_LAYOUT_TOOL = $(LAYOUT_TOOL) PRE_GLOBAL_ROUTE_TCL=$(abspath tools/quiet_repa
 # The top's ECO stage repairs the routed layout with laypnr's own routed repair.
 TOP_ECO_HOOK := tools/routed_repair.tcl
 TOP_ECO_TOOL  = ECO_REPAIR_TCL=$(abspath $(TOP_ECO_HOOK))
+
+# hand-off SDC check
+SDC_CHECK_TOOL := $(PNR_EXE) -no_splash -threads $(THREADS) -exit
+
+# The top's shift SDC ties scan_en and test_mode to 1 at the slice models, and the timer
+# warns that it cannot see their effect inside a model (STA-3793). That names no fault of
+# the SDC, so the check lists it under the verdict and passes.
+SDC_CHECK_ACCEPT := STA-3793
