@@ -9,7 +9,10 @@ SLICE_MODES     := func shift capture mbist
 TOP_MODES       := func shift capture mbist jtag
 TOP_VIEWS_SDC   := $(SDC_DIR)/pmsc_top_views.sdc
 HANDOFF_SCRIPT  := $(abspath flow/handoff/views.tcl)
-SDC_CHECK_TOOL  := sta -no_splash -threads $(THREADS) -exit
+
+# Time the spread in OpenROAD's sta. The router's timer adds early delay terms of its own and
+# so matches the slice models that it wrote. The SDC check's timer comes from the tools' settings.
+SPREAD_TOOL := sta -no_splash -threads $(THREADS) -exit
 
 # One session of a level's flow at one corner: mean clock arrivals, and the timing model,
 # abstract and netlists as the level needs them.
@@ -26,7 +29,7 @@ handoff_libs = $(subst _SS_,_$(1)_,$(SLOW_STDCELL_LIBS)) $(HANDOFF_MACRO_LIBS)
 
 # $(call handoff_check,SDC_FILES,OUT_DIR)
 handoff_check = python3 flow/handoff/check_sdc.py --tool '$(SDC_CHECK_TOOL)' \
-  --script flow/handoff/check_sdc.tcl --out $(2) \
+  --script flow/handoff/check_sdc.tcl --out $(2) $(addprefix --accept ,$(SDC_CHECK_ACCEPT)) \
   --level 'pmsc_slice:$(HANDOFF)/netlist/pmsc_slice.v:$(HANDOFF)/spef/pmsc_slice_slow.spef:$(HANDOFF)/spef/pmsc_slice_fast.spef' \
   --level 'pmsc_top:$(HANDOFF)/netlist/pmsc_top.v:$(HANDOFF)/spef/pmsc_top_slow.spef:$(HANDOFF)/spef/pmsc_top_fast.spef' \
   --libs 'slow=$(call handoff_libs,SS) $(HANDOFF)/views/pmsc_slice_slow.lib' \
@@ -83,7 +86,7 @@ handoff-check-bad:
 
 # the slice's timing models against the flat timing of its final layout, on the port paths
 handoff-spread:
-	@python3 flow/handoff/model_spread.py --tool '$(SDC_CHECK_TOOL)' --script flow/handoff/model_spread.tcl \
+	@python3 flow/handoff/model_spread.py --tool '$(SPREAD_TOOL)' --script flow/handoff/model_spread.tcl \
 	  --netlist $(HANDOFF)/netlist/pmsc_slice.v --spef $(HANDOFF)/spef/pmsc_slice_slow.spef \
 	  $(foreach corner,slow typical fast,--model $(corner)=$(HANDOFF)/views/pmsc_slice_$(corner).lib) \
 	  --libs 'slow=$(call handoff_libs,SS)' --libs 'typical=$(call handoff_libs,TT)' --libs 'fast=$(call handoff_libs,FF)' \
