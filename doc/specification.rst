@@ -261,14 +261,14 @@ Outline as built
 
 The frozen RTL gives the slice 3,016 um² of cells before growth and 1,405 um² of way macros. Its core is sized for 54% and snapped to whole groups of 16 sites and 8 rows, with the row count taken nearest the area, so the die is 122.04 x 81.00 um (9,885 um², aspect 1.51), inside the outline goal of 9,900 um². The routed slice is at 54.4%.
 
-At the top the outline goal is 55,650 um², which leaves about 10.5 um for the two strips together beside the 44.5 um column. That is not enough, for a reason the estimate above missed. The slices block M1 to M6, M7 runs vertical, and the keep-out closes M1 to M7 across the middle channel, so every wire between the west and the east half of the top crosses in a strip. The built top has about 815 such nets, and strips of 5.94 and 4.59 um leave about 520 tracks for them, so global routing overflows by 12,064 tracks. Opening M8 to signals routes that outline, but M8 and M9 carry power only. The top keeps strips of 8.1 um north and 6.48 um south, the thinnest of the pairs tried that route and close timing. Its die is 300.78 x 189.00 um (56,847 um², 2.2% over the goal) at 47.7% utilization in run release-2. The attempts are compared in the run record of the outlines.
+At the top the outline goal is 55,650 um², which leaves about 10.5 um for the two strips together beside the 44.5 um column. That is not enough, for a reason the estimate above missed. The slices block M1 to M6, M7 runs vertical, and the keep-out closes M1 to M7 across the middle channel, so every wire between the west and the east half of the top crosses in a strip. The built top has about 815 such nets, and strips of 5.94 and 4.59 um leave about 520 tracks for them, so global routing overflows by 12,064 tracks. Opening M8 to signals routes that outline, but M8 and M9 carry power only. The top keeps strips of 8.1 um north and 6.48 um south, the thinnest of the pairs tried that route and close timing. Its die is 300.78 x 189.00 um (56,847 um², 2.2% over the goal) at 47.7% utilization in run release-2. A column narrowed to the goal overflows as well, as the next section explains. The attempts are compared in the run record of the outlines.
 
 The die's aspect ratio is 1.59, not 4:3. The floorplan favours utilization over the aspect ratio, because the width is fixed by the two slices and the column, and a 4:3 die of that width would be about 226 um high, which would add some 11,000 um² of strip that the top's cells do not need and drop its utilization to about 28%.
 
 East column
 ~~~~~~~~~~~
 
-The column is 44 um wide, sized from macro fit so that every pin edge faces a logic gap. The mode table (33.25 um) leaves a 10.75 um gap on its west side, where its pins are. The staging pair takes 33.44 um side by side, with the west macro mirrored (MY) so that both pin edges face one 10.56 um gap between them. The mode table and the staging pair stack to 130.8 um of the column's 170 um.
+The column is 44 um wide, sized from macro fit so that every pin edge faces a logic gap. The mode table (33.25 um) leaves a 10.75 um gap on its west side, where its pins are. The staging pair takes 33.44 um side by side, with the west macro mirrored (MY) so that both pin edges face one 10.56 um gap between them. The mode table and the staging pair stack to 130.8 um of the column's 170 um. The staging gap is set by the logic it holds, not by pin access, since the macros block only M1 to M4 and their pin wires can leave on M5. About 470 um² of the staging read buffers (575 flops and their muxes) sit in it against the macros' pins. A column narrowed to the outline goal, with a 4.0 um gap, pushed that logic into the south strip and the channels, and global routing overflowed by 14,148 tracks.
 
 Pin edges
 ~~~~~~~~~
