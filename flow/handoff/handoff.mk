@@ -14,6 +14,11 @@ HANDOFF_SCRIPT  := $(abspath flow/handoff/views.tcl)
 # so matches the slice models that it wrote. The SDC check's timer comes from the tools' settings.
 SPREAD_TOOL := sta -no_splash -threads $(THREADS) -exit
 
+# The slice's sessions write no model, so they time its layout under the functional SDC. Its
+# clock arrivals then include the driving cell on clk that the hand-off SDCs keep, about 10 ps
+# at the fast corner and 30 ps at the slow one, which the views' SDC leaves out.
+SLICE_ARRIVAL_SDC := $(SDC_DIR)/pmsc_slice_func.sdc
+
 # One session of a level's flow at one corner: mean clock arrivals, and the timing model,
 # abstract and netlists as the level needs them.
 # $(call handoff_session,FLOW,NAME,DATABASE,SPEF,VIEWS_SDC,CORNER,MODEL)
@@ -49,7 +54,7 @@ handoff: slice-views top
 	  cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/spef/pmsc_slice_$$corner.spef || exit 1; \
 	done
 	@echo "handoff: slice sessions"
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(SLICE_FLOW),pmsc_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,$(SLICE_VIEWS_SDC),$(corner),0);)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(SLICE_FLOW),pmsc_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,$(SLICE_ARRIVAL_SDC),$(corner),0);)
 	@echo "handoff: top sessions"
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(TOP_FLOW),pmsc_top,$(TOP_RESULTS)/$(TOP_FINAL_STAGE).odb,$(TOP_RESULTS)/$(TOP_FINAL_STAGE).spef,$(TOP_VIEWS_SDC),$(corner),1);)
 	for file in $(foreach level,pmsc_slice pmsc_top,$(foreach corner,$(HANDOFF_CORNERS),views/$(level)_$(corner).lib \

@@ -13,7 +13,7 @@ set name [[ord::get_db_block] getName]
 set out $::env(HANDOFF_DIR)
 puts "handoff: $name at $view_corner"
 
-# time the final layout as the views' SDC asks, after the tree
+# time the final layout as the given SDC asks, after the tree
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_VIEWS_SDC)
 set_propagated_clock [all_clocks]
