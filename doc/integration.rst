@@ -166,7 +166,7 @@ Each timing model is written in a session of its own, with only its corner's lib
 
 The setup and hold arcs of a model hold the unit's on-chip variation (5% on cells and wires, 10% on the SRAMs). Its clock-to-output arcs do not, so you must give the instance a cell derate of 0.95 early and 1.05 late, as the unit's own SDCs do for the slices.
 
-``make handoff-spread`` compares the slice's models with the flat timing of its final layout on every port path, with no driving cells, 10 fF on each output and the views' derates on the flat netlist. For the layout of run release-2, the model less the flat timing spread as follows (262 inputs, 136 outputs). A positive setup or hold figure means that the model asks more of the port than the layout does.
+``make handoff-spread`` compares the slice's models with the flat timing of its final layout on every port path, with no driving cells, 10 fF on each output and the views' derates on the flat netlist. For the slice layout of runs release-2 and release-3, which is the same layout, the hand-off of run handoff-3 gave these spreads of the model less the flat timing (262 inputs, 136 outputs). A positive setup or hold figure means that the model asks more of the port than the layout does.
 
 ===========================  ==================  ==================  ==================
 Port path                    Slow, ps            Typical, ps         Fast, ps
@@ -196,21 +196,20 @@ output, -max              budget - early arrival at the slow corner
 output, -min              budget - late arrival at the fast corner
 ========================  ====================================================
 
-The arrivals of each build are written at the head of every file. Setup at the slow corner and hold at the fast corner are therefore timed as the unit was closed. The file is pessimistic for input setup and hold at the other corners, and optimistic for output setup at the fast corner and output hold at the slow one, by the difference of the clock's arrival between the corners (100 to 125 ps on clk at the top). The asynchronous resets keep their own bounds, which do not depend on the arrival.
+The arrivals are taken under the level's functional SDC for the slice and under its views SDC for the top, so that they include the driving cells that each level's hand-off SDCs keep (the slice's SDCs drive every input, clk included, with a BUFx2, and the top's drive none). The arrivals of each build are written at the head of every file. Setup at the slow corner and hold at the fast corner are therefore timed as the unit was closed. The file is pessimistic for input setup and hold at the other corners, and optimistic for output setup at the fast corner and output hold at the slow one, by the difference of the clock's arrival between the corners (100 to 125 ps on clk at the top). The asynchronous resets keep their own bounds, which do not depend on the arrival.
 
-Every hand-off SDC is read in a fresh session of OpenROAD's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. ``make handoff-check-bad`` shows it failing on a port name that matches nothing. For run release-2, every file read cleanly, and the timer gave these worst slacks with them:
+Every hand-off SDC is read in a fresh session of the router's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. One warning passes as a listed note: on the top's shift SDC the timer warns that the tied scan_en and test_mode reach the slice models, whose inside it cannot see. ``make handoff-check-bad`` shows the check failing on a port name that matches nothing. Run handoff-3 (``make handoff`` at commit d03dc84, on layouts identical to those of run release-3) read every file cleanly, with these worst slacks:
 
 ========================================  ==============================  =========================
 Files                                     Setup, slow, ps                 Hold, fast, ps
 ========================================  ==============================  =========================
-pmsc_slice, func, capture and mbist       +6.5                            -1.1
-pmsc_slice, shift                         +5,684.6                        -1.1
-pmsc_top, func, capture, mbist and jtag   clk +21.5                       clk +4.6, hclk +6.5,
-                                                                          tck +18.5
-pmsc_top, shift                           tck +1,611.0                    clk +4.6
+pmsc_slice, func, capture and mbist       +31.6                           +9.3
+pmsc_slice, shift                         +5,709.7                        +9.3
+pmsc_top, func, capture, mbist and jtag   +48.3                           +5.6
+pmsc_top, shift                           tck +1,613.1                    +5.6
 ========================================  ==============================  =========================
 
-Note that the slice's files read 1.1 ps of hold short at the fast corner, from input disp_tag[9] to c3_payload[38], where the sign-off command's SDC for the slice, which bounds each port against the clock arrival of its reference register, reads +7.4 ps at its worst, and its setup reads +47.3 ps against +6.5 ps here. The plain numbers are therefore up to about 9 ps stricter at the slice's ports than the constraints the slice was closed to. Flat timing of the top, in which the top drives these ports, passes in every mode. The difference was not traced further.
+The sign-off command reads the slice at +47.3 ps of setup and +7.4 ps of hold. Until run handoff-3 the slice's arrivals were taken under its views SDC, which has no driving cell on clk, so each plain number missed that driver's delay (about 10 ps at the fast corner and 30 ps at the slow one) and the files read 1.1 ps of hold short. The remaining difference in setup, +31.6 ps against +47.3 ps, was not traced. A plain number cannot credit the common path of the clock tree between a launching register and the reference register, which is a likely part of it.
 
 Scan chains
 -----------
