@@ -88,19 +88,19 @@ The IR limit of 3% per rail at 1.25 times the peak workload is 2.4% at the peak 
 
 Every power figure below includes the SRAMs at the requirements' figures (1.2 mW for each way macro, 3.5 mW for the mode table and 2.8 mW for each staging macro, each active in every cycle), so all of them, and the IR drops that rest on them, are estimates.
 
-The figures that depend on the final layout are gathered here, each with the run that gave it. Update this table when the floorplan changes. Run release-2 is ``make signoff`` in a clean clone of commit 9e8bec4 (RTL of commit 85f009b).
+The figures that depend on the final layout are gathered here, each with the run that gave it. Update this table when the floorplan changes. Run release-3 is ``make signoff`` in a clean clone of commit bde51c9 (RTL of commit 85f009b).
 
 ================================================  ======================  ================================
 Figure                                            Value                   Source
 ================================================  ======================  ================================
-die of pmsc_slice                                 122.040 x 81.000 um     run release-2
-die of pmsc_top                                   300.780 x 189.000 um    run release-2
-keep-out, lower left to upper right               (108.124, 73.560) to    run release-2
+die of pmsc_slice                                 122.040 x 81.000 um     run release-3
+die of pmsc_top                                   300.780 x 189.000 um    run release-3
+keep-out, lower left to upper right               (108.124, 73.560) to    run release-3
                                                   (148.124, 113.560) um
-power of one slice, TT, peak workload (estimate)  21.5 mW                 run release-2
-power of pmsc_top with its slices, TT (estimate)  109.1 mW                run release-2
-IR drop of the slice, worst rail (estimate)       0.076%                  run release-2
-IR drop of the top, VDD / VSS (estimate)          1.51% / 1.42%           run release-2
+power of one slice, TT, peak workload (estimate)  21.5 mW                 run release-3
+power of pmsc_top with its slices, TT (estimate)  109.0 mW                run release-3
+IR drop of the slice, worst rail (estimate)       0.076%                  run release-3
+IR drop of the top, VDD / VSS (estimate)          1.51% / 1.42%           run release-3
 ================================================  ======================  ================================
 
 The top's drop is judged against its 1.9% share, so the margin left for a later change of the layout is 0.39 points on VDD, about a fifth of the share. Keep that margin: a new outline moves the bumps against the straps, and the drop of run release-1 on a coarser mesh (2.95%) shows how fast it is lost.
@@ -121,7 +121,7 @@ The M8 and M9 mesh repeats a VDD and VSS pair every 10 um, at 2.0 um wide, with 
 Keep-out
 --------
 
-The keep-out is the 40 x 40 um square between the four slices, made of their notches and the channel cross. The unit places no cell there, no tap, fill or decap, and draws no shape on M1 to M7. Only the M8 and M9 mesh crosses it, and the bump grid continues over it. The keep-out is reserved for the SoC's thermal sensor and process monitor. In the routed top of run release-2 the floorplan check finds no cell, no row and no wire or via on M1 to M7 in it. The slices' notches, which are part of it, were not checked in the GDS.
+The keep-out is the 40 x 40 um square between the four slices, made of their notches and the channel cross. The unit places no cell there, no tap, fill or decap, and draws no shape on M1 to M7. Only the M8 and M9 mesh crosses it, and the bump grid continues over it. The keep-out is reserved for the SoC's thermal sensor and process monitor. In the routed top of run release-3 the floorplan check finds no cell, no row and no wire or via on M1 to M7 in it. The slices' notches, which are part of it, were not checked in the GDS.
 
 Note that the abstract does not show the keep-out. It blocks every layer over the whole outline, the keep-out included, so a placer or router of the SoC sees the square as occupied. To place a cell in the keep-out you need an abstract with the square opened on the layers that cell uses, and a route to it, since every layer up to M7 is blocked around the square and M8 and M9 carry the mesh. Neither is delivered yet.
 
