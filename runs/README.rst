@@ -347,3 +347,25 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0 (both)
      - 116,091 placed cells, 19 SRAMs
      - `release run 2 <release_2.rst>`_
+   * - release-3
+     - 85f009b (commit bde51c9)
+     - both
+     - ``make signoff`` from a clean clone, then ``signoff run --release`` on each level
+     - slice +47.3, top +51.9
+     - 0
+     - slice +7.4, top +10.7
+     - 
+     - 0 (both)
+     - 116,300 placed cells, 19 SRAMs
+     - `release run 3 <release_3.rst>`_
+   * - handoff-3
+     - 85f009b (commit d03dc84)
+     - both
+     - ``make handoff`` on layouts identical to release-3's, hand-off SDCs read in the router's timer
+     - slice +31.6, top +48.3 (hand-off SDCs)
+     - 
+     - slice +9.3, top +5.6 (hand-off SDCs)
+     - 
+     - 
+     - 32 files in the manifest
+     - `release run 3 <release_3.rst>`_
