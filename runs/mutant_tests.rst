@@ -44,7 +44,7 @@ Scores
 Both runs used -j 3. The before runs are at commit 3580785 and the after runs at commit d8f2855, with the same RTL and draw.
 
 ==============================  ========  ========  ==========================================
-Draw                            Before    After     Output folders (under /var/cache/wt-tests)
+Draw                            Before    After     Output folders (``--out``)
 ==============================  ========  ========  ==========================================
 top, all modules (bar 26)       24 of 30  27 of 30  top-mutants, top-mutants-after
 top, control logic (bar 14)     14 of 20  15 of 20  top-mutants, top-mutants-after
