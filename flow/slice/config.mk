@@ -27,7 +27,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # floorplan
 export SLICE_UTILIZATION = 0.54
 export SLICE_GROWTH      = 1.20
-export SLICE_NOTCH       = 15
+export SLICE_NOTCH       = 16.6
 export PRE_FLOORPLAN_TCL  = $(SLICE_DIR)/core_size.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_DIR)/floorplan.tcl
 
