@@ -164,6 +164,13 @@ set narrowest [tcl::mathfunc::min {*}$gaps]
 result channels [expr {$widest <= $channel_max + 0.001 && $narrowest > 0}] \
   [format "channels %s um, at most %s" [join [lmap gap $gaps { format %.3f $gap }] " "] $channel_max]
 
+# The keep-out is the four notches and the channel cross, so each channel with the notches on
+# either side of it must span the keep-out.
+set spans [lmap gap $gaps { expr {2 * $notch_side + $gap} }]
+result keepout_span [expr {[tcl::mathfunc::min {*}$spans] >= $keepout_side - 0.0005}] \
+  [format "notch %.3f um, twice the notch plus the channel %s um, at least %s" $notch_side \
+    [join [lmap span $spans { format %.3f $span }] " "] $keepout_side]
+
 # The keep-out is centred on the junction of the channels.
 set center_x [expr {([lindex $box(0) 2] + [lindex $box(1) 0]) / 2.0}]
 set center_y [expr {([lindex $box(0) 1] + [lindex $box(2) 3]) / 2.0}]
@@ -171,6 +178,30 @@ set half [expr {$keepout_side / 2.0}]
 set keepout [list [expr {$center_x - $half}] [expr {$center_y - $half}] \
   [expr {$center_x + $half}] [expr {$center_y + $half}]]
 puts [format "check_floorplan: keep-out %.3f %.3f %.3f %.3f" {*}$keepout]
+
+# Write the keep-out's part over each slice in the slice's own frame, where the check of the
+# slice's layout looks for cells and wires.
+set squares [setting CHECK_SQUARES ""]
+if {$squares ne ""} {
+  set out [open $squares w]
+  foreach index {0 1 2 3} {
+    set part [intersection $box($index) $keepout]
+    if {[area $part] <= 0} {
+      continue
+    }
+    lassign $box($index) x0 y0 x1 y1
+    lassign $part px0 py0 px1 py1
+    switch $orient($index) {
+      R0 { set local [list [expr {$px0 - $x0}] [expr {$py0 - $y0}] [expr {$px1 - $x0}] [expr {$py1 - $y0}]] }
+      MY { set local [list [expr {$x1 - $px1}] [expr {$py0 - $y0}] [expr {$x1 - $px0}] [expr {$py1 - $y0}]] }
+      MX { set local [list [expr {$px0 - $x0}] [expr {$y1 - $py1}] [expr {$px1 - $x0}] [expr {$y1 - $py0}]] }
+      R180 { set local [list [expr {$x1 - $px1}] [expr {$y1 - $py1}] [expr {$x1 - $px0}] [expr {$y1 - $py0}]] }
+    }
+    puts $out [format "u_slice%d %.4f %.4f %.4f %.4f" $index {*}$local]
+  }
+  close $out
+  puts "check_floorplan: keep-out over the slices written to $squares"
+}
 
 # no cell or SRAM in the keep-out
 set inside {}

@@ -1,7 +1,7 @@
 # Top level layout
 
 .PHONY: top top-eco top-floorplan top-place top-cts top-grt top-route top-picture top-routed-picture \
-  top-bumps check-floorplan check-floorplan-bad clean-top
+  top-bumps check-floorplan check-floorplan-bad check-keepout-bad clean-top
 
 TOP_WORK     := $(abspath $(BUILD)/top)
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/pmsc_top/base
@@ -160,18 +160,31 @@ top: $(TOP_GDS) $(TOP_ECO_GDS) top-picture top-routed-picture scan-chains-top
 # floorplan check on the placed top
 TOP_LEFS = $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SLICE_NOTCH := $(shell sed -n 's/^export SLICE_NOTCH *= *//p' flow/slice/config.mk)
+KEEPOUT_SQUARES := $(TOP_WORK)/keepout_squares.txt
 check_floorplan = $(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
-  RUN_LOG_NAME_STEM=check_floorplan CHECK_DEF=$(1) CHECK_LEFS='$(TOP_LEFS) $(2)'
+  RUN_LOG_NAME_STEM=check_floorplan CHECK_DEF=$(1) CHECK_LEFS='$(TOP_LEFS) $(2)' \
+  SLICE_NOTCH=$(SLICE_NOTCH) CHECK_SQUARES=$(3)
 
+# The top's layout is checked at placement, and the slice's own layout under the keep-out.
 check-floorplan: $(TOP_PLACED)
 	@mkdir -p $(TOP_LOGS)
-	$(call check_floorplan,$(TOP_RESULTS)/3_place.def,$(SLICE_VIEWS)/pmsc_slice.lef)
+	rm -f $(KEEPOUT_SQUARES)
+	$(call check_floorplan,$(TOP_RESULTS)/3_place.def,$(SLICE_VIEWS)/pmsc_slice.lef,$(KEEPOUT_SQUARES))
+	python3 scripts/check_keepout.py --gds $(TOP_SLICE_RESULTS)/6_final.gds --squares $(KEEPOUT_SQUARES)
+
+# A square that reaches past the notch into the slice's cells must fail the slice's check.
+check-keepout-bad:
+	@if python3 scripts/check_keepout.py --gds $(TOP_SLICE_RESULTS)/6_final.gds \
+	  --squares tests/cases/keepout_bad.txt > $(TOP_WORK)/check_keepout_bad.log 2>&1; \
+	then cat $(TOP_WORK)/check_keepout_bad.log; echo "check-keepout-bad: the bad square passed"; exit 1; \
+	else grep 'FAIL' $(TOP_WORK)/check_keepout_bad.log; echo "check-keepout-bad: failed as it must"; fi
 
 # The bad floorplan must fail the check: a wide channel, a slice unmirrored, a cell and no
 # blockage in the keep-out, a staging macro facing a slice and pins on the wrong edges.
 check-floorplan-bad:
 	@mkdir -p $(TOP_LOGS)
-	@if $(call check_floorplan,$(abspath tests/cases/floorplan_bad.def),$(abspath tests/cases/pmsc_slice_abstract.lef)) \
+	@if $(call check_floorplan,$(abspath tests/cases/floorplan_bad.def),$(abspath tests/cases/pmsc_slice_abstract.lef),) \
 	  > $(TOP_WORK)/check_floorplan_bad.log 2>&1; \
 	then echo "check-floorplan-bad: the bad floorplan passed"; exit 1; \
 	else grep 'FAIL' $(TOP_WORK)/check_floorplan_bad.log; echo "check-floorplan-bad: failed as it must"; fi
