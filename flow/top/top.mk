@@ -1,7 +1,7 @@
 # Top level layout
 
 .PHONY: top top-eco top-floorplan top-place top-cts top-grt top-route top-picture top-routed-picture \
-  top-bumps check-floorplan check-floorplan-bad check-keepout-bad clean-top
+  top-bumps top-crossings check-floorplan check-floorplan-bad check-keepout-bad clean-top
 
 TOP_WORK     := $(abspath $(BUILD)/top)
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/pmsc_top/base
@@ -212,3 +212,10 @@ top-bumps: $(TOP_PLACED)
 	@$(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/bump_sources.tcl) RUN_LOG_NAME_STEM=bumps \
 	  CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS='$(TOP_LEFS) $(SLICE_VIEWS)/pmsc_slice.lef' > /dev/null
 	@sed -n '/^# [0-9]* VDD/,$$p' $(TOP_LOGS)/bumps.log
+
+# nets that cross between the west and east halves, and what the channel arms hold
+TOP_CROSSINGS_STAGE ?= $(TOP_FINAL_STAGE)
+top-crossings:
+	@mkdir -p $(TOP_LOGS)
+	@CROSSINGS_DB=$(TOP_RESULTS)/$(TOP_CROSSINGS_STAGE).odb CROSSINGS_RST=$(abspath $(BUILD)/top/crossings.rst) \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/top/crossings.tcl) RUN_LOG_NAME_STEM=crossings
