@@ -68,7 +68,7 @@ LAYOUT_SETTINGS := $(PNR_VERSION) $(THREADS) $(LAYOUT_DONT_USE)
 SLICE_FLOORPLAN_FILES := $(SYNTH_DIR)/pmsc_slice/netlist.v $(SLICE_FLOW_SDC) \
   flow/common/common.mk tools/tools.mk flow/slice/config.mk flow/slice/core_size.tcl \
   flow/slice/floorplan.tcl flow/slice/scan_swap.tcl flow/slice/macro_place.tcl flow/slice/pdn.tcl \
-  flow/slice/pdn_vias.tcl
+  flow/common/pdn_vias.tcl
 
 $(BUILD)/slice/floorplan.sha: $(SYNTH_DIR)/pmsc_slice/netlist.v FORCE
 	$(call write_stamp,$(SLICE_FLOORPLAN_FILES),$(LAYOUT_SETTINGS))

@@ -40,7 +40,7 @@ export SLICE_WAY_CHANNEL   = 12
 
 # power grid
 export PDN_TCL      = $(SLICE_DIR)/pdn.tcl
-export POST_PDN_TCL = $(SLICE_DIR)/pdn_vias.tcl
+export POST_PDN_TCL = $(abspath $(SLICE_DIR)/../common/pdn_vias.tcl)
 
 # placement
 export PLACE_DENSITY          = 0.58
