@@ -40,11 +40,12 @@ export FASTROUTE_TCL         = $(TOP_DIR)/fastroute.tcl
 # floorplan
 export TOP_UTILIZATION    = 0.52
 export TOP_GROWTH         = 1.20
-export TOP_CHANNEL        = 10
+export TOP_CHANNEL        = 7
 export TOP_KEEPOUT        = 40
 export TOP_COLUMN_GAP     = 10.56
+export TOP_SPILL_BAND     = 40
 export TOP_NORTH_STRIP    = 8.1
-export TOP_SOUTH_STRIP    = 6.48
+export TOP_SOUTH_STRIP    = 7.56
 export PRE_FLOORPLAN_TCL  = $(TOP_DIR)/die_size.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
 

@@ -103,6 +103,20 @@ lassign [lmap value $keepout { expr {round($value * $dbu)} }] kx0 ky0 kx1 ky1
 # block cells in the keep-out
 odb::dbBlockage_create $block $kx0 $ky0 $kx1 $ky1
 
+# Keep the column's logic out of the band west of it, in the south strip and the horizontal
+# channel. The staging read and write logic spread there from the column and overflowed both
+# at the column's edge. The blockages are soft, so repair buffers may still stand in them.
+set column_x [expr {$core_x1 - $stage_width - $::env(TOP_COLUMN_GAP) - $stage_width}]
+set band [expr {round($::env(TOP_SPILL_BAND) * $dbu)}]
+set column_edge [expr {round($column_x * $dbu)}]
+set south_top [expr {round($south_y * $dbu)}]
+foreach {y0 y1} [list [$core yMin] $south_top [[[lindex $slices 3 1] getBBox] yMax] [[[lindex $slices 1 1] getBBox] yMin]] {
+  set blockage [odb::dbBlockage_create $block [expr {$column_edge - $band}] $y0 $column_edge $y1]
+  $blockage setSoft
+  puts [format "macro_place: soft blockage %.3f %.3f %.3f %.3f" [expr {double($column_edge - $band) / $dbu}] \
+    [expr {double($y0) / $dbu}] [expr {double($column_edge) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
 # Cut the rows out of the keep-out, so that no rail, tap or filler is drawn in it. The cut
 # takes one row more above and below and a micron at each side, because a rail that touches
 # the blockage is dropped and leaves the next row's cells cut off.
