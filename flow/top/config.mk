@@ -57,6 +57,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 
 # power grid
 export PDN_TCL      = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/common/pdn_vias.tcl
 export TOP_M5_PITCH = 2.16
 export TOP_M6_PITCH = 4.32
 

@@ -45,7 +45,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 # Space the M8 to M9 vias, or the via arrays break the wide-metal rules.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAMs: their rails are on M4, under the core's M5 straps
+# SRAMs: their rails are on M4, under the core's M5 straps. pdn_vias.tcl checks these vias
+# once pdngen has built them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram_256x128} \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}

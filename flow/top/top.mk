@@ -43,7 +43,8 @@ TOP_FINAL_STAGE := 7_eco
 # floorplan, macros, taps, grid and scan swap
 TOP_FLOORPLAN_FILES := $(TOP_NETLIST) $(TOP_FLOW_SDC) $(SLICE_VIEW_FILES) \
   flow/common/common.mk tools/tools.mk flow/top/config.mk flow/top/die_size.tcl \
-  flow/top/fastroute.tcl flow/top/scan_swap.tcl flow/top/macro_place.tcl flow/top/pdn.tcl
+  flow/top/fastroute.tcl flow/top/scan_swap.tcl flow/top/macro_place.tcl flow/top/pdn.tcl \
+  flow/common/pdn_vias.tcl
 
 $(BUILD)/top/floorplan.sha: $(TOP_NETLIST) FORCE
 	$(call write_stamp,$(TOP_FLOORPLAN_FILES),$(LAYOUT_SETTINGS))
