@@ -100,3 +100,23 @@ scan-enable-timing-bad: $(SLICE_CHAINS)
 	@if $(call scan_enable_timing,bad,$(FLAT_SLOW_LIBS),$(SLICE_CHAINS)); \
 	then echo "scan-enable-timing-bad: the wrong flop count passed"; exit 1; \
 	else echo "scan-enable-timing-bad: failed as it must"; fi
+
+# M4 of the supply vias on the macros' bars, in the final layout of each level
+.PHONY: scan-macro-m4 scan-macro-m4-bad
+
+SCAN_M4_TOP_DEF   ?= $(CHECK_TOP_DEF)
+SCAN_M4_SLICE_DEF ?= $(CHECK_SLICE_DEF)
+scan_macro_m4 = python3 scripts/scan_macro_m4.py $(1) --macros $(2) \
+  --lef $(TECH_LEF) $(foreach macro,$(2),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+scan-macro-m4:
+	@$(call scan_macro_m4,$(SCAN_M4_TOP_DEF),$(TOP_MACROS))
+	@$(call scan_macro_m4,$(SCAN_M4_SLICE_DEF),$(SLICE_MACROS))
+
+# A staging macro with one via of its bar's full height must fail the scan.
+scan-macro-m4-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call scan_macro_m4,tests/cases/macro_vias_bad.def,$(TOP_MACROS)) > $(CHECKS_DIR)/scan_macro_m4_bad.log 2>&1; \
+	if grep -q '^scan_macro_m4: FAIL, 1 macros, 1 hits$$' $(CHECKS_DIR)/scan_macro_m4_bad.log; \
+	then grep -E '^  at|FAIL' $(CHECKS_DIR)/scan_macro_m4_bad.log; echo "scan-macro-m4-bad: failed as it must"; \
+	else tail -5 $(CHECKS_DIR)/scan_macro_m4_bad.log; echo "scan-macro-m4-bad: the full-height via passed"; exit 1; fi
