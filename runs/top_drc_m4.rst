@@ -152,8 +152,79 @@ Not checked
 * The slice's sign-off (timing, IR drop, LVS) has not run on run drc-1's layout. Each bar has
   fewer cuts than before (one row, and no via at the ends), so the way macros' IR drop is
   expected to rise a little. It was 0.091% for the whole slice in run release-1.
-* The top's own SRAMs (``fakeram7_64x256`` and ``fakeram_256x128``) get the same 96 nm via
-  footprint from ``flow/top/pdn.tcl``. The sign-off check fills those macros with their LEF pins,
-  which hides the footprint, so no marker shows there. The fix is not applied to the top.
+* The top's own SRAMs (``fakeram7_64x256`` and ``fakeram_256x128``) were taken to get the same
+  96 nm via footprint from ``flow/top/pdn.tcl``. Run top-via below shows that they do not.
 * Only M4.W.3 and M4.S.2 were scanned across the whole die. The other rules were seen only in
   the five windows.
+
+Top SRAMs, run top-via
+----------------------
+
+The top's grid reaches the M4 bars of its three SRAMs from M5 straps 0.12 um wide. Under these
+straps pdngen draws ``VIA45_1_2_58_58``, with two 24 nm cuts and M4 104 x 24 nm (one minimum
+width) in the middle of the bar, and does not fill the crossing as it does under the slice's
+0.216 um straps. Run release-3's top therefore has no via metal of a bar's height. At the east
+end of the eastern staging macro's bars, where a strap overlaps the bar by 53 nm, it also draws
+109 single-cut ``VIA45`` (M4 46 x 24 nm) 7 nm from the bar end, on the side without pins. The
+M4 over the SRAMs in run release-3's GDS (``7_eco``) holds these 5,286 and 109 shapes, and
+squares of 24 x 24 nm (521 over the mode table and 267 over each staging macro) that were not
+traced. The platform's deck, run with ``scripts/drc_windows.py`` on seven windows of 4 x 4 um
+over the SRAMs (both bar ends and the middle of each macro), found no M4.W.3 or M4.S.2 marker.
+It found 20 to 48 V4.M5.AUX.2 markers inside each window, because the cuts are narrower than the
+strap. That rule is among those that stock blocks break too.
+
+The via hook now lives in ``flow/common/pdn_vias.tcl`` and runs after both grids
+(``POST_PDN_TCL``). Unchanged, it would have replaced every two-cut via of the top with a
+one-cut via of taller M4. It now keeps a via whose M4 is an odd number of minimum widths high
+and lies inside its bar, redraws the others with their lowest row of cuts, and still drops any
+via within 40 nm of a bar end. It prints a line for each macro and for each block without M4
+supply bars. On the slice's current floorplan it writes a DEF identical to that of the old hook
+(440 bars, 1,650 redrawn, 89 dropped).
+
+Run top-via is the top's floorplan stage with the hook, on three threads, from run release-3's
+netlist and slice views (16 s). Its DEF differs from release-3's floorplan only by the 109
+dropped vias. The hook reports::
+
+   pdn_vias: u_slice0 (pmsc_slice) has no M4 supply bar, skipped
+   (the same for u_slice1, u_slice2 and u_slice3)
+   pdn_vias: u_mode_table.u_table.u_macro (fakeram7_64x256): 122 bars, 1891 kept, 0 redrawn, 0 dropped
+   pdn_vias: u_staging.g_macro\[0\].u_stage.u_macro (fakeram_256x128): 219 bars, 1752 kept, 0 redrawn, 0 dropped
+   pdn_vias: u_staging.g_macro\[1\].u_stage.u_macro (fakeram_256x128): 219 bars, 1643 kept, 0 redrawn, 109 dropped
+   pdn_vias: 560 bars, 5286 vias kept, 0 redrawn, 109 dropped near bar ends
+
+Run top-via-wide rebuilt the grid from run top-via's database before the grid, with the M5
+straps at 0.216 um, once without the hook and once with it. Without it, every via on an SRAM bar
+is ``via4_5_216_96_2_1_250_58``, with M4 216 x 96 nm. The hook redraws 5,225 of them and drops
+61. The hook is therefore what keeps the top clean if its straps are widened.
+
+``scripts/scan_macro_m4.py`` (``make scan-macro-m4``) reads the vias of the special nets in a
+DEF and the macros' bars from their LEFs. It counts, for each macro, the vias whose M4 meets a
+bar, and fails on M4 that is an even number of minimum widths high.
+
+=====================================  ============  ============  ===========  =======
+DEF scanned                            Vias on bars  Even widths   Bar height   Verdict
+=====================================  ============  ============  ===========  =======
+release-3 top, floorplan               5,395         0             0            PASS
+release-3 top, final (``7_eco``)       5,395         0             0            PASS
+top-via, floorplan                     5,286         0             0            PASS
+top-via-wide, without the hook         5,286         5,286         5,286        FAIL
+top-via-wide, with the hook            5,225         0             0            PASS
+release-1 slice, floorplan             1,705         1,705         1,705        FAIL
+release-3 slice, final                 1,650         0             0            PASS
+bad case (one staging macro)           5             1             1            FAIL
+=====================================  ============  ============  ===========  =======
+
+The scan is in ``make signoff``'s list of checks with its bad case, on the final DEF of each
+level.
+
+Not checked in run top-via:
+
+* The scan could not fail on run release-3's top, which has no such via. It was seen to fail on
+  the release-1 slice, on run top-via-wide and on the bad case.
+* The top was not built past the floorplan, and neither the sign-off DRC nor the IR drop check
+  ran with the hook. The 109 dropped vias sit at bar ends without pins, where the windows found
+  no M4.S.2 marker. The hook drops them anyway, because it does not know which end carries the
+  pins. Each of those bars keeps its other vias.
+* The scan reads the special nets' vias in the DEF, not the GDS. M4 of other origin over a
+  macro is not scanned, and only the orientations N, S, FN and FS are read.
+* V4.M5.AUX.2 remains on the vias over the SRAMs, in every window.
