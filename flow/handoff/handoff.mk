@@ -25,6 +25,7 @@ SLICE_ARRIVAL_SDC := $(SDC_DIR)/pmsc_slice_func.sdc
 handoff_session = HANDOFF_CORNER=$(6) HANDOFF_DB=$(3) HANDOFF_SPEF=$(4) \
   HANDOFF_VIEWS_SDC=$(abspath $(5)) HANDOFF_MODEL=$(7) HANDOFF_DIR=$(HANDOFF) \
   HANDOFF_ARRIVALS=$(HANDOFF_WORK)/$(2)_$(6).arrivals \
+  HANDOFF_ABSTRACT=$(HANDOFF_WORK)/$(2)_outline.lef HANDOFF_KEEPOUT=$(HANDOFF_WORK)/$(2).keepout \
   $(1) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$(6) > $(HANDOFF_WORK)/$(2)_$(6).log 2>&1 \
   || { tail -20 $(HANDOFF_WORK)/$(2)_$(6).log; exit 1; }; grep '^handoff:' $(HANDOFF_WORK)/$(2)_$(6).log
 
@@ -57,6 +58,8 @@ handoff: slice-views top
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(SLICE_FLOW),pmsc_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,$(SLICE_ARRIVAL_SDC),$(corner),0);)
 	@echo "handoff: top sessions"
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(TOP_FLOW),pmsc_top,$(TOP_RESULTS)/$(TOP_FINAL_STAGE).odb,$(TOP_RESULTS)/$(TOP_FINAL_STAGE).spef,$(TOP_VIEWS_SDC),$(corner),1);)
+	python3 flow/handoff/open_keepout.py --lef $(HANDOFF_WORK)/pmsc_top_outline.lef \
+	  --keepout $(HANDOFF_WORK)/pmsc_top.keepout --out $(HANDOFF)/views/pmsc_top.lef
 	for file in $(foreach level,pmsc_slice pmsc_top,$(foreach corner,$(HANDOFF_CORNERS),views/$(level)_$(corner).lib \
 	  spef/$(level)_$(corner).spef) views/$(level).lef netlist/$(level).v netlist/$(level)_physical.v); do \
 	  test -s $(HANDOFF)/$$file || { echo "handoff: $$file is missing"; exit 1; }; done

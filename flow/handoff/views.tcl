@@ -45,8 +45,36 @@ if {$::env(HANDOFF_MODEL)} {
   write_timing_model -corner $view_corner -library_name ${name}_$view_corner $out/views/${name}_$view_corner.lib
   puts "handoff: $out/views/${name}_$view_corner.lib"
   if {$view_corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/views/$name.lef
-    puts "handoff: $out/views/$name.lef"
+    write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_ABSTRACT)
+    puts "handoff: $::env(HANDOFF_ABSTRACT)"
+
+    # The keep-out is the M7 obstruction that a placement blockage covers exactly. Its
+    # corners go out relative to the die's lower left, which is the abstract's origin.
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set die [$block getDieArea]
+    set squares {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] ne "M7"} { continue }
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {$corners eq [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]} {
+          lappend squares $corners
+        }
+      }
+    }
+    if {[llength $squares] != 1} {
+      error "handoff: [llength $squares] M7 obstructions with a placement blockage, expected one keep-out"
+    }
+    lassign [lindex $squares 0] x0 y0 x1 y1
+    set keepout [list [expr {double($x0 - [$die xMin]) / $dbu}] [expr {double($y0 - [$die yMin]) / $dbu}] \
+      [expr {double($x1 - [$die xMin]) / $dbu}] [expr {double($y1 - [$die yMin]) / $dbu}]]
+    set file [open $::env(HANDOFF_KEEPOUT) w]
+    puts $file "keepout $keepout"
+    close $file
+    puts "handoff: keep-out $keepout in $::env(HANDOFF_KEEPOUT)"
   }
 }
 
