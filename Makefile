@@ -219,7 +219,7 @@ ci-layout-early:
 	$(MAKE) --no-print-directory ci-layout
 	$(MAKE) --no-print-directory ci-early
 
-ci-layout: ci-slice equiv-slice equiv-slice-bad equiv-top check-floorplan-bad
+ci-layout: ci-slice equiv-slice equiv-slice-bad equiv-top check-floorplan-bad handoff-abstract-bad
 
 ci-early: slice-views-placed
 	signoff run signoff/pmsc_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CI_OUT)/slice-early -j $(THREADS)

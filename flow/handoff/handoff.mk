@@ -1,6 +1,6 @@
 # Hand-off views
 
-.PHONY: handoff handoff-check handoff-check-bad handoff-spread
+.PHONY: handoff handoff-check handoff-check-bad handoff-abstract handoff-abstract-bad handoff-spread
 
 HANDOFF         := $(abspath $(BUILD)/handoff)
 HANDOFF_WORK    := $(abspath $(BUILD)/handoff-work)
@@ -41,6 +41,10 @@ handoff_check = python3 flow/handoff/check_sdc.py --tool '$(SDC_CHECK_TOOL)' \
   --libs 'slow=$(call handoff_libs,SS) $(HANDOFF)/views/pmsc_slice_slow.lib' \
   --libs 'fast=$(call handoff_libs,FF) $(HANDOFF)/views/pmsc_slice_fast.lib' \
   $(1)
+
+# $(call handoff_abstract,LEF,KEEPOUT)
+handoff_abstract = python3 flow/handoff/check_abstract.py --lef $(1) --keepout $(2)
+
 HANDOFF_SDC = $(foreach mode,$(SLICE_MODES),$(1)/pmsc_slice_$(mode).sdc) $(foreach mode,$(TOP_MODES),$(1)/pmsc_top_$(mode).sdc)
 
 handoff: slice-views top
@@ -63,6 +67,9 @@ handoff: slice-views top
 	for file in $(foreach level,pmsc_slice pmsc_top,$(foreach corner,$(HANDOFF_CORNERS),views/$(level)_$(corner).lib \
 	  spef/$(level)_$(corner).spef) views/$(level).lef netlist/$(level).v netlist/$(level)_physical.v); do \
 	  test -s $(HANDOFF)/$$file || { echo "handoff: $$file is missing"; exit 1; }; done
+	@echo "handoff: abstract check"
+	@$(call handoff_abstract,$(HANDOFF)/views/pmsc_top.lef,$(HANDOFF_WORK)/pmsc_top.keepout)
+	@$(MAKE) --no-print-directory handoff-abstract-bad
 	@echo "handoff: constraints"
 	python3 flow/handoff/write_sdc.py --slow $(HANDOFF_WORK)/pmsc_slice_slow.arrivals \
 	  --fast $(HANDOFF_WORK)/pmsc_slice_fast.arrivals --out $(HANDOFF)/sdc \
@@ -91,6 +98,24 @@ handoff-check-bad:
 	@if $(call handoff_check,$(HANDOFF_BAD)/pmsc_slice_func.sdc,$(HANDOFF_BAD)/check) > $(HANDOFF_BAD)/check.log 2>&1; \
 	then cat $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: the bad SDC passed"; exit 1; \
 	else cat $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: failed as it must"; fi
+
+# the abstract check alone, on the hand-off folder as it stands
+handoff-abstract:
+	@$(call handoff_abstract,$(HANDOFF)/views/pmsc_top.lef,$(HANDOFF_WORK)/pmsc_top.keepout)
+
+# A cut-down abstract that blocks the keep-out, leaves M3 bare at the east edge and has a pin
+# shape on M4 in the keep-out must fail the check on all three counts.
+ABSTRACT_BAD := tests/cases/pmsc_top_abstract_bad
+handoff-abstract-bad:
+	@mkdir -p $(HANDOFF_WORK)
+	@if $(call handoff_abstract,$(ABSTRACT_BAD).lef,$(ABSTRACT_BAD).keepout) > $(HANDOFF_WORK)/abstract_bad.log 2>&1; \
+	then cat $(HANDOFF_WORK)/abstract_bad.log; echo "handoff-abstract-bad: the bad abstract passed"; exit 1; fi
+	@grep FAIL $(HANDOFF_WORK)/abstract_bad.log
+	@if grep -q 'FAIL M7 obstructions outside the keep-out' $(HANDOFF_WORK)/abstract_bad.log && \
+	  grep -q 'FAIL M3 covered outside the keep-out' $(HANDOFF_WORK)/abstract_bad.log && \
+	  grep -q 'FAIL M4 pins outside the keep-out' $(HANDOFF_WORK)/abstract_bad.log; \
+	then echo "handoff-abstract-bad: failed as it must"; \
+	else echo "handoff-abstract-bad: a fault of the bad abstract went unreported"; exit 1; fi
 
 # the slice's timing models against the flat timing of its final layout, on the port paths
 handoff-spread:
