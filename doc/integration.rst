@@ -121,9 +121,43 @@ The M8 and M9 mesh repeats a VDD and VSS pair every 10 um, at 2.0 um wide, with 
 Keep-out
 --------
 
-The keep-out is the 40 x 40 um square between the four slices, made of their notches and the channel cross. The unit places no cell there, no tap, fill or decap, and draws no shape on M1 to M7. Only the M8 and M9 mesh crosses it, and the bump grid continues over it. The keep-out is reserved for the SoC's thermal sensor and process monitor. In the routed top of run release-3 the floorplan check finds no cell, no row and no wire or via on M1 to M7 in it. The slices' notches, which are part of it, were not checked in the GDS.
+The keep-out is the 40 x 40 um square between the four slices, made of their notches and the channel cross. It is reserved for the SoC's thermal sensor and process monitor. The unit places no cell there, no tap, fill or decap, and draws no shape on M1 to M7. Only the M8 and M9 mesh crosses it, and the bump grid continues over it. The floorplan check of run release-3 finds no cell, no row and no wire or via on M1 to M7 in it on the placed top. The slices' notches, which are part of it, were not checked in the GDS.
 
-Note that the abstract does not show the keep-out. It blocks every layer over the whole outline, the keep-out included, so a placer or router of the SoC sees the square as occupied. To place a cell in the keep-out you need an abstract with the square opened on the layers that cell uses, and a route to it, since every layer up to M7 is blocked around the square and M8 and M9 carry the mesh. Neither is delivered yet.
+In the layout of run release-3 the hand-off session finds the keep-out at these corners, measured from the lower left corner of the outline, which is the abstract's origin:
+
+===========  ==========  ==========
+Corner       x, um       y, um
+===========  ==========  ==========
+lower left   108.124     73.560
+upper right  148.124     113.560
+===========  ==========  ==========
+
+The square follows the slices, so it moves with the next floorplan. The abstract delivered with the layout is the reference: the keep-out is the hole in its obstructions on M1 to M7.
+
+Using the square
+~~~~~~~~~~~~~~~~
+
+You can place cells in the square and route them on M1 to M7 inside it. The abstract obstructs M1 to M7 over the rest of the outline, and no pin of the unit lies in the square. M8 and M9 stay the unit's: they carry its power mesh, and the abstract obstructs them over the whole outline, the square included.
+
+A LEF macro is a rectangle, and the ASAP7 technology LEF defines no OVERLAP layer, so the abstract cannot draw the outline around the square. Its SIZE is the whole rectangle, and the square shows only as the hole in the obstructions. A placer that treats the macro's rectangle as occupied will not put cells in the square by itself, so you place the sensor and the monitor as fixed instances. Note that the abstract still obstructs the implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP) over the whole outline, the square included, although the unit has no cell there. A check of your cells against the abstract must leave these layers out in the square.
+
+Every layer from M1 to M9 is the unit's around the square, so the abstract leaves no route between the square and the rest of the SoC. A signal of the sensor or the monitor has no path out yet.
+
+Power in the square
+~~~~~~~~~~~~~~~~~~~
+
+Your cells in the square take their supply from the unit's M8 straps above it. Drop a via stack from an M8 strap through M7 to your own rails. The top blocks M7 over the square, so the unit's M7 straps end just outside its north and south edges. The M8 straps run east to west across the whole outline, 2.0 um wide, and these cross the square in the layout of run release-3:
+
+=====  ==================================================
+Net    M8 straps over the square, lower to upper edge, um
+=====  ==================================================
+VDD    y = 81 to 83, 91 to 93, 101 to 103, 111 to 113
+VSS    y = 76 to 78, 86 to 88, 96 to 98, 106 to 108
+=====  ==================================================
+
+The M9 straps run north to south above them on the same 10 um pitch. The abstract gives VDD and VSS as pins only where the straps meet the outline (M8 at the east and west edges, M9 at the north and south edges), not over the square, and it obstructs M8 there. A router that reads only the abstract therefore cannot make these vias itself. Place them in your power grid script at the straps above, and check the connection on the merged GDS, where the straps are drawn.
+
+``make handoff`` checks the abstract it writes: on each of M1 to M7 no obstruction or pin shape may lie in the square, and obstructions or pins must cover the rest of the outline, while M8 and M9 must cover the whole outline. The abstract written from the layout of run release-3, by the hand-off's slow session and this check run on their own, passes all 23 checks, and the abstract of run handoff-3, which blocks the square, fails the seven on M1 to M7. ``make handoff-abstract-bad`` shows the check failing on a small abstract with the square blocked, a bare strip of M3 and a pin shape in the square.
 
 Crosstalk
 ---------
@@ -140,7 +174,7 @@ File                                      Content
 ========================================  ==================================================================
 ``gds/pmsc_top.gds``                      layout of the top, with the slices and the cells merged in
 ``gds/pmsc_slice.gds``                    layout of the slice, with the cells merged in
-``views/pmsc_top.lef``                    abstract of the top, pins and obstructions over the whole outline
+``views/pmsc_top.lef``                    abstract of the top, with the keep-out open on M1 to M7
 ``views/pmsc_slice.lef``                  abstract of the slice
 ``views/LEVEL_slow.lib``                  timing model at SS, 0.63 V, 100 C
 ``views/LEVEL_typical.lib``               timing model at TT
