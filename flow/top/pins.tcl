@@ -41,13 +41,15 @@ proc ports {args} {
   return $names
 }
 
-# north: fabric port to the west, clock and reset in the middle, ingress to the east near the
-# mode table
+# North: fabric port to the west, clock and reset in the middle, ingress to the east near the
+# mode table. The ingress pins start 70 um east of the middle, because their logic otherwise
+# packs into the north strip just east of the keep-out, where the north channel ends, and
+# overflowed global and detailed routing there.
 set_io_pin_constraint -region [edge top 5 [expr {$middle - 30}]] \
   -pin_names [ports hclk hresetn ahb_*]
 set_io_pin_constraint -region [edge top [expr {$middle - 10}] [expr {$middle + 10}]] \
   -pin_names [ports clk rst_n]
-set_io_pin_constraint -region [edge top [expr {$middle + 30}] [expr {$die_width - 5}]] \
+set_io_pin_constraint -region [edge top [expr {$middle + 70}] [expr {$die_width - 5}]] \
   -pin_names [ports req_*]
 
 # South: each row of slices sends its commands down under its own half, the west slices

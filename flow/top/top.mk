@@ -165,13 +165,20 @@ SLICE_NOTCH := $(shell sed -n 's/^export SLICE_NOTCH *= *//p' flow/slice/config.
 KEEPOUT_SQUARES := $(TOP_WORK)/keepout_squares.txt
 check_floorplan = $(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
   RUN_LOG_NAME_STEM=check_floorplan CHECK_DEF=$(1) CHECK_LEFS='$(TOP_LEFS) $(2)' \
-  SLICE_NOTCH=$(SLICE_NOTCH) CHECK_SQUARES=$(3)
+  SLICE_NOTCH=$(or $(4),$(SLICE_NOTCH)) CHECK_SQUARES=$(3)
 
 # The top's layout is checked at placement, and the slice's own layout under the keep-out.
 check-floorplan: $(TOP_PLACED)
 	@mkdir -p $(TOP_LOGS)
 	rm -f $(KEEPOUT_SQUARES)
 	$(call check_floorplan,$(TOP_RESULTS)/3_place.def,$(SLICE_VIEWS)/pmsc_slice.lef,$(KEEPOUT_SQUARES))
+	python3 scripts/check_keepout.py --gds $(TOP_SLICE_RESULTS)/6_final.gds --squares $(KEEPOUT_SQUARES)
+
+# the same rules on the final layout, whose signal wires the placed one does not have yet
+check-floorplan-final: $(TOP_ECO_GDS)
+	@mkdir -p $(TOP_LOGS)
+	rm -f $(KEEPOUT_SQUARES)
+	$(call check_floorplan,$(TOP_ECO),$(SLICE_VIEWS)/pmsc_slice.lef,$(KEEPOUT_SQUARES))
 	python3 scripts/check_keepout.py --gds $(TOP_SLICE_RESULTS)/6_final.gds --squares $(KEEPOUT_SQUARES)
 
 # A square that reaches past the notch into the slice's cells must fail the slice's check.
@@ -181,13 +188,16 @@ check-keepout-bad:
 	then cat $(TOP_WORK)/check_keepout_bad.log; echo "check-keepout-bad: the bad square passed"; exit 1; \
 	else grep 'FAIL' $(TOP_WORK)/check_keepout_bad.log; echo "check-keepout-bad: failed as it must"; fi
 
-# The bad floorplan must fail the check: a wide channel, a slice unmirrored, a cell and no
-# blockage in the keep-out, a staging macro facing a slice and pins on the wrong edges.
+# The bad floorplan must fail the check: a wide channel whose 12 um notches leave the keep-out
+# short, a slice unmirrored, a cell and no blockage in the keep-out, a staging macro facing a
+# slice and pins on the wrong edges.
 check-floorplan-bad:
 	@mkdir -p $(TOP_LOGS)
-	@if $(call check_floorplan,$(abspath tests/cases/floorplan_bad.def),$(abspath tests/cases/pmsc_slice_abstract.lef),) \
+	@if $(call check_floorplan,$(abspath tests/cases/floorplan_bad.def),$(abspath tests/cases/pmsc_slice_abstract.lef),,12) \
 	  > $(TOP_WORK)/check_floorplan_bad.log 2>&1; \
 	then echo "check-floorplan-bad: the bad floorplan passed"; exit 1; \
+	elif ! grep -q 'FAIL keepout_span' $(TOP_WORK)/check_floorplan_bad.log; \
+	then echo "check-floorplan-bad: 12 um notches beside the wide channel did not fail the span"; exit 1; \
 	else grep 'FAIL' $(TOP_WORK)/check_floorplan_bad.log; echo "check-floorplan-bad: failed as it must"; fi
 
 # pictures of the placed and the routed top
