@@ -50,6 +50,27 @@ proc intersection {a b} {
   list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]
 }
 
+# Routed shapes of a signal wire, each as its layer and box; a via counts on its lower layer.
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [[$via getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    lappend shapes [list $layer [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+  }
+  return $shapes
+}
+
 set channel_max [setting TOP_CHANNEL 10]
 set keepout_side [setting TOP_KEEPOUT 40]
 set notch_side [setting SLICE_NOTCH 15]
@@ -243,9 +264,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] in $routing_layers &&
-          [overlaps [microns $shape] $keepout]} {
+    foreach item [wire_shapes $wire] {
+      lassign $item layer shape_box
+      if {$layer in $routing_layers && [overlaps [lmap value $shape_box { expr {double($value) / $dbu} }] $keepout]} {
         incr shapes
       }
     }
@@ -452,8 +473,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9}} {
+    foreach item [wire_shapes $wire] {
+      if {[lindex $item 0] in {M8 M9}} {
         incr high
       }
     }
