@@ -243,7 +243,7 @@ pmsc_top, func, capture, mbist and jtag   +48.3                           +5.6
 pmsc_top, shift                           tck +1,613.1                    +5.6
 ========================================  ==============================  =========================
 
-The sign-off command reads the slice at +47.3 ps of setup and +7.4 ps of hold. Until run handoff-3 the slice's arrivals were taken under its views SDC, which has no driving cell on clk, so each plain number missed that driver's delay (about 10 ps at the fast corner and 30 ps at the slow one) and the files read 1.1 ps of hold short. The remaining difference in setup, +31.6 ps against +47.3 ps, was not traced. A plain number cannot credit the common path of the clock tree between a launching register and the reference register, which is a likely part of it.
+The sign-off command reads the slice at +47.3 ps of setup and +7.4 ps of hold. Until run handoff-3 the slice's arrivals were taken under its views SDC, which has no driving cell on clk, so each plain number missed that driver's delay (about 10 ps at the fast corner and 30 ps at the slow one) and the files read 1.1 ps of hold short. The remaining difference in setup, +31.6 ps against +47.3 ps, was traced on the worst paths of both (run handoff-trace, which repeated the sign-off command's slack check on the layout of run release-3 and timed the hand-off files on their own). It is not the common path of the clock tree: both credit 24.0 ps of it on the worst register path, and neither replaces propagated clocks by a number. Most of it is the output rule in the table above. The hand-off files take the early arrival at the reference register (177.1 ps) off each output budget, while the sign-off command counts the budget from that register's late arrival (209.2 ps), so every output path reads 32.1 ps less, and stage_req_two becomes the worst endpoint at +31.6 ps where sign-off reads +68.0 ps. Register paths take the same uncertainty, derates and common-path credit in both, but the delivered SPEF loads them about 2% more than the sign-off command's own extraction (67.6 against 66.0 fF on the worst path), which costs 11.5 ps on u_miss.word[2][14] (+35.8 against +47.3 ps), and the router's timer takes another 1.2 ps. When you time the slice with the hand-off files and the delivered SPEF, you should therefore expect output paths about 32 ps, register paths 10 to 15 ps and input paths about 2 ps below the sign-off figures, and you must propagate the clocks yourself, because the files leave them ideal and the slice then reads -140.4 ps. The output rule errs on the safe side at setup. Its mirror image for output hold was not traced.
 
 Scan chains
 -----------

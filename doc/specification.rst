@@ -245,30 +245,32 @@ cells (estimate)        24,000                                      16,000
 cell area at 0.144 um²  3,456 um²                                   2,304 um²
 macros                  4 x 351 = 1,404 um²                         1,556 + 2 x 1,404 = 4,365 um²
 utilization             54%                                         52%
-area needed             9,001 um² plus the 225 um² notch            12,825 um²
+area needed             9,001 um² plus the 276 um² notch            12,825 um²
 result                  core 118 x 78 um (54.1%), outline 120 x 80  strips of 3.3 um, die 294 x 177 um
                         um with a 1.08 um margin                    (52%)
 ======================  ==========================================  ===================================
 
-The keep-out is 40 x 40 um. It is made of the four 15 x 15 um notches at the slices' inner corners and the channel cross between them. Since 15 + 10 + 15 = 40, both channels are exactly 10 um wide, at the limit. Each slice blocks cells and M1 to M6 in its notch. The top blocks cells in the cross and routing on M1 to M7 over the whole square, because the slices' blockages do not cover the cross.
+The keep-out is 40 x 40 um. It is made of the four square notches at the slices' inner corners and the channel cross between them, so twice the notch side n plus the channel width c must be at least 40 um. The requirements bound c from above only, at 10 um, and no slice port faces a channel, so the channels hold only local top logic and every micron taken from them shrinks both the die's width and its height. The slices are stepped onto the M5 pitch, which leaves a channel asked for as 7 um at 6.984 um, so n must be at least 16.51 um. The notch is 16.6 um, which puts its edges off the row and site grids. At 16.74 um, on a row boundary, the notch's blockage cut the VSS rail of the row above it off from the grid. The keep-out then spans 2 x 16.6 + 6.984 = 40.18 um. Each slice blocks cells and M1 to M6 in its notch. The top blocks cells in the cross and routing on M1 to M7 over the whole square, because the slices' blockages do not cover the cross.
 
-The cluster of slices is 2 x 120 + 10 = 250 um wide and 2 x 80 + 10 = 170 um high. With the 44 um column the die is 294 um wide. The top's area is then the channels outside the cross (3,400 um²), the column (44 x 170 = 7,480 um²) and two strips of 294 x h. For 12,825 um², h is about 3.3 um, and the die is about 294 x 177 um with the keep-out 22 um west of the centre.
+With the channels at the limit of 10 um, the cluster of slices is 2 x 120 + 10 = 250 um wide and 2 x 80 + 10 = 170 um high. With the 44 um column the die is 294 um wide. The top's area is then the channels outside the cross (3,400 um²), the column (44 x 170 = 7,480 um²) and two strips of 294 x h. For 12,825 um², h is about 3.3 um, and the die is about 294 x 177 um with the keep-out 22 um west of the centre.
 
-Note that this die has an aspect ratio of 1.66, not 4:3. The channels and the column are fixed by the keep-out and by macro fit, and they already make up about 85% of the top's area. A wider strip lowers the top's utilization (11 um strips give 38%), and a squarer slice helps little (a slice of 1.3 gives a die of 1.48 at 52%). The strips are therefore pin and wiring bands, and the top's logic stands mainly in the column and the channels. The first synthesis replaces the estimates and settles the die.
+Note that this die has an aspect ratio of 1.66, not 4:3. The channels are bounded by the keep-out and the column is fixed by macro fit, and they already make up about 85% of the top's area. A wider strip lowers the top's utilization (11 um strips give 38%), and a squarer slice helps little (a slice of 1.3 gives a die of 1.48 at 52%). The strips are therefore pin and wiring bands, and the top's logic stands mainly in the column and the channels. The first synthesis replaces the estimates and settles the die.
 
 Outline as built
 ~~~~~~~~~~~~~~~~
 
 The frozen RTL gives the slice 3,016 um² of cells before growth and 1,405 um² of way macros. Its core is sized for 54% and snapped to whole groups of 16 sites and 8 rows, with the row count taken nearest the area, so the die is 122.04 x 81.00 um (9,885 um², aspect 1.51), inside the outline goal of 9,900 um². The routed slice is at 54.4%.
 
-At the top the outline goal is 55,650 um², which leaves about 10.5 um for the two strips together beside the 44.5 um column. That is not enough, for a reason the estimate above missed. The slices block M1 to M6, M7 runs vertical, and the keep-out closes M1 to M7 across the middle channel, so every wire between the west and the east half of the top crosses in a strip. The built top has about 815 such nets, and strips of 5.94 and 4.59 um leave about 520 tracks for them, so global routing overflows by 12,064 tracks. Opening M8 to signals routes that outline, but M8 and M9 carry power only. The top keeps strips of 8.1 um north and 6.48 um south, the thinnest of the pairs tried that route and close timing. Its die is 300.78 x 189.00 um (56,847 um², 2.2% over the goal) at 47.7% utilization in run release-2. A column narrowed to the goal overflows as well, as the next section explains. The attempts are compared in the run record of the outlines.
+At the top the outline goal is 55,650 um². The slices block M1 to M6, M7 runs vertical, and the keep-out closes M1 to M7 across the middle, so every wire between the west and the east half of the top crosses in a strip. The top of run release-3 has 496 such nets, as ``make top-crossings`` counts them, and 184 of them are broadcasts that reach a west and an east slice, which cross wherever the top logic stands. With 10 um channels, strips thin enough for the goal overflowed, and opening M8 to signals, which routes them, is not allowed. The channels are therefore 7 um, which takes 3 um from both the die's width and its height, and four of the rows gained go to the south strip. The strips are 8.1 um north and 7.56 um south, and the die is 297.756 x 186.84 um (55,633 um²).
 
-The die's aspect ratio is 1.59, not 4:3. The floorplan favours utilization over the aspect ratio, because the width is fixed by the two slices and the column, and a 4:3 die of that width would be about 226 um high, which would add some 11,000 um² of strip that the top's cells do not need and drop its utilization to about 28%.
+The logic that stood in the wider channels moves elsewhere, and two rules keep it out of the strips' busiest parts. Soft blockages keep the column's staging logic out of a 40 um band west of the column in the south strip and the horizontal channel, where it overflowed at the column's edge. The ingress pins start 70 um east of the middle, so that the ingress logic does not pack into the north strip where the north channel ends. Moving the AHB port east as well was tried and overflowed the north strip, because the register file's broadcasts stay in the west. The attempts and their overflow by region are compared in the run record of the outlines.
+
+The die's aspect ratio is 1.59, not 4:3. The floorplan favours utilization over the aspect ratio, because the width is fixed by the two slices, the channel and the column, and a 4:3 die of that width would be about 223 um high, which would add some 10,800 um² of strip that the top's cells do not need and drop its utilization to about 30%.
 
 East column
 ~~~~~~~~~~~
 
-The column is 44 um wide, sized from macro fit so that every pin edge faces a logic gap. The mode table (33.25 um) leaves a 10.75 um gap on its west side, where its pins are. The staging pair takes 33.44 um side by side, with the west macro mirrored (MY) so that both pin edges face one 10.56 um gap between them. The mode table and the staging pair stack to 130.8 um of the column's 170 um. The staging gap is set by the logic it holds, not by pin access, since the macros block only M1 to M4 and their pin wires can leave on M5. About 470 um² of the staging read buffers (575 flops and their muxes) sit in it against the macros' pins. A column narrowed to the outline goal, with a 4.0 um gap, pushed that logic into the south strip and the channels, and global routing overflowed by 14,148 tracks.
+The column is 44 um wide, sized from macro fit so that every pin edge faces a logic gap. The mode table (33.25 um) leaves a 10.75 um gap on its west side, where its pins are. The staging pair takes 33.44 um side by side, with the west macro mirrored (MY) so that both pin edges face one 10.56 um gap between them. The mode table and the staging pair stack to 130.8 um of the column's 170 um. The staging gap is set by the logic it holds, not by pin access, since the macros block only M1 to M4 and their pin wires can leave on M5. About 470 um² of the staging read buffers (575 flops and their muxes) sit in it against the macros' pins. A column narrowed to the outline goal, with a 4.0 um gap, pushed that logic into the south strip and the channels, and global routing overflowed by 14,148 tracks. The column's logic also spreads west out of the column when nothing stops it, and with 7 um channels it overflowed the south strip and the mouth of the horizontal channel. The soft blockages of the 40 um band west of the column keep it in the column, and repair buffers may still stand in them.
 
 Pin edges
 ~~~~~~~~~
@@ -276,11 +278,11 @@ Pin edges
 ===============  ==================================================================  ====  ===========================================================
 Edge             Ports                                                               Pins  Placement
 ===============  ==================================================================  ====  ===========================================================
-north            clk, rst_n, req_*, hclk, hresetn, ahb_*                             184   along the strip, 1.6 um apart on average
+north            clk, rst_n, req_*, hclk, hresetn, ahb_*                             184   AHB at the north-west, req_* from 70 um east of the middle
 south            cmd_*                                                               464   spread under the slices, about 0.4 um apart
 south            swap_*                                                              534   under the column and the east part of slice 3, 0.2 um apart
 west             tck, trst_n, tms, tdi, tdo, test_mode, scan_en, scan_in, scan_out   23    scan_in at the north-west, scan_out at the south-west
-slice port edge  every slice port                                                    399   the 105 um of the edge beside the notch, 0.26 um apart
+slice port edge  every slice port                                                    399   115 um of the port edge, 0.288 um apart
 ===============  ==================================================================  ====  ===========================================================
 
 The swap pins cannot stay under the column alone, because 534 pins in 44 um need a pitch of 0.08 um. Slices sit on the routing grid so that mirrored pins stay on track. The top routes M1 to M7 and keeps M8 and M9 for power, and the slices route M1 to M6.

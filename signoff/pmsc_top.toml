@@ -206,7 +206,7 @@ from = ["u_tap.tap_mbist_pattern"]
 to = ["u_mbist_ctrl.request_pattern"]
 reason = "pattern bit held with the start request and sampled after the request's synchronized toggle"
 
-# Bumps on the 50 um grid of the routed outline (300.78 x 184.95 um, 24 bumps), each feeding the
+# Bumps on the 50 um grid of the routed outline (297.756 x 186.84 um, 24 bumps), each feeding the
 # straps of its net under its 16 um pad; 'make top-bumps' prints this table anew after a change
 # of the outline.
 [power]
