@@ -1,7 +1,7 @@
 Pandeiro-MSC design review
 ==========================
 
-Reviewers who had no part in the Pandeiro-MSC architecture plan worked concrete cases through it, and each fault they could show is listed below with its fix and the test or run that covers it. Findings R16 to R20 come from a second review of the plan after the first fixes.
+Reviewers who had no part in the Pandeiro-MSC architecture plan worked concrete cases through it, and each fault they could show is listed below with its fix and the test or run that covers it. Findings R16 to R20 come from a second review of the plan after the first fixes. Findings R21 to R23 come from a review of the keep-out's arithmetic in release 1.1, and R24 to R29 from a review of the 7 um channels, in which concrete cases were worked through the changed floorplan against the requirements and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,48 @@ Reviewers who had no part in the Pandeiro-MSC architecture plan worked concrete 
      - serious
      - rst_n invalidates memory contents. The fast controller clears the metadata area after every rst_n before it serves the next command (an integration rule), and a mode change sweeps every group of the region by its entry's own mode bit.
      - test=reset_core
+   * - R21
+     - The plan drew the keep-out as four 15 x 15 um notches and the cross, so both channels came out at 10 um, and release 1.1 was 300.78 x 189.00 um (56,847 um²) against the goal of 55,650 um² at 47.8% against 52%. The requirements bound the channels from above only.
+     - serious
+     - The notch side n and the channel width c are chosen together, 2n + c at least 40 um with c at most 10 um: c = 7 um (6.984 um measured) and n = 16.6 um. The die is 297.756 x 186.84 um (55,633 um²).
+     - runs top-G0 to top-G in the outline record, check-floorplan, check-targets (51.7%), the outline goal in sign-off (run release-4)
+   * - R22
+     - The logic displaced from narrowed channels overflows the strips, which already carried all of release 1.1's global-route overflow, and run F had failed when staging logic was pushed into the south strip.
+     - serious
+     - Soft blockages keep the column's logic out of a 40 um band west of it in the south strip and the horizontal channel, and the south strip takes four of the rows gained. The crossing nets were counted by function (``make top-crossings``), and c = 7 um was accepted only with strip overflow below release 1.1's (592 against 2,689 tracks).
+     - global route overflow by region, runs top-G0, top-G1 and top-G in the outline record
+   * - R23
+     - Slices stepped onto the M5 pitch stand inside the keep-out: a 10 um channel measured 9.96 um and 2 x 15 + 9.96 = 39.96 um left 20 nm of each slice in the square, which the floorplan check, looking only at top-level objects, passed.
+     - minor
+     - n is set so that 2n plus the measured channel is at least 40 um (40.184 um). The floorplan check tests that sum and writes the square's part over each slice, where a check of the slice's GDS looks for cells, wires and vias.
+     - check-floorplan (fails on release 1.1's placed layout at 39.960 um), check-floorplan-bad, check-keepout-bad
+   * - R24
+     - With 7 um channels and the strips of G1, the 8-thread build stopped in detailed routing with 2,680 violations after its second round, 93% of them in the north strip at x = 140 to 160 um, where the ingress logic packed at 64% density at the end of the north channel.
+     - serious
+     - The ingress pins start 70 um east of the middle, so the ingress logic spreads along the north strip toward the mode table. Moving the AHB port east instead made the north strip worse (run top-G2).
+     - runs top-H3 and top-G (no violation after the first round), run release-4
+   * - R25
+     - The north strip of G1 was built one row thinner than release 1.1's (8.12 against 8.36 um, from the rounding of the core's height), and its overflow rose from 1,623 to 1,908 tracks, so the condition of R22 failed for the north strip.
+     - moderate
+     - Fixed by R24's pins, with the strips kept: the north strip overflows by 523 tracks in run top-G. The overflow by region before and after is in the outline record.
+     - run top-G, outline record
+   * - R26
+     - The narrowed floorplan needed more clock and hold buffers in G1: the hold buffers rose from 944 to 1,736 and the spread of clk latency from 198.5 to 233.9 ps.
+     - moderate
+     - Judged on the final layout: the hold buffers of the top are 5.50% of its cell area against the limit of 10%, and the skew is checked flat across the hierarchy.
+     - check-targets (top-G), flat-timing and sign-off clocks (run release-4)
+   * - R27
+     - The slice's VSS and VDD M5 pair at x = 105.3 um now starts above the larger notch, so way macro 3 is fed by three VDD straps instead of four, and the flow's own drop estimate of the slice rose from 0.49% to 0.66%.
+     - minor
+     - Left as it is, because the slice's share of the drop is 0.5% and the sign-off analysis of the slice, which feeds it at its pins, is judged against it.
+     - sign-off IR of the slice (run release-4)
+   * - R28
+     - The new span rule was never seen to fail on a committed case: the bad floorplan's channel was wide, but its notch was read from the slice's configuration.
+     - minor
+     - check-floorplan-bad passes 12 um notches for its bad slices and requires the span rule to fail.
+     - check-floorplan-bad
+   * - R29
+     - Top signal wires in the keep-out were checked only on the placed layout, which has no signal wires, and the check read wire shapes by a method that a routed database does not have.
+     - minor
+     - The check reads routed wires through the shape iterator and runs on the ECO layout as check-floorplan-final, which fails on 11,595 shapes when the keep-out is set to 60 um.
+     - check-floorplan-final (run top-G, run release-4)
