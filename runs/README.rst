@@ -369,3 +369,146 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 32 files in the manifest
      - `release run 3 <release_3.rst>`_
+   * - slice-6
+     - 85f009b (notch of 16.74 um on the command line)
+     - slice
+     - routed, 8 threads; the final report stopped on a VSS rail cut off above the notch (PSM-0069)
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - die 122.04 x 81.00 um
+     - `outlines <top_outline.rst>`_
+   * - slice-7
+     - 85f009b (commit f36d339)
+     - slice
+     - routed, GDS and views, notch of 16.6 um, 8 threads
+     - +38.8 (flow)
+     - 0
+     - +11.7
+     - 
+     - 0 (router)
+     - 54.7% utilization
+     - `outlines <top_outline.rst>`_
+   * - top-G0
+     - 85f009b (commit ee628fc and c = 7 um on the command line)
+     - top
+     - global route, 7 um channels, strips 8.1 / 6.48 um, 4 threads
+     - 
+     - 
+     - 
+     - 4,598 tracks (failed)
+     - 
+     - 49.4% utilization placed, 55,311 um2 die
+     - `outlines <top_outline.rst>`_
+   * - top-G1
+     - 85f009b (commit de07f0c)
+     - top
+     - global route, strips 8.1 / 7.56 um, 40 um soft band west of the column, 4 threads
+     - +51.0
+     - 0
+     - +10.9
+     - 2,696 tracks
+     - 
+     - 51.0% utilization, 55,633 um2 die
+     - `outlines <top_outline.rst>`_
+   * - top-G1r
+     - 85f009b (commit de07f0c)
+     - top
+     - top-G1 at 8 threads, stopped in detailed routing at 2,680 violations after its second round
+     - 
+     - 
+     - 
+     - 2,328 tracks
+     - 2,680 (router)
+     - 
+     - `outlines <top_outline.rst>`_
+   * - top-G2
+     - 85f009b (commit de07f0c and the AHB pins at the north-east)
+     - top
+     - global route, 4 threads
+     - 
+     - 
+     - 
+     - 7,573 tracks (failed)
+     - 
+     - 
+     - `outlines <top_outline.rst>`_
+   * - top-H1
+     - 85f009b (commit de07f0c, strips 9.18 / 6.48 um)
+     - top
+     - global route, 4 threads
+     - -125.7
+     - 
+     - 
+     - 2,084 tracks
+     - 
+     - 50.8% utilization
+     - `outlines <top_outline.rst>`_
+   * - top-H2
+     - 85f009b (commit de07f0c, c = 5.1 um, strips 10.26 / 8.37 um)
+     - top
+     - global route, 4 threads
+     - +47.4
+     - 
+     - 
+     - 2,094 tracks
+     - 
+     - 51.0% utilization, 55,598 um2 die
+     - `outlines <top_outline.rst>`_
+   * - top-H3
+     - 85f009b (commit de07f0c and the ingress pins of commit 603e687)
+     - top
+     - global route, 4 threads
+     - +67.7
+     - 
+     - 
+     - 317 tracks
+     - 
+     - 51.2% utilization
+     - `outlines <top_outline.rst>`_
+   * - top-H4
+     - 85f009b (top-H2 with the ingress pins of top-H3)
+     - top
+     - global route, 4 threads
+     - -50.8
+     - 
+     - 
+     - 1,392 tracks
+     - 
+     - 50.9% utilization
+     - `outlines <top_outline.rst>`_
+   * - top-G
+     - 85f009b (commit 603e687)
+     - top
+     - routed, ECO, GDS, 8 threads, on slice-7; floorplan, keep-out and target checks
+     - +76.9 (flow, ECO)
+     - 0
+     - +14.0
+     - 629 tracks
+     - 0 (router)
+     - 51.7% utilization, 55,633 um2 die
+     - `outlines <top_outline.rst>`_
+   * - top-via
+     - 85f009b (commit e228440)
+     - top
+     - floorplan and grid with the macro via hook, 3 threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,286 SRAM vias kept, 109 dropped
+     - `top DRC M4 <top_drc_m4.rst>`_
+   * - handoff-trace
+     - 85f009b (commit 34b523f)
+     - slice
+     - sign-off's slack check alone on release-3's slice, and the hand-off files timed by term
+     - +47.3 (sign-off), +31.6 (hand-off files)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - integration notes, section Constraints
