@@ -88,22 +88,22 @@ The IR limit of 3% per rail at 1.25 times the peak workload is 2.4% at the peak 
 
 Every power figure below includes the SRAMs at the requirements' figures (1.2 mW for each way macro, 3.5 mW for the mode table and 2.8 mW for each staging macro, each active in every cycle), so all of them, and the IR drops that rest on them, are estimates.
 
-The figures that depend on the final layout are gathered here, each with the run that gave it. Update this table when the floorplan changes. Run release-3 is ``make signoff`` in a clean clone of commit bde51c9 (RTL of commit 85f009b).
+The figures that depend on the final layout are gathered here, each with the run that gave it. Update this table when the floorplan changes. Run release-4 is ``make signoff`` in a clean clone of commit 47983fe (RTL of commit 85f009b).
 
 ================================================  ======================  ================================
 Figure                                            Value                   Source
 ================================================  ======================  ================================
-die of pmsc_slice                                 122.040 x 81.000 um     run release-3
-die of pmsc_top                                   300.780 x 189.000 um    run release-3
-keep-out, lower left to upper right               (108.124, 73.560) to    run release-3
-                                                  (148.124, 113.560) um
-power of one slice, TT, peak workload (estimate)  21.5 mW                 run release-3
-power of pmsc_top with its slices, TT (estimate)  109.0 mW                run release-3
-IR drop of the slice, worst rail (estimate)       0.076%                  run release-3
-IR drop of the top, VDD / VSS (estimate)          1.51% / 1.42%           run release-3
+die of pmsc_slice                                 122.040 x 81.000 um     run release-4
+die of pmsc_top                                   297.756 x 186.840 um    run release-4
+keep-out, lower left to upper right               (106.636, 73.140) to    run release-4
+                                                  (146.636, 113.140) um
+power of one slice, TT, peak workload (estimate)  21.5 mW                 run release-4
+power of pmsc_top with its slices, TT (estimate)  109.1 mW                run release-4
+IR drop of the slice, worst rail (estimate)       0.14%                   run release-4
+IR drop of the top, VDD / VSS (estimate)          1.47% / 1.42%           run release-4
 ================================================  ======================  ================================
 
-The top's drop is judged against its 1.9% share, so the margin left for a later change of the layout is 0.39 points on VDD, about a fifth of the share. Keep that margin: a new outline moves the bumps against the straps, and the drop of run release-1 on a coarser mesh (2.95%) shows how fast it is lost.
+The top's drop is judged against its 1.9% share, so the margin left for a later change of the layout is 0.43 points on VDD, about a fifth of the share. The outline of release 1.2 is 3 um narrower and 2 um lower than release 1.1's, but the bumps stand on the same grid from the same corner, so the sign-off analysis feeds the same 144 points, and the drop moved from 1.51% to 1.47% on VDD. Keep that margin: a new outline moves the bumps against the straps, and the drop of run release-1 on a coarser mesh (2.95%) shows how fast it is lost.
 
 The bumps stand on a 50 um grid whose first bump is at (25, 25) um from the lower left corner of the outline, over the whole die, the keep-out included. A bump is VDD where its row and column numbers add up to an even number, and VSS elsewhere. The outline above holds 24 bumps, 12 on each rail:
 
@@ -121,15 +121,15 @@ The M8 and M9 mesh repeats a VDD and VSS pair every 10 um, at 2.0 um wide, with 
 Keep-out
 --------
 
-The keep-out is the 40 x 40 um square between the four slices, made of their notches and the channel cross. It is reserved for the SoC's thermal sensor and process monitor. The unit places no cell there, no tap, fill or decap, and draws no shape on M1 to M7. Only the M8 and M9 mesh crosses it, and the bump grid continues over it. The floorplan check of run release-3 finds no cell, no row and no wire or via on M1 to M7 in it on the placed top. The slices' notches, which are part of it, were not checked in the GDS.
+The keep-out is the 40 x 40 um square between the four slices, made of their notches and the channel cross. It is reserved for the SoC's thermal sensor and process monitor. The unit places no cell there, no tap, fill or decap, and draws no shape on M1 to M7. Only the M8 and M9 mesh crosses it, and the bump grid continues over it. The floorplan check of run release-4 finds no cell, no row and no wire or via on M1 to M7 in it on the placed and on the final top, and the check of the slice's GDS finds no cell, wire or via in each slice's part of it.
 
-In the layout of run release-3 the hand-off session finds the keep-out at these corners, measured from the lower left corner of the outline, which is the abstract's origin:
+In the layout of run release-4 the hand-off session finds the keep-out at these corners, measured from the lower left corner of the outline, which is the abstract's origin:
 
 ===========  ==========  ==========
 Corner       x, um       y, um
 ===========  ==========  ==========
-lower left   108.124     73.560
-upper right  148.124     113.560
+lower left   106.636     73.140
+upper right  146.636     113.140
 ===========  ==========  ==========
 
 The square follows the slices, so it moves with the next floorplan. The abstract delivered with the layout is the reference: the keep-out is the hole in its obstructions on M1 to M7.
@@ -146,7 +146,7 @@ Every layer from M1 to M9 is the unit's around the square, so the abstract leave
 Power in the square
 ~~~~~~~~~~~~~~~~~~~
 
-Your cells in the square take their supply from the unit's M8 straps above it. Drop a via stack from an M8 strap through M7 to your own rails. The top blocks M7 over the square, so the unit's M7 straps end just outside its north and south edges. The M8 straps run east to west across the whole outline, 2.0 um wide, and these cross the square in the layout of run release-3:
+Your cells in the square take their supply from the unit's M8 straps above it. Drop a via stack from an M8 strap through M7 to your own rails. The top blocks M7 over the square, so the unit's M7 straps end just outside its north and south edges. The M8 straps run east to west across the whole outline, 2.0 um wide, and these cross the square in the layout of run release-4:
 
 =====  ==================================================
 Net    M8 straps over the square, lower to upper edge, um
@@ -157,7 +157,7 @@ VSS    y = 76 to 78, 86 to 88, 96 to 98, 106 to 108
 
 The M9 straps run north to south above them on the same 10 um pitch. The abstract gives VDD and VSS as pins only where the straps meet the outline (M8 at the east and west edges, M9 at the north and south edges), not over the square, and it obstructs M8 there. A router that reads only the abstract therefore cannot make these vias itself. Place them in your power grid script at the straps above, and check the connection on the merged GDS, where the straps are drawn.
 
-``make handoff`` checks the abstract it writes: on each of M1 to M7 no obstruction or pin shape may lie in the square, and obstructions or pins must cover the rest of the outline, while M8 and M9 must cover the whole outline. The abstract written from the layout of run release-3, by the hand-off's slow session and this check run on their own, passes all 23 checks, and the abstract of run handoff-3, which blocks the square, fails the seven on M1 to M7. ``make handoff-abstract-bad`` shows the check failing on a small abstract with the square blocked, a bare strip of M3 and a pin shape in the square.
+``make handoff`` checks the abstract it writes: on each of M1 to M7 no obstruction or pin shape may lie in the square, and obstructions or pins must cover the rest of the outline, while M8 and M9 must cover the whole outline. The abstract of run handoff-4 passes all 23 checks, and the abstract of run handoff-3, which blocks the square, fails the seven on M1 to M7. ``make handoff-abstract-bad`` shows the check failing on a small abstract with the square blocked, a bare strip of M3 and a pin shape in the square.
 
 Crosstalk
 ---------
@@ -200,21 +200,21 @@ Each timing model is written in a session of its own, with only its corner's lib
 
 The setup and hold arcs of a model hold the unit's on-chip variation (5% on cells and wires, 10% on the SRAMs). Its clock-to-output arcs do not, so you must give the instance a cell derate of 0.95 early and 1.05 late, as the unit's own SDCs do for the slices.
 
-``make handoff-spread`` compares the slice's models with the flat timing of its final layout on every port path, with no driving cells, 10 fF on each output and the views' derates on the flat netlist. For the slice layout of runs release-2 and release-3, which is the same layout, the hand-off of run handoff-3 gave these spreads of the model less the flat timing (262 inputs, 136 outputs). A positive setup or hold figure means that the model asks more of the port than the layout does.
+``make handoff-spread`` compares the slice's models with the flat timing of its final layout on every port path, with no driving cells, 10 fF on each output and the views' derates on the flat netlist. For the slice of run release-4, the hand-off of run handoff-4 gave these spreads of the model less the flat timing (262 inputs, 136 outputs). A positive setup or hold figure means that the model asks more of the port than the layout does.
 
 ===========================  ==================  ==================  ==================
 Port path                    Slow, ps            Typical, ps         Fast, ps
 ===========================  ==================  ==================  ==================
-input setup                  0.0 to +9.8         0.0 to +6.7         0.0 to +5.9
-input hold                   -0.2 to +23.7       -0.1 to +16.1       -0.1 to +11.5
-clock-to-output, latest      -26.1 to -16.5      -17.6 to -11.3      -12.6 to -8.3
-clock-to-output, earliest    +15.5 to +20.6      +10.7 to +14.0      +7.9 to +10.5
+input setup                  0.0 to +5.1         0.0 to +3.5         0.0 to +2.5
+input hold                   -0.2 to +22.1       -0.2 to +14.9       -0.2 to +10.6
+clock-to-output, latest      -27.3 to -18.4      -18.2 to -12.3      -13.5 to -9.3
+clock-to-output, earliest    +16.5 to +23.2      +11.6 to +16.3      +8.7 to +12.0
 with the 5% cell derate:
-clock-to-output, latest      -0.3 to +0.4        -0.2 to +0.3        -0.1 to +0.4
-clock-to-output, earliest    -0.4 to +0.1        -0.3 to 0.0         -0.2 to 0.0
+clock-to-output, latest      -0.4 to +0.2        -0.1 to +0.4        -0.3 to +0.1
+clock-to-output, earliest    -0.6 to -0.3        -0.3 to 0.0         -0.2 to 0.0
 ===========================  ==================  ==================  ==================
 
-The widest setup figure is at cfg_threshold and the widest hold figure at meta_beat, both on the safe side. Once the cell derate is given, the model is nowhere more than 0.4 ps optimistic.
+The widest setup figure is at meta_fetch and the widest hold figure at meta_beat, both on the safe side. Once the cell derate is given, the model is nowhere more than 0.6 ps optimistic.
 
 Constraints
 ~~~~~~~~~~~
@@ -232,18 +232,18 @@ output, -min              budget - late arrival at the fast corner
 
 The arrivals are taken under the level's functional SDC for the slice and under its views SDC for the top, so that they include the driving cells that each level's hand-off SDCs keep (the slice's SDCs drive every input, clk included, with a BUFx2, and the top's drive none). The arrivals of each build are written at the head of every file. Setup at the slow corner and hold at the fast corner are therefore timed as the unit was closed. The file is pessimistic for input setup and hold at the other corners, and optimistic for output setup at the fast corner and output hold at the slow one, by the difference of the clock's arrival between the corners (100 to 125 ps on clk at the top). The asynchronous resets keep their own bounds, which do not depend on the arrival.
 
-Every hand-off SDC is read in a fresh session of the router's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. One warning passes as a listed note: on the top's shift SDC the timer warns that the tied scan_en and test_mode reach the slice models, whose inside it cannot see. ``make handoff-check-bad`` shows the check failing on a port name that matches nothing. Run handoff-3 (``make handoff`` at commit d03dc84, on layouts identical to those of run release-3) read every file cleanly, with these worst slacks:
+Every hand-off SDC is read in a fresh session of the router's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. One warning passes as a listed note: on the top's shift SDC the timer warns that the tied scan_en and test_mode reach the slice models, whose inside it cannot see. ``make handoff-check-bad`` shows the check failing on a port name that matches nothing. Run handoff-4 (``make handoff`` at commit 47983fe, in the clone and on the layouts of run release-4) read every file cleanly, with these worst slacks:
 
 ========================================  ==============================  =========================
 Files                                     Setup, slow, ps                 Hold, fast, ps
 ========================================  ==============================  =========================
-pmsc_slice, func, capture and mbist       +31.6                           +9.3
-pmsc_slice, shift                         +5,709.7                        +9.3
-pmsc_top, func, capture, mbist and jtag   +48.3                           +5.6
-pmsc_top, shift                           tck +1,613.1                    +5.6
+pmsc_slice, func, capture and mbist       +39.1                           +11.6
+pmsc_slice, shift                         +5,714.2                        +11.6
+pmsc_top, func, capture, mbist and jtag   +51.8                           +5.6
+pmsc_top, shift                           tck +1,593.1                    +5.6
 ========================================  ==============================  =========================
 
-The sign-off command reads the slice at +47.3 ps of setup and +7.4 ps of hold. Until run handoff-3 the slice's arrivals were taken under its views SDC, which has no driving cell on clk, so each plain number missed that driver's delay (about 10 ps at the fast corner and 30 ps at the slow one) and the files read 1.1 ps of hold short. The remaining difference in setup, +31.6 ps against +47.3 ps, was traced on the worst paths of both (run handoff-trace, which repeated the sign-off command's slack check on the layout of run release-3 and timed the hand-off files on their own). It is not the common path of the clock tree: both credit 24.0 ps of it on the worst register path, and neither replaces propagated clocks by a number. Most of it is the output rule in the table above. The hand-off files take the early arrival at the reference register (177.1 ps) off each output budget, while the sign-off command counts the budget from that register's late arrival (209.2 ps), so every output path reads 32.1 ps less, and stage_req_two becomes the worst endpoint at +31.6 ps where sign-off reads +68.0 ps. Register paths take the same uncertainty, derates and common-path credit in both, but the delivered SPEF loads them about 2% more than the sign-off command's own extraction (67.6 against 66.0 fF on the worst path), which costs 11.5 ps on u_miss.word[2][14] (+35.8 against +47.3 ps), and the router's timer takes another 1.2 ps. When you time the slice with the hand-off files and the delivered SPEF, you should therefore expect output paths about 32 ps, register paths 10 to 15 ps and input paths about 2 ps below the sign-off figures, and you must propagate the clocks yourself, because the files leave them ideal and the slice then reads -140.4 ps. The output rule errs on the safe side at setup. Its mirror image for output hold was not traced.
+The sign-off command reads the slice of run release-4 at +41.9 ps of setup and +11.1 ps of hold. Until run handoff-3 the slice's arrivals were taken under its views SDC, which has no driving cell on clk, so each plain number missed that driver's delay (about 10 ps at the fast corner and 30 ps at the slow one) and the files read 1.1 ps of hold short. The remaining difference in setup on the slice of run release-3, +31.6 ps against +47.3 ps, was traced on the worst paths of both (run handoff-trace, which repeated the sign-off command's slack check on the layout of run release-3 and timed the hand-off files on their own). It is not the common path of the clock tree: both credit 24.0 ps of it on the worst register path, and neither replaces propagated clocks by a number. Most of it is the output rule in the table above. The hand-off files take the early arrival at the reference register (177.1 ps) off each output budget, while the sign-off command counts the budget from that register's late arrival (209.2 ps), so every output path reads 32.1 ps less, and stage_req_two becomes the worst endpoint at +31.6 ps where sign-off reads +68.0 ps. Register paths take the same uncertainty, derates and common-path credit in both, but the delivered SPEF loads them about 2% more than the sign-off command's own extraction (67.6 against 66.0 fF on the worst path), which costs 11.5 ps on u_miss.word[2][14] (+35.8 against +47.3 ps), and the router's timer takes another 1.2 ps. When you time the slice with the hand-off files and the delivered SPEF, you should therefore expect output paths about 32 ps, register paths 10 to 15 ps and input paths about 2 ps below the sign-off figures, and you must propagate the clocks yourself, because the files leave them ideal and the slice then reads -140.4 ps. The output rule errs on the safe side at setup. Its mirror image for output hold was not traced.
 
 Scan chains
 -----------

@@ -259,7 +259,7 @@ Note that this die has an aspect ratio of 1.66, not 4:3. The channels are bounde
 Outline as built
 ~~~~~~~~~~~~~~~~
 
-The frozen RTL gives the slice 3,016 um² of cells before growth and 1,405 um² of way macros. Its core is sized for 54% and snapped to whole groups of 16 sites and 8 rows, with the row count taken nearest the area, so the die is 122.04 x 81.00 um (9,885 um², aspect 1.51), inside the outline goal of 9,900 um². The routed slice is at 54.4%.
+The frozen RTL gives the slice 3,016 um² of cells before growth and 1,405 um² of way macros. Its core is sized for 54% and snapped to whole groups of 16 sites and 8 rows, with the row count taken nearest the area, so the die is 122.04 x 81.00 um (9,885 um², aspect 1.51), inside the outline goal of 9,900 um². The routed slice is at 54.7% in run release-4, with the 16.6 um notch.
 
 At the top the outline goal is 55,650 um². The slices block M1 to M6, M7 runs vertical, and the keep-out closes M1 to M7 across the middle, so every wire between the west and the east half of the top crosses in a strip. The top of run release-3 has 496 such nets, as ``make top-crossings`` counts them, and 184 of them are broadcasts that reach a west and an east slice, which cross wherever the top logic stands. With 10 um channels, strips thin enough for the goal overflowed, and opening M8 to signals, which routes them, is not allowed. The channels are therefore 7 um, which takes 3 um from both the die's width and its height, and four of the rows gained go to the south strip. The strips are 8.1 um north and 7.56 um south, and the die is 297.756 x 186.84 um (55,633 um²).
 

@@ -512,3 +512,25 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 
      - integration notes, section Constraints
+   * - release-4
+     - 85f009b (commit 47983fe)
+     - both
+     - make signoff from a clean clone, 8 threads; SIGNOFF PASS on both levels, and on each level's release run
+     - slice +41.9, top +73.4 (sign-off); flat +44.9
+     - 0
+     - slice +11.1, top +14.7; flat +12.2
+     - 
+     - 0 (sign-off)
+     - 117,514 cells; top 55,633 um2 die, 51.7%
+     - `release run 4 <release_4.rst>`_
+   * - handoff-4
+     - 85f009b (commit 47983fe)
+     - both
+     - make handoff in the release-4 clone, hand-off SDCs read in the router's timer, open abstract checked, spread on sta
+     - slice +39.1, top +51.8 (hand-off SDCs)
+     - 
+     - slice +11.6, top +5.6 (hand-off SDCs)
+     - 
+     - 
+     - 32 files in the manifest
+     - `release run 4 <release_4.rst>`_
