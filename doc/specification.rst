@@ -143,7 +143,7 @@ The first synthesis set QUEUE_DEPTH between 8 and 24 so that the slice comes nea
      - 21,760
      - 14,314
      - 122.04 x 81.00
-     - 300.78 x 189.00
+     - 297.756 x 186.84
 
 Moves and mode changes
 ----------------------
