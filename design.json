@@ -2,6 +2,7 @@
   "top": "pmsc_top",
   "files": [
     "rtl/pmsc_pkg.sv",
+    "rtl/pmsc_clock_gate.sv",
     "rtl/pmsc_ahb_regs.sv",
     "rtl/pmsc_cmd_port.sv",
     "rtl/pmsc_dispatch.sv",

@@ -2,6 +2,7 @@
   "top": "pmsc_slice",
   "files": [
     "rtl/pmsc_pkg.sv",
+    "rtl/pmsc_clock_gate.sv",
     "rtl/pmsc_cmd_port.sv",
     "rtl/pmsc_mbist_engine.sv",
     "rtl/pmsc_miss_table.sv",

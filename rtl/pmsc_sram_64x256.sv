@@ -3,6 +3,7 @@
 module pmsc_sram_64x256 (
   input  logic         clk,
   input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]  addr,
@@ -16,6 +17,7 @@ module pmsc_sram_64x256 (
 );
 
   logic             macro_ce;
+  logic             macro_clk;
   logic             macro_we;
   logic [5:0]      macro_addr;
   logic [255:0]     macro_wdata;
@@ -28,8 +30,16 @@ module pmsc_sram_64x256 (
   // Scan shift and capture never write the array, so that capture reads stay predictable.
   assign macro_we = (mbist_en ? mbist_we : we) & ~test_mode;
 
+  // Stop the macro's clock in every cycle without an access, since its clock pin draws power on every edge.
+  pmsc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),
