@@ -6,6 +6,7 @@ module pmsc_mode_table
   input  logic                clk,
   input  logic                rst_n,
   input  logic                test_mode,
+  input  logic                scan_en,
   output logic                clear_done,
 
   // lookup, cycle 1
@@ -160,6 +161,7 @@ module pmsc_mode_table
   pmsc_sram_64x256 u_table (
     .clk         (clk),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .ce          (table_ce),
     .we          (table_we),
     .addr        (table_addr),

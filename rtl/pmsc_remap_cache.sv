@@ -6,6 +6,7 @@ module pmsc_remap_cache
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // lookup issued in cycle 4
   input  logic        lookup_valid,
@@ -269,6 +270,7 @@ module pmsc_remap_cache
     pmsc_sram_256x32 u_way (
       .clk         (clk),
       .test_mode   (test_mode),
+      .scan_en     (scan_en),
       .ce          (macro_ce[w]),
       .we          (macro_we[w]),
       .addr        (macro_addr[w]),

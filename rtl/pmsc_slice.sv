@@ -353,6 +353,7 @@ module pmsc_slice
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .lookup_valid  (c4_valid),
     .lookup_set    (c4_payload[14:7]),
     .lookup_tag    (c4_payload[25:15]),

@@ -7,6 +7,7 @@ module pmsc_staging
   input  logic                   rst_n,
   input  logic                   port_rst_n,
   input  logic                   test_mode,
+  input  logic                   scan_en,
 
   // slot allocation
   input  logic [SLICES-1:0]      stage_req,
@@ -370,6 +371,7 @@ module pmsc_staging
     pmsc_sram_256x128 u_stage (
       .clk         (clk),
       .test_mode   (test_mode),
+      .scan_en     (scan_en),
       .ce          (macro_ce[m]),
       .we          (macro_we[m]),
       .addr        (macro_addr[m]),

@@ -99,7 +99,7 @@ PLUSARGS   ?= +test=workload
 bench-run:
 	mkdir -p $(BENCH_WORK)
 	python3 -c 'import json; d = json.load(open("design.json")); \
-	  print("\n".join(["rtl/models/" + m + ".v" for m in d["macros"] if m != "pmsc_slice"] + d["files"] + d["bench"]["files"]))' \
+	  print("\n".join(["rtl/models/" + m + ".v" for m in d["macros"] if m != "pmsc_slice"] + ["rtl/models/ICGx1_ASAP7_75t_R.v"] + d["files"] + d["bench"]["files"]))' \
 	  > $(BENCH_WORK)/files.f
 	{ $(call sim_command,$(BENCH_WORK)/files.f,pmsc_tb) $(PLUSARGS) +period_ns=1.176; echo "simulator exit $$?"; } 2>&1 \
 	  | tee $(BENCH_WORK)/run.log
