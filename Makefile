@@ -98,7 +98,7 @@ $(SLICE_PLACED): $(BUILD)/slice/place.sha
 	$(call slice_report,3_place)
 
 # clock tree, routing and GDS
-SLICE_ROUTE_FILES := $(SLICE_PLACED) flow/slice/config.mk flow/slice/pre_cts.tcl \
+SLICE_ROUTE_FILES := $(SLICE_PLACED) flow/slice/config.mk flow/slice/pre_cts.tcl flow/common/clock_tree.tcl \
   flow/slice/post_cts.tcl flow/slice/report_timing.tcl
 
 $(BUILD)/slice/route.sha: $(SLICE_PLACED) FORCE

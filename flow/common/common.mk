@@ -22,7 +22,7 @@ macro_libs    = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
 
 # Synthesis leaves out the platform's small drives and scan flops, and DFFHQx4, which has no
 # scan twin. Layout frees the scan flops, which the swap puts in, so that repair can size them.
-PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG*
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_DONT_USE    := $(PLATFORM_DONT_USE) SDF* DFFHQx4*
 LAYOUT_DONT_USE   := $(PLATFORM_DONT_USE) DFFHQx4*
 

@@ -1,31 +1,27 @@
 # Slice repair after the clock tree
 
-# Hang each way macro on the leaf net of the register nearest its clock pin, one macro to a
-# leaf. Two facing macros on one leaf put 50 fF of clock pins on it, which broke the clock slew
-# limit at the typical corner.
-set block [ord::get_db_block]
+# Hang each way macro's clock gate on the ungated leaf nearest its clock pin, one gate to a leaf,
+# so that the macro keeps about the latency of the registers plus the gate's own delay.
 set taken {}
+set leaves [ungated_leaves clk]
 foreach pin $::way_clock_pins {
   lassign [$pin getAvgXY] found x y
   set best ""
-  foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+  dict for {net place} $leaves {
+    if {[$net getName] in $taken} {
       continue
     }
-    if {[[$clock_pin getNet] getName] in $taken} {
-      continue
-    }
-    set box [$inst getBBox]
-    set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+    lassign $place leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best} {
       set best $distance
-      set leaf [$clock_pin getNet]
+      set leaf $net
     }
   }
   $pin connect $leaf
   lappend taken [$leaf getName]
-  puts "post_cts: [[$pin getInst] getName]/clk on [$leaf getName]"
+  puts [format "post_cts: %s/CLK on %s, %.1f um from its buffer" [[$pin getInst] getName] [$leaf getName] \
+    [expr {$best / 1000.0}]]
 }
 
 # Port budgets count from the mean clock arrival once the tree is built, so the SDC is read again.

@@ -1,13 +1,7 @@
 # Way macro clocks before the tree
 
-# The tree builder would give the macros a short tree of their own, about 170 ps ahead of the
-# registers, so their clock pins are taken off the clock net here and put back on a leaf after.
-set ::way_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
-    set pin [$inst findITerm clk]
-    lappend ::way_clock_pins $pin
-    $pin disconnect
-  }
-}
-puts "pre_cts: [llength $::way_clock_pins] macro clock pins taken off the tree"
+source [file join [file dirname [info script]] ../common/clock_tree.tcl]
+
+# take the way macros' clock gates off the clock net
+set ::way_clock_pins [take_macro_gates {fakeram7_256x32} ICGx4_ASAP7_75t_R]
+puts "pre_cts: [llength $::way_clock_pins] macro clock gates taken off the tree"

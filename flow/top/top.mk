@@ -75,7 +75,7 @@ $(TOP_PLACED): $(BUILD)/top/place.sha
 	$(call top_report,3_place)
 
 # clock tree against the slices' latencies, repair
-TOP_CTS_FILES := $(TOP_PLACED) $(TOP_FLOW_SDC) $(SLICE_VIEW_FILES) flow/top/config.mk flow/top/pre_cts.tcl flow/top/post_cts.tcl \
+TOP_CTS_FILES := $(TOP_PLACED) $(TOP_FLOW_SDC) $(SLICE_VIEW_FILES) flow/top/config.mk flow/top/pre_cts.tcl flow/common/clock_tree.tcl flow/top/post_cts.tcl \
   flow/top/report_timing.tcl
 
 $(BUILD)/top/cts.sha: $(TOP_PLACED) FORCE
