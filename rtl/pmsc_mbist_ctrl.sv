@@ -4,6 +4,7 @@ module pmsc_mbist_ctrl (
   input  logic         clk,
   input  logic         core_t_rst_n,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // TAP
   input  logic         tap_mbist_req_toggle,
@@ -76,6 +77,12 @@ module pmsc_mbist_ctrl (
   logic [8:0]   status_wait;
   logic         status_fresh;
   logic         status_send;
+  logic         result_enable;
+  logic         result_clk;
+  logic         engine_enable;
+  logic         engine_clk;
+  logic         status_enable;
+  logic         status_clk;
 
   // catch a start from the TAP
   pmsc_sync u_request (
@@ -113,18 +120,9 @@ module pmsc_mbist_ctrl (
       quiesce        <= 1'b0;
       running        <= 1'b0;
       slice_start    <= 1'b0;
-      slice_pattern  <= 1'b0;
-      engine_cleared <= '0;
-      done           <= 1'b0;
-      refused        <= 1'b0;
-      fail           <= '0;
       mbist_ran      <= 1'b0;
     end else begin
       slice_start <= 1'b0;
-
-      if (accept && (state != IDLE || !core_ready)) begin
-        refused <= 1'b1;
-      end
 
       if (mode_cmd_seen) begin
         mbist_ran <= 1'b0;
@@ -133,13 +131,9 @@ module pmsc_mbist_ctrl (
       case (state)
         IDLE: begin
           if (accept && core_ready) begin
-            state         <= DRAIN;
-            quiesce       <= 1'b1;
-            slice_pattern <= request_pattern;
-            idle_count    <= 2'd0;
-            done          <= 1'b0;
-            refused       <= 1'b0;
-            fail          <= '0;
+            state      <= DRAIN;
+            quiesce    <= 1'b1;
+            idle_count <= 2'd0;
           end
         end
 
@@ -157,20 +151,14 @@ module pmsc_mbist_ctrl (
         end
 
         START: begin
-          state          <= RUN;
-          engine_cleared <= '0;
+          state <= RUN;
         end
 
-        // A slice engine counts as started once its done has fallen, whatever
-        // delay its start pulse sees on the way to the slice.
         RUN: begin
-          engine_cleared <= engine_cleared | {st_busy, mt_busy, ~slice_done};
           if (&(engine_cleared & engine_done)) begin
             state     <= IDLE;
             quiesce   <= 1'b0;
             running   <= 1'b0;
-            done      <= 1'b1;
-            fail      <= {st_fail, mt_fail, slice_fail};
             mbist_ran <= 1'b1;
           end
         end
@@ -182,9 +170,75 @@ module pmsc_mbist_ctrl (
     end
   end
 
+  // Run results load only on a TAP request and in START and RUN. The
+  // sequencer above stays on the free clock, because mbist_ran clears on a
+  // mode command while idle.
+  assign result_enable = ~core_rst_n | accept | (state == START) | (state == RUN);
+
+  pmsc_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!core_rst_n) begin
+      slice_pattern  <= 1'b0;
+      engine_cleared <= '0;
+      done           <= 1'b0;
+      refused        <= 1'b0;
+      fail           <= '0;
+    end else begin
+      if (accept && (state != IDLE || !core_ready)) begin
+        refused <= 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (accept && core_ready) begin
+            slice_pattern <= request_pattern;
+            done          <= 1'b0;
+            refused       <= 1'b0;
+            fail          <= '0;
+          end
+        end
+
+        START: begin
+          engine_cleared <= '0;
+        end
+
+        // A slice engine counts as started once its done has fallen, whatever
+        // delay its start pulse sees on the way to the slice.
+        RUN: begin
+          engine_cleared <= engine_cleared | {st_busy, mt_busy, ~slice_done};
+          if (&(engine_cleared & engine_done)) begin
+            done <= 1'b1;
+            fail <= {st_fail, mt_fail, slice_fail};
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // The top engines only run while quiesce is high, which rises at least four
+  // cycles before slice_start and falls after both have reported done. Their
+  // clock also runs in reset, so that the synchronous reset still lands.
+  assign engine_enable = quiesce | ~core_rst_n;
+
+  pmsc_clock_gate u_gate_engines (
+    .clk         (clk),
+    .enable      (engine_enable),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
   // engines for the top macros
   pmsc_mbist_engine #(.ADDR_W(6), .DATA_W(256), .COUNT(1)) u_mode_table (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst_n     (core_rst_n),
     .start     (slice_start),
     .pattern   (slice_pattern),
@@ -200,7 +254,7 @@ module pmsc_mbist_ctrl (
   );
 
   pmsc_mbist_engine #(.ADDR_W(8), .DATA_W(128), .COUNT(2)) u_staging (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst_n     (core_rst_n),
     .start     (slice_start),
     .pattern   (slice_pattern),
@@ -220,7 +274,17 @@ module pmsc_mbist_ctrl (
   assign status      = {fail, refused, done};
   assign status_send = (status_wait == '0) & (status_fresh | (status != tap_status_data));
 
-  always_ff @(posedge clk) begin
+  // gate the status sender
+  assign status_enable = ~core_t_rst_n | status_send | (status_wait != '0);
+
+  pmsc_clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (status_enable),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (!core_t_rst_n) begin
       tap_status_data   <= '0;
       tap_status_toggle <= 1'b0;

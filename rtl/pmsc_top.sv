@@ -264,6 +264,7 @@ module pmsc_top
     .clk                  (clk),
     .core_t_rst_n         (core_t_rst_n),
     .core_rst_n           (core_rst_n),
+    .scan_en              (scan_en),
     .tap_mbist_req_toggle (tap_mbist_req_toggle),
     .tap_mbist_pattern    (tap_mbist_pattern),
     .tap_status_data      (tap_status_data),
