@@ -5,6 +5,7 @@ module pmsc_dispatch
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // demand item from the decode register
   input  logic                          item_valid,
@@ -57,6 +58,7 @@ module pmsc_dispatch
   logic [1:0]                      sweep_slice;
   logic [SLICES-1:0]               send_item;
   logic [SLICES-1:0]               send_sweep;
+  logic [SLICES-1:0]               item_clk;
 
   assign item_slice  = item_line[6:5];
   assign sweep_slice = sweep_group[1:0];
@@ -94,12 +96,26 @@ module pmsc_dispatch
       if (!rst_n) begin
         credit[k]     <= CREDIT_W'(QUEUE_DEPTH);
         disp_valid[k] <= 1'b0;
+      end else begin
+        credit[k]     <= credit[k] - CREDIT_W'(send_item[k] | send_sweep[k]) + CREDIT_W'(disp_credit[k]);
+        disp_valid[k] <= send_item[k] | send_sweep[k];
+      end
+    end
+
+    // gate the item registers on a send
+    pmsc_clock_gate u_gate_item (
+      .clk         (clk),
+      .enable      (~rst_n | send_item[k] | send_sweep[k]),
+      .test_enable (scan_en),
+      .gated_clk   (item_clk[k])
+    );
+
+    always_ff @(posedge item_clk[k]) begin
+      if (!rst_n) begin
         disp_sweep[k] <= 1'b0;
         disp_error[k] <= 1'b0;
         disp_write[k] <= 1'b0;
       end else begin
-        credit[k]     <= credit[k] - CREDIT_W'(send_item[k] | send_sweep[k]) + CREDIT_W'(disp_credit[k]);
-        disp_valid[k] <= send_item[k] | send_sweep[k];
         if (send_item[k]) begin
           disp_sweep[k] <= 1'b0;
           disp_error[k] <= item_error;
@@ -112,7 +128,7 @@ module pmsc_dispatch
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge item_clk[k]) begin
       if (send_item[k]) begin
         disp_line[k]   <= item_line;
         disp_tag[k]    <= item_tag;

@@ -388,6 +388,7 @@ module pmsc_top
   pmsc_dispatch u_dispatch (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .item_valid   (item_valid),
     .item_error   (item_error),
     .item_write   (item_write),
