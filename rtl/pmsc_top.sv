@@ -685,6 +685,7 @@ module pmsc_top
   pmsc_meta_return u_meta_return (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .beat_valid (meta_beat_valid),
     .beat_tag   (meta_beat_tag),
     .beat_data  (meta_beat_data),
