@@ -5,6 +5,7 @@ module pmsc_ahb_regs (
   input  logic        h_rst_n,
   input  logic        clk,
   input  logic        core_h_rst_n,
+  input  logic        scan_en,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -101,6 +102,9 @@ module pmsc_ahb_regs (
   logic [1:0]  irq_status;
   logic [1:0]  irq_enable;
   logic [1:0]  irq_set;
+  logic        mode_cmd_clk;
+  logic        threshold_clk;
+  logic        inject_mask_clk;
 
   // crossings
   logic        mode_busy;
@@ -224,11 +228,8 @@ module pmsc_ahb_regs (
 
   always_ff @(posedge hclk) begin
     if (!h_rst_n) begin
-      mode_cmd        <= '0;
       waiting_done    <= 1'b0;
-      threshold       <= THRESHOLD_RESET;
       threshold_dirty <= 1'b0;
-      inject_mask     <= '0;
       inject_dirty    <= 1'b0;
       arm_pending     <= '0;
       irq_status      <= '0;
@@ -236,21 +237,18 @@ module pmsc_ahb_regs (
       ahb_irq         <= 1'b0;
     end else begin
       if (write_enable && data_index == REG_MODE_CMD) begin
-        mode_cmd     <= ahb_hwdata[14:0];
         waiting_done <= 1'b1;
       end else if (sweep_done_event) begin
         waiting_done <= 1'b0;
       end
 
       if (write_enable && data_index == REG_THRESHOLD) begin
-        threshold       <= ahb_hwdata[8:0];
         threshold_dirty <= 1'b1;
       end else if (config_load && !config_busy) begin
         threshold_dirty <= 1'b0;
       end
 
       if (write_enable && data_index == REG_INJECT_MASK) begin
-        inject_mask  <= ahb_hwdata;
         inject_dirty <= 1'b1;
       end else if (config_load && !config_busy) begin
         inject_dirty <= 1'b0;
@@ -273,6 +271,53 @@ module pmsc_ahb_regs (
       end
 
       ahb_irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // The wide registers clock only on a write to them, and in reset so that
+  // THRESHOLD still returns to its reset value.
+  pmsc_clock_gate u_gate_mode_cmd (
+    .clk         (hclk),
+    .enable      (~h_rst_n | (write_enable & (data_index == REG_MODE_CMD))),
+    .test_enable (scan_en),
+    .gated_clk   (mode_cmd_clk)
+  );
+
+  always_ff @(posedge mode_cmd_clk) begin
+    if (!h_rst_n) begin
+      mode_cmd <= '0;
+    end else if (write_enable && data_index == REG_MODE_CMD) begin
+      mode_cmd <= ahb_hwdata[14:0];
+    end
+  end
+
+  pmsc_clock_gate u_gate_threshold (
+    .clk         (hclk),
+    .enable      (~h_rst_n | (write_enable & (data_index == REG_THRESHOLD))),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    if (!h_rst_n) begin
+      threshold <= THRESHOLD_RESET;
+    end else if (write_enable && data_index == REG_THRESHOLD) begin
+      threshold <= ahb_hwdata[8:0];
+    end
+  end
+
+  pmsc_clock_gate u_gate_inject_mask (
+    .clk         (hclk),
+    .enable      (~h_rst_n | (write_enable & (data_index == REG_INJECT_MASK))),
+    .test_enable (scan_en),
+    .gated_clk   (inject_mask_clk)
+  );
+
+  always_ff @(posedge inject_mask_clk) begin
+    if (!h_rst_n) begin
+      inject_mask <= '0;
+    end else if (write_enable && data_index == REG_INJECT_MASK) begin
+      inject_mask <= ahb_hwdata;
     end
   end
 
@@ -352,6 +397,7 @@ module pmsc_ahb_regs (
   pmsc_event_counter u_illegal (
     .clk       (clk),
     .rst_n     (core_h_rst_n),
+    .scan_en   (scan_en),
     .increment (illegal_inc),
     .count     (illegal_count)
   );
@@ -359,6 +405,7 @@ module pmsc_ahb_regs (
   pmsc_event_counter u_ecc_corr (
     .clk       (clk),
     .rst_n     (core_h_rst_n),
+    .scan_en   (scan_en),
     .increment (ecc_corr_inc),
     .count     (ecc_corr_count)
   );
@@ -366,6 +413,7 @@ module pmsc_ahb_regs (
   pmsc_event_counter u_ecc_uncorr (
     .clk       (clk),
     .rst_n     (core_h_rst_n),
+    .scan_en   (scan_en),
     .increment (ecc_uncorr_inc),
     .count     (ecc_uncorr_count)
   );

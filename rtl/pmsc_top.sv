@@ -216,6 +216,7 @@ module pmsc_top
     .h_rst_n             (h_rst_n),
     .clk                 (clk),
     .core_h_rst_n        (core_h_rst_n),
+    .scan_en             (scan_en),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr),
     .ahb_htrans          (ahb_htrans),
