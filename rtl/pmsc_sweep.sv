@@ -5,6 +5,7 @@ module pmsc_sweep
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                start_allowed,
 
   // mode command
@@ -59,6 +60,10 @@ module pmsc_sweep
   logic                start;
   logic [SLICES-1:0][ITEMS_W-1:0] outstanding;
   logic [SLICES-1:0]   slice_room;
+  logic                pending_clk;
+  logic                region_clk;
+  logic                walk_enable;
+  logic                walk_clk;
 
   // A command that arrives during a memory test waits here until the test
   // has ended, so no sweep starts while the unit is quiesced.
@@ -72,7 +77,14 @@ module pmsc_sweep
     end
   end
 
-  always_ff @(posedge clk) begin
+  pmsc_clock_gate u_gate_pending (
+    .clk         (clk),
+    .enable      (mode_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (mode_valid) begin
       pending_region <= mode_region;
       pending_mode   <= mode_mode;
@@ -88,7 +100,14 @@ module pmsc_sweep
   assign change_mode   = pending_mode;
   assign change_policy = pending_policy;
 
-  always_ff @(posedge clk) begin
+  pmsc_clock_gate u_gate_region (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (region_clk)
+  );
+
+  always_ff @(posedge region_clk) begin
     if (start) begin
       region <= pending_region;
       mode   <= pending_mode;
@@ -112,9 +131,21 @@ module pmsc_sweep
     end
   end
 
+  // The item counts, issued and finished change only on a start, a taken
+  // item or a finished group. Their clock runs on those and in reset, not on
+  // active, which stays high through the peak workload.
+  assign walk_enable = ~rst_n | start | item_taken | (|group_done_q);
+
+  pmsc_clock_gate u_gate_walk (
+    .clk         (clk),
+    .enable      (walk_enable),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
   // count the items each slice holds
   for (genvar k = 0; k < SLICES; k++) begin : g_outstanding
-    always_ff @(posedge clk) begin
+    always_ff @(posedge walk_clk) begin
       if (!rst_n) begin
         outstanding[k] <= '0;
       end else begin
@@ -127,20 +158,12 @@ module pmsc_sweep
     assign slice_room[k] = (outstanding[k] != ITEMS_W'(SLICE_ITEMS));
   end
 
-  // walk the region
-  always_ff @(posedge clk) begin
+  always_ff @(posedge walk_clk) begin
     if (!rst_n) begin
-      active     <= 1'b0;
-      committing <= 1'b0;
-      commit_q   <= 1'b0;
-      done_q     <= 1'b0;
-      issued     <= '0;
-      finished   <= '0;
+      issued   <= '0;
+      finished <= '0;
     end else begin
-      commit_q <= 1'b0;
-      done_q   <= 1'b0;
       if (start) begin
-        active   <= 1'b1;
         issued   <= '0;
         finished <= '0;
       end else if (active) begin
@@ -148,6 +171,23 @@ module pmsc_sweep
           issued <= issued + 1'b1;
         end
         finished <= finished + 10'(finished_now);
+      end
+    end
+  end
+
+  // walk the region
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active     <= 1'b0;
+      committing <= 1'b0;
+      commit_q   <= 1'b0;
+      done_q     <= 1'b0;
+    end else begin
+      commit_q <= 1'b0;
+      done_q   <= 1'b0;
+      if (start) begin
+        active <= 1'b1;
+      end else if (active) begin
         if ((finished == 10'(REGION_GROUPS)) & ~committing) begin
           committing <= 1'b1;
           commit_q   <= 1'b1;

@@ -364,6 +364,7 @@ module pmsc_top
   pmsc_sweep u_sweep (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .start_allowed (ingress_open),
     .mode_valid    (mode_valid),
     .mode_region   (mode_region),
