@@ -60,9 +60,24 @@ module pmsc_mode_table
   logic [255:0]        merged_row;
   logic [3:0]          table_field;
   logic                override_hit;
+  logic                override_clk;
+  logic                update_enable;
+  logic                update_clk;
+
+  // The clear row and the update wait count only while clearing or while an
+  // update is pending. A nonzero update_wait opens the gate as well, so its
+  // return to zero is never skipped.
+  assign update_enable = ~rst_n | clearing | update_pending | (update_wait != '0);
+
+  pmsc_clock_gate u_gate_update (
+    .clk         (clk),
+    .enable      (update_enable),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
 
   // clear all rows after reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (!rst_n) begin
       clearing  <= 1'b1;
       clear_row <= '0;
@@ -87,7 +102,14 @@ module pmsc_mode_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  pmsc_clock_gate u_gate_override (
+    .clk         (clk),
+    .enable      (change_valid),
+    .test_enable (scan_en),
+    .gated_clk   (override_clk)
+  );
+
+  always_ff @(posedge override_clk) begin
     if (change_valid) begin
       override_region <= change_region;
       override_mode   <= change_mode;
@@ -105,7 +127,6 @@ module pmsc_mode_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_pending <= 1'b0;
-      update_wait    <= '0;
       update_write   <= 1'b0;
       update_finish  <= 1'b0;
     end else begin
@@ -116,6 +137,13 @@ module pmsc_mode_table
       end else if (update_read) begin
         update_pending <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge update_clk) begin
+    if (!rst_n) begin
+      update_wait <= '0;
+    end else begin
       if (update_read | ~update_pending) begin
         update_wait <= '0;
       end else if (~clearing) begin
