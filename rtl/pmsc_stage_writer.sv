@@ -6,6 +6,7 @@ module pmsc_stage_writer
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        port_rst_n,
+  input  logic                        scan_en,
 
   // segment writes seen on this controller's command ports
   input  logic [SLICES-1:0]           start_valid,
@@ -59,6 +60,7 @@ module pmsc_stage_writer
   write_beat_t                 out_beat;
   write_beat_t                 out_head;
   logic                        out_take;
+  logic                        stream_clk;
 
   // queue the slots in the order their commands were seen
   always_comb begin
@@ -69,7 +71,16 @@ module pmsc_stage_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The slot queue, the beat counter and the read in flight load only on a
+  // queued slot, a granted read or in reset.
+  pmsc_clock_gate u_gate_stream (
+    .clk         (clk),
+    .enable      (~rst_n | fetch_grant | (|start_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
     for (int k = 0; k < SLICES; k++) begin
       if (start_valid[k]) begin
         queue[position[k]] <= start_slot[k];
@@ -100,17 +111,21 @@ module pmsc_stage_writer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat     <= '0;
       inflight <= 1'b0;
     end else begin
       inflight <= fetch_grant;
-      if (fetch_grant) begin
-        beat <= beat + 1'b1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stream_clk) begin
+    if (!rst_n) begin
+      beat <= '0;
+    end else if (fetch_grant) begin
+      beat <= beat + 1'b1;
+    end
+  end
+
+  always_ff @(posedge stream_clk) begin
     if (fetch_grant) begin
       inflight_macro <= fetch_macro;
       inflight_last  <= last_beat;

@@ -290,6 +290,7 @@ module pmsc_staging
       .clk           (clk),
       .rst_n         (rst_n),
       .port_rst_n    (port_rst_n),
+      .scan_en       (scan_en),
       .start_valid   (write_start[c]),
       .start_slot    (write_start_slot[c]),
       .slot_filled   (slot_filled),
