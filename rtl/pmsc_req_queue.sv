@@ -9,6 +9,7 @@ module pmsc_req_queue
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // arrival from the slice input register, with the group in payload bits [25:5]
   input  logic                 arrive_valid,
@@ -272,14 +273,40 @@ module pmsc_req_queue
   end
 
   // An arrival is younger than every valid entry and shares a group with
-  // the entries it matched.
-  always_ff @(posedge clk) begin
+  // the entries it matched. The payload of an entry is clocked only when
+  // the entry is allocated, and both matrices only on an arrival.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic payload_clk;
+
+    pmsc_clock_gate u_gate_payload (
+      .clk         (clk),
+      .enable      (arrive_valid & alloc[i]),
+      .test_enable (scan_en),
+      .gated_clk   (payload_clk)
+    );
+
+    always_ff @(posedge payload_clk) begin
+      if (arrive_valid && alloc[i]) begin
+        payload_q[i] <= arrive_payload;
+      end
+    end
+  end
+
+  logic matrix_clk;
+
+  pmsc_clock_gate u_gate_matrix (
+    .clk         (clk),
+    .enable      (arrive_valid),
+    .test_enable (scan_en),
+    .gated_clk   (matrix_clk)
+  );
+
+  always_ff @(posedge matrix_clk) begin
     if (arrive_valid) begin
       for (int i = 0; i < DEPTH; i++) begin
         if (alloc[i]) begin
-          payload_q[i] <= arrive_payload;
-          older_q[i]   <= valid_q;
-          same_q[i]    <= arrive_same;
+          older_q[i] <= valid_q;
+          same_q[i]  <= arrive_same;
         end else begin
           older_q[i][alloc_index] <= 1'b0;
           same_q[i][alloc_index]  <= arrive_same[i];

@@ -288,6 +288,7 @@ module pmsc_slice
   ) u_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .arrive_valid   (c3_valid),
     .arrive_payload (c3_payload),
     .issue_hold     (issue_hold),
