@@ -19,6 +19,7 @@ module pmsc_remap_cache
   output logic [25:0] hit_data,
 
   // entry write port
+  input  logic        write_possible,
   input  logic        write_valid,
   input  logic        write_must,
   input  logic [7:0]  write_set,
@@ -33,6 +34,7 @@ module pmsc_remap_cache
 
   // post-reset clear and memory test
   output logic        ready,
+  input  logic        mbist_quiesce,
   input  logic        mbist_start,
   input  logic        mbist_pattern,
   output logic        mbist_busy,
@@ -168,8 +170,21 @@ module pmsc_remap_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+  // A slot is written only when it matches or is the first free one, and
+  // only in a cycle whose registered state allows an entry write. The slot's
+  // own select comes too late through the write port's arbitration to
+  // drive a gate, so the gate takes that earlier cover instead.
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_slot
+    logic slot_clk;
+
+    pmsc_clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (write_possible & (buffer_valid[e] | free_slot[e])),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
       if (write_slot[e]) begin
         buffer_set[e]  <= write_set;
         buffer_way[e]  <= write_way;
@@ -179,7 +194,16 @@ module pmsc_remap_cache
   end
 
   // clear every row after reset
-  always_ff @(posedge clk) begin
+  logic clear_clk;
+
+  pmsc_clock_gate u_gate_clear (
+    .clk         (clk),
+    .enable      (~rst_n | clearing),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     if (!rst_n) begin
       clearing  <= 1'b1;
       clear_row <= '0;
@@ -225,7 +249,16 @@ module pmsc_remap_cache
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic lookup_clk;
+
+  pmsc_clock_gate u_gate_lookup (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
     if (lookup_valid) begin
       read_tag <= lookup_tag;
       for (int w = 0; w < WAYS; w++) begin
@@ -255,7 +288,16 @@ module pmsc_remap_cache
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  pmsc_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (read_valid) begin
       for (int w = 0; w < WAYS; w++) begin
         way_data[w] <= merged[w];
@@ -286,12 +328,35 @@ module pmsc_remap_cache
     assign engine_rdata[32*w +: 32] = macro_rdata[w];
   end
 
+  // Open the engine's clock in reset, in the post-reset clear and while the
+  // unit is quiesced. The engine keeps its own enables, and outside those
+  // windows its registers already hold their values: the read expectation
+  // settles in the first two cycles after reset, and a test starts at least
+  // four cycles after quiesce rises and ends before quiesce falls.
+  logic quiesce_q;
+  logic engine_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiesce_q <= 1'b0;
+    end else begin
+      quiesce_q <= mbist_quiesce;
+    end
+  end
+
+  pmsc_clock_gate u_gate_mbist (
+    .clk         (clk),
+    .enable      (~rst_n | clearing | quiesce_q),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
   pmsc_mbist_engine #(
     .ADDR_W (8),
     .DATA_W (32),
     .COUNT  (WAYS)
   ) u_mbist (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst_n     (rst_n),
     .start     (mbist_start),
     .pattern   (mbist_pattern),

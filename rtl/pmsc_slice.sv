@@ -105,6 +105,7 @@ module pmsc_slice
   logic [31:0]          way_data [WAYS];
   logic [3:0]           way_hit;
   logic [25:0]          hit_data;
+  logic                 write_possible;
   logic                 write_valid;
   logic                 write_must;
   logic [7:0]           write_set;
@@ -361,6 +362,7 @@ module pmsc_slice
     .way_data      (way_data),
     .way_hit       (way_hit),
     .hit_data      (hit_data),
+    .write_possible (write_possible),
     .write_valid   (write_valid),
     .write_must    (write_must),
     .write_set     (write_set),
@@ -371,6 +373,7 @@ module pmsc_slice
     .inject_arm    (cfg_inject_arm),
     .inject_mask   (cfg_inject_mask),
     .ready         (ready),
+    .mbist_quiesce (mbist_quiesce),
     .mbist_start   (mbist_start),
     .mbist_pattern (mbist_pattern),
     .mbist_busy    (mbist_busy),
@@ -647,6 +650,12 @@ module pmsc_slice
   assign fetch_install_grant = install_ok & fetch_install_valid & ~(move_install_valid & ~sweep_same);
 
   assign install_go  = move_install_grant | fetch_install_grant;
+
+  // An entry write needs a request in cycle 8 that may scrub, fetch, write
+  // through or count, or an install waiting. This cover comes from registers
+  // alone, so it can drive the write buffer's clock gates.
+  assign write_possible = (c7_valid & (c7_error | (c7_need_entry & ~c7_hit) | c7_dirty_set | c7_update))
+                        | move_install_valid | fetch_install_valid;
 
   always_comb begin
     write_valid = 1'b0;
