@@ -5,6 +5,7 @@ module pmsc_miss_table
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // allocation in cycle 8
   input  logic               alloc,
@@ -187,13 +188,35 @@ module pmsc_miss_table
     end
   end
 
-  // Lane g[5:2] is word g[3:2] of beat g[5:4].
-  always_ff @(posedge clk) begin
-    for (int f = 0; f < FETCHES; f++) begin
+  // The returned word is clocked through the whole return and check, because
+  // the beat's valid arrives from a port too late to drive a gate.
+  for (genvar f = 0; f < FETCHES; f++) begin : g_fetch
+    logic entry_clk;
+    logic word_clk;
+
+    pmsc_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (alloc & is_free[f] & (alloc_fetch == 2'(f))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    pmsc_clock_gate u_gate_word (
+      .clk         (clk),
+      .enable      ((state[f] == RETURN) | is_check[f]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (alloc && is_free[f] && (alloc_fetch == 2'(f))) begin
         group[f] <= alloc_group;
         way[f]   <= alloc_way;
       end
+    end
+
+    // Lane g[5:2] is word g[3:2] of beat g[5:4].
+    always_ff @(posedge word_clk) begin
       if (state[f] == RETURN && meta_valid && (meta_fetch == 2'(f)) && (meta_beat == group[f][5:4])) begin
         word[f] <= meta_data[32 * group[f][3:2] +: 32];
       end

@@ -709,6 +709,7 @@ module pmsc_slice
   pmsc_miss_table u_miss (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .alloc           (fetch_start),
     .alloc_group     (c7_group),
     .alloc_way       (c7_victim_way),
