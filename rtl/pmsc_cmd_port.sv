@@ -5,6 +5,7 @@ module pmsc_cmd_port
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // cycle 8 request command, sent only when it has a credit
   input  logic        pipe_valid,
@@ -52,15 +53,9 @@ module pmsc_cmd_port
       side_wait <= '0;
       hold_age  <= '0;
       valid_q   <= 1'b0;
-      cmd_data  <= '0;
     end else begin
       credits <= credits - CREDIT_W'(send) + CREDIT_W'(cmd_credit);
       valid_q <= send;
-      if (pipe_valid) begin
-        cmd_data <= pipe_command;
-      end else if (side_grant) begin
-        cmd_data <= side_command;
-      end
       if (!side_valid || side_grant) begin
         side_wait <= '0;
       end else if (pipe_valid && (side_wait != 2'd3)) begin
@@ -73,6 +68,26 @@ module pmsc_cmd_port
       end else if (hold_age != '0) begin
         hold_age <= hold_age - 3'd1;
       end
+    end
+  end
+
+  // command register
+  logic data_clk;
+
+  pmsc_clock_gate u_gate_data (
+    .clk         (clk),
+    .enable      (~rst_n | send),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (!rst_n) begin
+      cmd_data <= '0;
+    end else if (pipe_valid) begin
+      cmd_data <= pipe_command;
+    end else if (side_grant) begin
+      cmd_data <= side_command;
     end
   end
 

@@ -784,6 +784,7 @@ module pmsc_slice
   pmsc_cmd_port u_fast_port (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .pipe_valid   (fast_pipe_valid),
     .pipe_command (fast_pipe_command),
     .side_valid   (fast_side_valid),
@@ -800,6 +801,7 @@ module pmsc_slice
   pmsc_cmd_port u_slow_port (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .pipe_valid   (send & c7_slow),
     .pipe_command (c7_command),
     .side_valid   (move_slow_valid),
