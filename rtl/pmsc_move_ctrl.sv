@@ -5,6 +5,7 @@ module pmsc_move_ctrl
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // start from cycle 8
   input  logic        start,
@@ -261,20 +262,35 @@ module pmsc_move_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    // capture the move
+  // gate the move description and the phase plan
+  logic capture_clk;
+  logic plan_clk;
+
+  pmsc_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      ((state == IDLE) & start),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  pmsc_clock_gate u_gate_plan (
+    .clk         (clk),
+    .enable      (state == PLAN),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (state == IDLE && start) begin
       group  <= start_group;
       way    <= start_way;
       member <= start_member;
       sweep  <= start_sweep;
       target <= start_target;
-      slot   <= start_slot;
-      dirty  <= start_dirty;
-      mode   <= start_mode;
     end
+  end
 
-    // latch the phase plan
+  always_ff @(posedge plan_clk) begin
     if (state == PLAN) begin
       read_fast   <= plan_read_fast;
       read_slow   <= plan_read_slow;
@@ -285,6 +301,15 @@ module pmsc_move_ctrl
       next_slot   <= plan_slot;
       next_dirty  <= plan_dirty;
       next_mode   <= plan_mode;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // capture the move
+    if (state == IDLE && start) begin
+      slot  <= start_slot;
+      dirty <= start_dirty;
+      mode  <= start_mode;
     end
 
     // take the granted slots, fast read first

@@ -742,6 +742,7 @@ module pmsc_slice
   pmsc_move_ctrl u_move (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .start            (move_start | sweep_start),
     .start_group      (c7_group),
     .start_way        (c7_hit_way),
