@@ -199,7 +199,27 @@ module pmsc_req_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The issue register is clocked when an arrival is registered or an entry
+  // waits on nothing but its group, its port or a sweep deferral. That covers
+  // every issue and comes from registers alone, while issue_go itself is the
+  // slice's latest path.
+  logic [DEPTH-1:0] unblocked;
+  logic             issue_clk;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      unblocked[i] = waiting[i] & ~move_wait_q[i] & ~resource_wait_q[i] & ~(|fetch_wait_q[i]);
+    end
+  end
+
+  pmsc_clock_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (arrive_valid | (|unblocked)),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (issue_go) begin
       issue_index   <= take_arrival ? alloc_index : pick_index;
       issue_payload <= take_arrival ? arrive_payload : pick_payload;
