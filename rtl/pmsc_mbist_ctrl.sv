@@ -79,8 +79,6 @@ module pmsc_mbist_ctrl (
   logic         status_send;
   logic         result_enable;
   logic         result_clk;
-  logic         engine_enable;
-  logic         engine_clk;
   logic         status_enable;
   logic         status_clk;
 
@@ -224,21 +222,9 @@ module pmsc_mbist_ctrl (
     end
   end
 
-  // The top engines only run while quiesce is high, which rises at least four
-  // cycles before slice_start and falls after both have reported done. Their
-  // clock also runs in reset, so that the synchronous reset still lands.
-  assign engine_enable = quiesce | ~core_rst_n;
-
-  pmsc_clock_gate u_gate_engines (
-    .clk         (clk),
-    .enable      (engine_enable),
-    .test_enable (scan_en),
-    .gated_clk   (engine_clk)
-  );
-
   // engines for the top macros
   pmsc_mbist_engine #(.ADDR_W(6), .DATA_W(256), .COUNT(1)) u_mode_table (
-    .clk       (engine_clk),
+    .clk       (clk),
     .rst_n     (core_rst_n),
     .start     (slice_start),
     .pattern   (slice_pattern),
@@ -254,7 +240,7 @@ module pmsc_mbist_ctrl (
   );
 
   pmsc_mbist_engine #(.ADDR_W(8), .DATA_W(128), .COUNT(2)) u_staging (
-    .clk       (engine_clk),
+    .clk       (clk),
     .rst_n     (core_rst_n),
     .start     (slice_start),
     .pattern   (slice_pattern),

@@ -328,35 +328,12 @@ module pmsc_remap_cache
     assign engine_rdata[32*w +: 32] = macro_rdata[w];
   end
 
-  // Open the engine's clock in reset, in the post-reset clear and while the
-  // unit is quiesced. The engine keeps its own enables, and outside those
-  // windows its registers already hold their values: the read expectation
-  // settles in the first two cycles after reset, and a test starts at least
-  // four cycles after quiesce rises and ends before quiesce falls.
-  logic quiesce_q;
-  logic engine_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      quiesce_q <= 1'b0;
-    end else begin
-      quiesce_q <= mbist_quiesce;
-    end
-  end
-
-  pmsc_clock_gate u_gate_mbist (
-    .clk         (clk),
-    .enable      (~rst_n | clearing | quiesce_q),
-    .test_enable (scan_en),
-    .gated_clk   (engine_clk)
-  );
-
   pmsc_mbist_engine #(
     .ADDR_W (8),
     .DATA_W (32),
     .COUNT  (WAYS)
   ) u_mbist (
-    .clk       (engine_clk),
+    .clk       (clk),
     .rst_n     (rst_n),
     .start     (mbist_start),
     .pattern   (mbist_pattern),
