@@ -265,7 +265,24 @@ At the top the outline goal is 55,650 um². The slices block M1 to M6, M7 runs v
 
 The logic that stood in the wider channels moves elsewhere, and two rules keep it out of the strips' busiest parts. Soft blockages keep the column's staging logic out of a 40 um band west of the column in the south strip and the horizontal channel, where it overflowed at the column's edge. The ingress pins start 70 um east of the middle, so that the ingress logic does not pack into the north strip where the north channel ends. Moving the AHB port east as well was tried and overflowed the north strip, because the register file's broadcasts stay in the west. The attempts and their overflow by region are compared in the run record of the outlines.
 
-The die's aspect ratio is 1.59, not 4:3. The floorplan favours utilization over the aspect ratio, because the width is fixed by the two slices, the channel and the column, and a 4:3 die of that width would be about 223 um high, which would add some 10,800 um² of strip that the top's cells do not need and drop its utilization to about 30%.
+Aspect ratio
+~~~~~~~~~~~~
+
+The die's aspect ratio is 1.59, not the 4:3 of the targets, because no 4:3 die within the outline goal of 55,650 um² holds the four slices and the three top macros. The 2 x 2 cluster of slices with the keep-out cross and its channels is 251.1 x 169.0 um: two slices of 122.04 x 81.00 um and the channels of 6.984 um and 7.000 um as run release-4 measured them. A 4:3 die of 55,650 um² is 272.4 x 204.3 um, which leaves 21.3 um of width and 35.3 um of height around the cluster. Inside the 1.08 um margins of the die, and with the 8.1 um and 7.56 um strips that the slices' ports face, 19.2 um remain beside the cluster and 17.5 um above and below it. The mode table (33.25 x 46.8 um) fits in neither. Its 521 pins lie on its west edge on M4, a horizontal layer, so it can be mirrored but not turned. Even with no pin gap and no strips, a 4:3 die that holds the mode table beside or above the cluster takes 61,551 um².
+
+The table gives, for each arrangement, the smallest 4:3 die and the smallest die that the target check's band of 4:3 +- 10% (1.20 to 1.47) would pass. The macro sizes come from the LEF files that the flow reads. The mode table keeps its 10.75 um pin gap and the staging pair its 10.56 um gap, as in the east column below, and the column is 0.5 um wider so that the slices can move onto the tracks. Where a macro meets rows without a gap, it takes the 1.08 um row halo. Utilization is counted as in the target check: the top's cells, taps and SRAMs of run release-4 (7,510 um², of which 82.6 um² are taps) over the core less the four slices and the keep-out cross (40,051 um² in run release-4). The taps are scaled with the region, since a larger die has more rows to tap.
+
+==================================  ==============  =============  =========  ===========  =======================  =========  ===========
+Arrangement                         Least core, um  4:3 die, um    Area, um²  Utilization  Die at 1.20 or 1.47, um  Area, um²  Utilization
+==================================  ==============  =============  =========  ===========  =======================  =========  ===========
+macros east, as built               295.6 x 184.7   297.8 x 223.6  66,566     29.8%        297.8 x 203.0            60,456     39.0%
+macros north or south               251.6 x 269.7   362.9 x 272.2  98,761     13.5%        326.6 x 272.2            88,885     16.2%
+slices turned, ports east and west  229.2 x 251.1   337.7 x 253.3  85,530     17.4%        303.9 x 253.3            76,969     21.4%
+==================================  ==============  =============  =========  ===========  =======================  =========  ===========
+
+With the macros east, as built, the cluster and the column fix the width at 297.8 um, so a 4:3 die is 223.6 um high, 10,916 um² over the goal, and the utilization drops to 29.8%. With the macros north or south of the cluster, the die must add a band as tall as a staging macro (84 um) to the strips. Slices turned by 90 degrees make the cluster 169.0 x 251.1 um, and the die's height then sets its width. That die is a lower bound, because the turned slices would still need north and south strips for the wires that cross between the west and the east half, and their M5 pins would stand on the east and west edges, where vertical M5 wires cannot reach them. Even at the edge of the band, the smallest die (60,456 um², macros east) is 4,806 um² over the goal. The floorplan therefore keeps the outline goal and the utilization target, and the pending list holds the aspect ratio open.
+
+You can compute the table again with ``python3 scripts/aspect_table.py --out FILE``. Each input above is an option of the script, with the value of run release-4 as its default.
 
 East column
 ~~~~~~~~~~~
