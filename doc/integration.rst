@@ -219,31 +219,48 @@ The widest setup figure is at meta_fetch and the widest hold figure at meta_beat
 Constraints
 ~~~~~~~~~~~
 
-Each hand-off SDC reads on its own. It sources no file, and its port delays are plain numbers against the clock edge at the port. The unit's own SDCs express each budget against the clock arrival at the register nearest the mean arrival of the clock tree, at each corner. A plain number can hold one corner's arrival only, so each delay is the budget moved by the arrival at the corner that binds it:
+Each hand-off SDC reads on its own. It sources no file, and its port delays are plain numbers against the clock edge at the port. The unit's own SDCs express each budget against the clock arrival at the register nearest the mean arrival of the clock tree, at each corner. The timer takes that register's late arrival for a -max delay and its early arrival for a -min delay, on inputs and outputs alike. A plain number can hold one corner's arrival only, so each delay is the budget moved by the arrival at the corner that binds it:
 
 ========================  ====================================================
 Delay                     Value
 ========================  ====================================================
 input, -max               budget + late arrival at the slow corner
 input, -min               budget + early arrival at the fast corner
-output, -max              budget - early arrival at the slow corner
-output, -min              budget - late arrival at the fast corner
+output, -max              budget - late arrival at the slow corner
+output, -min              budget - early arrival at the fast corner
 ========================  ====================================================
 
 The arrivals are taken under the level's functional SDC for the slice and under its views SDC for the top, so that they include the driving cells that each level's hand-off SDCs keep (the slice's SDCs drive every input, clk included, with a BUFx2, and the top's drive none). The arrivals of each build are written at the head of every file. Setup at the slow corner and hold at the fast corner are therefore timed as the unit was closed. The file is pessimistic for input setup and hold at the other corners, and optimistic for output setup at the fast corner and output hold at the slow one, by the difference of the clock's arrival between the corners (100 to 125 ps on clk at the top). The asynchronous resets keep their own bounds, which do not depend on the arrival.
 
-Every hand-off SDC is read in a fresh session of the router's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. One warning passes as a listed note: on the top's shift SDC the timer warns that the tied scan_en and test_mode reach the slice models, whose inside it cannot see. ``make handoff-check-bad`` shows the check failing on a port name that matches nothing. Run handoff-4 (``make handoff`` at commit 47983fe, in the clone and on the layouts of run release-4) read every file cleanly, with these worst slacks:
+Every hand-off SDC is read in a fresh session of the router's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. One warning passes as a listed note: on the top's shift SDC the timer warns that the tied scan_en and test_mode reach the slice models, whose inside it cannot see. ``make handoff-check-bad`` shows the check failing on a port name that matches nothing. The check also reports the worst slack of the paths from inputs and of the paths to outputs.
 
-========================================  ==============================  =========================
-Files                                     Setup, slow, ps                 Hold, fast, ps
-========================================  ==============================  =========================
-pmsc_slice, func, capture and mbist       +39.1                           +11.6
-pmsc_slice, shift                         +5,714.2                        +11.6
-pmsc_top, func, capture, mbist and jtag   +51.8                           +5.6
-pmsc_top, shift                           tck +1,593.1                    +5.6
-========================================  ==============================  =========================
+Run handoff-5 wrote the files with these rules from the arrivals, netlists, SPEF and slice models of run handoff-4 (the layouts of run release-4) and read them back with the check. Every file read cleanly. The sign-off figures are the worst slack of each mode in run release-4:
 
-The sign-off command reads the slice of run release-4 at +41.9 ps of setup and +11.1 ps of hold. Until run handoff-3 the slice's arrivals were taken under its views SDC, which has no driving cell on clk, so each plain number missed that driver's delay (about 10 ps at the fast corner and 30 ps at the slow one) and the files read 1.1 ps of hold short. The remaining difference in setup on the slice of run release-3, +31.6 ps against +47.3 ps, was traced on the worst paths of both (run handoff-trace, which repeated the sign-off command's slack check on the layout of run release-3 and timed the hand-off files on their own). It is not the common path of the clock tree: both credit 24.0 ps of it on the worst register path, and neither replaces propagated clocks by a number. Most of it is the output rule in the table above. The hand-off files take the early arrival at the reference register (177.1 ps) off each output budget, while the sign-off command counts the budget from that register's late arrival (209.2 ps), so every output path reads 32.1 ps less, and stage_req_two becomes the worst endpoint at +31.6 ps where sign-off reads +68.0 ps. Register paths take the same uncertainty, derates and common-path credit in both, but the delivered SPEF loads them about 2% more than the sign-off command's own extraction (67.6 against 66.0 fF on the worst path), which costs 11.5 ps on u_miss.word[2][14] (+35.8 against +47.3 ps), and the router's timer takes another 1.2 ps. When you time the slice with the hand-off files and the delivered SPEF, you should therefore expect output paths about 32 ps, register paths 10 to 15 ps and input paths about 2 ps below the sign-off figures, and you must propagate the clocks yourself, because the files leave them ideal and the slice then reads -140.4 ps. The output rule errs on the safe side at setup. Its mirror image for output hold was not traced.
+========================================  ===============  ==============  ======================
+Files                                     Setup, slow, ps  Hold, fast, ps  Sign-off, SS / FF, ps
+========================================  ===============  ==============  ======================
+pmsc_slice, func, capture and mbist       +39.1            +11.6           +41.9 / +11.1
+pmsc_slice, shift                         +5,749.2         +11.6           +5,752.5 / +11.1
+pmsc_top, func, capture, mbist and jtag   +93.4            +5.6            +73.4 / +14.7
+pmsc_top, shift                           tck +1,613.2     +5.6            +139.6 / +14.7
+========================================  ===============  ==============  ======================
+
+The top's shift figure of sign-off is a path from rst_n under a maximum delay, a group that the check does not report. The port paths alone, in the files of run handoff-4 (early arrival off the output budgets at setup, late at hold) and of run handoff-5, both read with the check of run handoff-5:
+
+===========================  ======================  ======================
+Paths, setup / hold, ps      Run handoff-4           Run handoff-5
+===========================  ======================  ======================
+pmsc_slice, to outputs       +44.6 / +38.3           +79.6 / +57.2
+pmsc_slice, from inputs      +39.1 / +11.6           +39.1 / +11.6
+pmsc_top, to outputs         +51.8 / +61.4           +107.4 / +71.3 (hclk)
+pmsc_top, from inputs        +93.4 / +5.6 (hclk)     +93.4 / +5.6 (hclk)
+===========================  ======================  ======================
+
+Output setup gains the spread of the reference register's arrival at the slow corner (35.0 ps on the slice, 55.6 ps on clk at the top), and output hold gains it at the fast corner (18.9 ps on the slice). On the slice, the worst output, stage_req_two, reads +79.5 ps with the file in OpenROAD's sta and +80.5 ps under the unit's own SDC, on the same netlist and SPEF. The slice's files read within 2.8 ps of sign-off at setup and 0.5 ps at hold. Their worst setup path now starts at an input and ends at u_move.state[2] (+39.7 ps in sta), and the remaining 2.8 ps were not traced.
+
+The top's files are not exact, because their arrivals come from the router's timer under the views SDC, which reads the top's clocks earlier than OpenROAD's sta does under the functional SDC. At the reference register u_staging.slot_beat[2], the files hold 359.6 to 415.2 ps at the slow corner, where sta reads 372.6 to 433.2 ps on the same netlist and SPEF. Each input's -max delay is therefore about 18 ps short, so the top's files read input setup 20.0 ps above sign-off (+93.4 against +73.4 ps), which is optimistic, and the outputs' setup about 18 ps below sta's reading under the functional SDC (+107.4 against +125.6 ps). At the fast corner the files read hold 9.1 ps below sign-off (+5.6 against +14.7 ps, on hclk), and the hclk outputs 8.4 ps above sta's reading (+71.3 against +62.9 ps). When you time the top with these files, you should keep at least 20 ps of margin on its input setup and 9 ps on its output hold, until its arrivals are taken in the same timer as sign-off's.
+
+When you time either level with the hand-off files and the delivered SPEF, you must propagate the clocks yourself, because the files leave them ideal and the slice then reads -140.4 ps (run handoff-trace).
 
 Scan chains
 -----------

@@ -534,3 +534,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 32 files in the manifest
      - `release run 4 <release_4.rst>`_
+   * - handoff-5
+     - 85f009b (inputs of handoff-4)
+     - both
+     - hand-off SDCs written again with the late arrival at setup and the early one at hold, and read in the router's timer, 2 threads
+     - slice +39.1, top +93.4 (hand-off SDCs); outputs slice +79.6, top +107.4
+     - 
+     - slice +11.6, top +5.6 (hand-off SDCs)
+     - 
+     - 
+     - 
+     - `hand-off constraints <handoff_5.rst>`_

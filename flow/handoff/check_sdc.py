@@ -48,7 +48,8 @@ def slack_lines(log):
     """The worst slack of any clock group at each figure, for the record."""
     figures = []
     lines = log.splitlines()
-    for label in ('setup at slow', 'hold at fast'):
+    for label in ('setup at slow', 'hold at fast', 'setup at slow from inputs', 'hold at fast from inputs',
+                  'setup at slow to outputs', 'hold at fast to outputs'):
         marker = f'check_sdc: {label}'
         if marker not in lines:
             continue

@@ -26,4 +26,14 @@ puts "check_sdc: setup at slow"
 report_checks -path_delay max -scenes slow -format slack_only -digits 1
 puts "check_sdc: hold at fast"
 report_checks -path_delay min -scenes fast -format slack_only -digits 1
+
+# split out the port paths, whose delays the hand-off moved by the clock's arrival
+puts "check_sdc: setup at slow from inputs"
+report_checks -path_delay max -scenes slow -from [all_inputs -no_clocks] -format slack_only -digits 1
+puts "check_sdc: hold at fast from inputs"
+report_checks -path_delay min -scenes fast -from [all_inputs -no_clocks] -format slack_only -digits 1
+puts "check_sdc: setup at slow to outputs"
+report_checks -path_delay max -scenes slow -to [all_outputs] -format slack_only -digits 1
+puts "check_sdc: hold at fast to outputs"
+report_checks -path_delay min -scenes fast -to [all_outputs] -format slack_only -digits 1
 puts "check_sdc: done"

@@ -25,16 +25,16 @@ def read_arrivals(path):
 
 
 def plain_delay(command, side, budget, slow, fast):
-    # The sign-off SDC counts each budget from the clock at a reference register. Setup
-    # is judged at the slow corner and hold at the fast one, so an input takes the late
-    # arrival there in -max and the early one in -min. An output is captured outside at
-    # that arrival plus a period, so it takes the early arrival off in -max and the late
-    # one in -min.
+    # The sign-off SDC counts each budget from the clock at a reference register. Setup is
+    # judged at the slow corner and hold at the fast one, and the timer takes that register's
+    # late arrival for a -max delay and its early one for a -min delay, on inputs and outputs
+    # alike. An output budget is what stays outside, so the arrival comes off it.
     _, slow_early, slow_late = slow
     _, fast_early, fast_late = fast
+    arrival = slow_late if side == '-max' else fast_early
     if command == 'set_input_delay':
-        return budget + (slow_late if side == '-max' else fast_early)
-    return budget - (slow_early if side == '-max' else fast_late)
+        return budget + arrival
+    return budget - arrival
 
 
 def convert(sdc, slow, fast):
@@ -76,8 +76,8 @@ def convert(sdc, slow, fast):
     for clock in sorted(used):
         note.append(f"#   {clock}: {slow[clock][1]:.1f} to {slow[clock][2]:.1f} ({slow[clock][0]}), "
                     f"{fast[clock][1]:.1f} to {fast[clock][2]:.1f} ({fast[clock][0]})")
-    note += ['# Inputs add the slow corner\'s late arrival in -max and the fast corner\'s early one in -min.',
-             '# Outputs take off the slow corner\'s early arrival in -max and the fast corner\'s late one in -min.']
+    note += ['# A -max delay takes the slow corner\'s late arrival and a -min delay the fast corner\'s early',
+             '# one, added to an input budget and taken off an output budget.']
     title = 1 if lines and lines[0].startswith('#') else 0
     text = '\n'.join(lines[:title] + note + lines[title:]) + '\n'
     return re.sub(r'\n{3,}', '\n\n', text)
