@@ -88,3 +88,41 @@ mutants caught (control)              27 of 30 (14/20)    27 of 30 (14/20)
 ====================================  ==================  ==================
 
 Not run here: crosstalk, which no check judges, and a pattern generator for the at-speed test.
+
+Release notes
+-------------
+
+These notes list what release 1.2 closed, what it leaves unchecked or estimated, and the weaknesses known at the release.
+
+Closed in this release:
+
+* The top's outline: the keep-out is four notches and the channel cross, so the notch side and the channel width were chosen together, a 16.6 um notch with 7 um channels (6.984 um measured, 40.184 um of span). The die is 297.756 x 186.84 um (55,633 um²) within the goal of 55,650 um², at 51.7% utilization against 52 +- 2 points. Soft blockages keep the column's logic out of a band west of it, and the ingress pins stand further east, so the strips overflow global routing by 592 tracks against 2,689 in release 1.1, and the top routes with no violation (``runs/top_outline.rst``).
+* The floorplan check tests that twice the notch plus each measured channel spans the keep-out, which release 1.1's layout failed at 39.96 um, and the slice's own GDS is checked for cells, wires and vias under the square. The check now also runs on the final top, whose wires it reads through the routed database.
+* The top's abstract leaves the keep-out open on M1 to M7 for the SoC's sensor and monitor, and ``make handoff`` checks it (integration notes, Keep-out).
+* The top's SRAM supply vias: the top's grid draws them with one minimum width of M4, not the slice's full-height via metal, so no DRC fault hides in the macros (run top-via). The slice's via hook now runs at the top as well, and a scan of both final layouts finds no full-height via on any macro bar.
+* The hand-off files' lower setup on the slice is traced: their output budgets count from the early clock arrival where sign-off counts from the late one, and the delivered SPEF loads register paths about 2% more. Both are stated with their figures in the integration notes, section Constraints.
+* The slice: SIGNOFF PASS with setup +41.9 ps and hold +11.1 ps, 27 of 30 mutants caught (control 14 of 20), on its unchanged die of 9,885 um².
+* The top: SIGNOFF PASS with setup +73.4 ps and hold +14.7 ps, clock slew 34.6 ps, IR drop 1.47% on VDD and 1.42% on VSS against its share of 1.9% (a margin of 0.43 points), DRC clean, 27 of 30 mutants caught (control 14 of 20).
+* Both levels built from one command to GDS, with scan chains, lockup latches, clock trees, the M8/M9 mesh, a reroute of any net that detailed routing leaves with a violation, and the top's ECO stage. The hand-off writes every view of both levels, reads each hand-off SDC back in the router's timer, checks the abstract and writes a manifest.
+* The hit latency rule, the test hand-off and the mutant scores stand as in release 1.1 (``runs/hit_latency_rule.rst``, ``runs/test_handoff.rst``, ``runs/mutant_tests.rst``).
+* CI runs both levels' bench, coverage and mutant checks beside the layout and early checks, in 29 minutes (clean clone of commit 4db6fe6, empty HOME, beside the release run) and in 21 minutes alone at commit be0a791.
+
+Not checked, and estimates:
+
+* Crosstalk is not checked. The top's router does not buffer the long nets over the slices against crosstalk, and no check of the project or of sign-off judges coupling or noise.
+* Every power and IR figure counts the SRAMs at the requirements' power figures, and every timing figure of a path through a way, the mode table or a staging macro rests on the SRAMs' typical-only timing views with an extra derate. Those figures are estimates, and are marked so in the targets table.
+* The SRAMs are empty cells in both GDS files, so DRC and LVS take them as their LEF pins.
+* No pattern generator has been run, so the at-speed test's coverage and X masking are not measured.
+
+Weaknesses found and not yet closed:
+
+* The hit latency rule's count of lookup slots is an upper bound, because the testbench cannot see at the ports which requests rest on a busy fetch. A fault in that wake-up logic could be excused, as one top mutant (3) is.
+* Synthesis builds each reset bypass mux with a consensus term, so the crossing check takes rst_n's paths past the synchronizers, hresetn's synchronous fan-out and the TAP's asynchronous resets on their stated reasons, and prints them as not verified.
+* The IR check gives a hardened block 0 W, without a note, when the build folder holds no matching whole run of that block. ``make signoff`` runs the slice first, so its runs are not affected.
+* The top's abstract opens the keep-out on M1 to M7 only. Its VDD and VSS pins lie at the outline's edges, so the M8 straps over the square are obstruction to an SoC router, and the implant layers stay obstructed over the square. Every layer around the square is the unit's, so no signal can be routed into it (integration notes, Keep-out).
+* The floorplan check takes the notch's side from the slice's configuration, not from the built slice, whose abstract blocks its whole outline. The check of the slice's GDS covers what stands under the square.
+* The larger notch takes the south end of one M5 strap pair over the slice's way 3 (review row R27), and the slice's drop rose from 0.076% to 0.14%, within its share of 0.5%.
+* The hand-off SDCs are exact only for setup at the slow corner and hold at the fast corner, since a plain number holds one corner's clock arrival. The files of run handoff-4 counted the output budgets from the early clock arrival at setup and the late one at hold, so output setup read 35.0 ps and output hold 18.9 ps below the unit's own SDC on the slice. Run handoff-5 corrected the rule after the release, and then showed that the top's arrivals, which the router's timer measures, lie about 18 ps below sta's, so the top's corrected files read input setup 20.0 ps above sign-off (integration notes, Constraints, and ``runs/handoff_5.rst``).
+* The hand-off SDC check runs in the router's timer. On the top's shift SDC that timer warns that the tied scan_en and test_mode reach the slice models, whose inside it cannot see, and the check lets this one warning pass as a listed note. The models' spread still runs in OpenROAD's sta. The router's timer adds early delay terms that the Liberty tables lack, so its flat slice matches the models it wrote within 0.2 ps on every input, while sta reads up to 23.7 ps of hold between them (Tools, Log excerpts). The router's timer prints no file or line number with an SDC message, so a failure of the check under it does not point to the line.
+
+RTL freeze: The RTL is frozen at commit 85f009b, the last change to ``rtl/``, which a failing test asked for (``runs/late_hit_probe.rst``). No change to ``rtl/`` followed it. The testbench is locked to its copy at commit 34b523f, and the sign-off command's lock check compares it.
