@@ -5,6 +5,7 @@ include tools/tools.mk
 -include flow/top/top.mk
 include tests/tests.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 .PHONY: all synth slice-floorplan slice-place slice slice-views slice-views-placed slice-picture slice-routed-picture ci-slice clean-slice FORCE
 .DELETE_ON_ERROR:
