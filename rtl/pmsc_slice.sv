@@ -105,6 +105,7 @@ module pmsc_slice
   logic [31:0]          way_data [WAYS];
   logic [3:0]           way_hit;
   logic [25:0]          hit_data;
+  logic                 write_possible;
   logic                 write_valid;
   logic                 write_must;
   logic [7:0]           write_set;
@@ -288,6 +289,7 @@ module pmsc_slice
   ) u_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .arrive_valid   (c3_valid),
     .arrive_payload (c3_payload),
     .issue_hold     (issue_hold),
@@ -360,6 +362,7 @@ module pmsc_slice
     .way_data      (way_data),
     .way_hit       (way_hit),
     .hit_data      (hit_data),
+    .write_possible (write_possible),
     .write_valid   (write_valid),
     .write_must    (write_must),
     .write_set     (write_set),
@@ -370,6 +373,7 @@ module pmsc_slice
     .inject_arm    (cfg_inject_arm),
     .inject_mask   (cfg_inject_mask),
     .ready         (ready),
+    .mbist_quiesce (mbist_quiesce),
     .mbist_start   (mbist_start),
     .mbist_pattern (mbist_pattern),
     .mbist_busy    (mbist_busy),
@@ -647,6 +651,12 @@ module pmsc_slice
 
   assign install_go  = move_install_grant | fetch_install_grant;
 
+  // An entry write needs a request in cycle 8 that may scrub, fetch, write
+  // through or count, or an install waiting. This cover comes from registers
+  // alone, so it can drive the write buffer's clock gates.
+  assign write_possible = (c7_valid & (c7_error | (c7_need_entry & ~c7_hit) | c7_dirty_set | c7_update))
+                        | move_install_valid | fetch_install_valid;
+
   always_comb begin
     write_valid = 1'b0;
     write_must  = 1'b1;
@@ -699,6 +709,7 @@ module pmsc_slice
   pmsc_miss_table u_miss (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .alloc           (fetch_start),
     .alloc_group     (c7_group),
     .alloc_way       (c7_victim_way),
@@ -731,6 +742,7 @@ module pmsc_slice
   pmsc_move_ctrl u_move (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .start            (move_start | sweep_start),
     .start_group      (c7_group),
     .start_way        (c7_hit_way),
@@ -773,6 +785,7 @@ module pmsc_slice
   pmsc_cmd_port u_fast_port (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .pipe_valid   (fast_pipe_valid),
     .pipe_command (fast_pipe_command),
     .side_valid   (fast_side_valid),
@@ -789,6 +802,7 @@ module pmsc_slice
   pmsc_cmd_port u_slow_port (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .pipe_valid   (send & c7_slow),
     .pipe_command (c7_command),
     .side_valid   (move_slow_valid),
