@@ -216,6 +216,7 @@ module pmsc_top
     .h_rst_n             (h_rst_n),
     .clk                 (clk),
     .core_h_rst_n        (core_h_rst_n),
+    .scan_en             (scan_en),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr),
     .ahb_htrans          (ahb_htrans),
@@ -264,6 +265,7 @@ module pmsc_top
     .clk                  (clk),
     .core_t_rst_n         (core_t_rst_n),
     .core_rst_n           (core_rst_n),
+    .scan_en              (scan_en),
     .tap_mbist_req_toggle (tap_mbist_req_toggle),
     .tap_mbist_pattern    (tap_mbist_pattern),
     .tap_status_data      (tap_status_data),
@@ -362,6 +364,7 @@ module pmsc_top
   pmsc_sweep u_sweep (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .start_allowed (ingress_open),
     .mode_valid    (mode_valid),
     .mode_region   (mode_region),
@@ -387,6 +390,7 @@ module pmsc_top
   pmsc_dispatch u_dispatch (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .item_valid   (item_valid),
     .item_error   (item_error),
     .item_write   (item_write),
@@ -683,6 +687,7 @@ module pmsc_top
   pmsc_meta_return u_meta_return (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .beat_valid (meta_beat_valid),
     .beat_tag   (meta_beat_tag),
     .beat_data  (meta_beat_data),
