@@ -48,3 +48,34 @@ power-breakdown-bad: power-peak-slice
 	! $(call power_breakdown,pmsc_slice,$(POWER_DIR)/bad/instances.tsv,\
 	  $(POWER_SIGNOFF)/pmsc_slice/layout/final.v,$(POWER_DIR)/bad/slice,bad)
 	@echo "power-breakdown-bad: PASS, the unknown master was refused"
+
+# Enable-high fraction of every clock gate on the peak workload: the locked testbench's
+# RTL run, with a monitor bound into each pmsc_clock_gate.
+.PHONY: gate-enables gate-table gate-table-bad
+GATE_WORK := $(POWER_DIR)/gates
+
+gate-enables:
+	mkdir -p $(GATE_WORK)
+	python3 -c 'import json; d = json.load(open("design.json")); \
+	  print("\n".join(["rtl/models/" + m + ".v" for m in d["macros"] if m != "pmsc_slice"] + ["rtl/models/ICGx1_ASAP7_75t_R.v"] + d["files"] + d["bench"]["files"] + ["tests/power/gate_monitor.sv"]))' \
+	  > $(GATE_WORK)/files.f
+	{ $(call sim_command,$(GATE_WORK)/files.f,pmsc_tb) +test=workload +period_ns=1.176; echo "simulator exit $$?"; } 2>&1 \
+	  > $(GATE_WORK)/run.log
+	grep -qx 'simulator exit 0' $(GATE_WORK)/run.log
+	grep -qx 'BENCH PASS' $(GATE_WORK)/run.log
+	@echo "gate-enables: $$(grep -c '^GATE ' $(GATE_WORK)/run.log) gates counted"
+
+# register groups: flops behind each gate in the synthesized netlists, with the fractions
+gate-table: gate-enables
+	python3 scripts/gate_table.py --log $(GATE_WORK)/run.log --bench-top pmsc_tb.dut \
+	  --netlist pmsc_top=$(SYNTH_DIR)/pmsc_top/netlist.v --netlist pmsc_slice=$(SYNTH_DIR)/pmsc_slice/netlist.v \
+	  --block pmsc_slice=u_slice0,u_slice1,u_slice2,u_slice3 --table $(GATE_WORK)/gates.rst --json $(GATE_WORK)/gates.json
+
+# A gate whose count is missing from the run must fail the table.
+gate-table-bad: gate-enables
+	mkdir -p $(GATE_WORK)/bad
+	grep -v '^GATE pmsc_tb.dut.u_slice2.u_queue.u_gate_matrix' $(GATE_WORK)/run.log > $(GATE_WORK)/bad/run.log
+	! python3 scripts/gate_table.py --log $(GATE_WORK)/bad/run.log --bench-top pmsc_tb.dut \
+	  --netlist pmsc_top=$(SYNTH_DIR)/pmsc_top/netlist.v --netlist pmsc_slice=$(SYNTH_DIR)/pmsc_slice/netlist.v \
+	  --block pmsc_slice=u_slice0,u_slice1,u_slice2,u_slice3 --table $(GATE_WORK)/bad/gates.rst --json $(GATE_WORK)/bad/gates.json
+	@echo "gate-table-bad: PASS, the missing count was refused"
