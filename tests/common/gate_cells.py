@@ -28,3 +28,25 @@ def write_cell_models(work):
                 model.write(copy)
             paths.append(path)
     return paths
+
+
+def defined_modules(path):
+    return set(re.findall(r"^\s*module\s+(\w+)", open(path).read(), flags=re.M))
+
+
+def own_models(root, cells):
+    """Return the models of rtl/models for a netlist run, leaving out every cell the kit's models define.
+
+    The clock gate's own model stands in for the kit cell in RTL runs only. Netlist runs take the kit's
+    model, whose latch goes unknown on an unknown enable, and two models of one cell cannot be compiled.
+    """
+    kit = set()
+    for path in cells:
+        kit |= defined_modules(path)
+    folder = os.path.join(root, "rtl/models")
+    models = []
+    for name in sorted(os.listdir(folder)):
+        path = os.path.join(folder, name)
+        if name.endswith(".v") and not defined_modules(path) & kit:
+            models.append(path)
+    return models

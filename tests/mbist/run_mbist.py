@@ -10,7 +10,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
-from gate_cells import write_cell_models  # noqa: E402
+from gate_cells import own_models, write_cell_models  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
@@ -101,12 +101,13 @@ def main():
     package = os.path.join(ROOT, "rtl/pmsc_pkg.sv")
     if args.rtl:
         design = [package] + sorted(set(glob.glob(os.path.join(ROOT, "rtl/*.sv"))) - {package})
+        models = sorted(glob.glob(os.path.join(ROOT, "rtl/models/*.v")))
         log(f"design: RTL of pmsc_{args.level}")
     else:
-        design = write_cell_models(os.path.join(work, "cells")) + [package]
-        design += [os.path.abspath(path) for path in args.netlist]
+        cells = write_cell_models(os.path.join(work, "cells"))
+        design = cells + [package] + [os.path.abspath(path) for path in args.netlist]
+        models = own_models(ROOT, cells)
         log(f"design: {', '.join(args.netlist)}")
-    models = sorted(glob.glob(os.path.join(ROOT, "rtl/models/*.v")))
 
     # set up the case
     expected = 1 if top else 0

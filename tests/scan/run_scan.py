@@ -10,7 +10,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
-from gate_cells import write_cell_models  # noqa: E402
+from gate_cells import own_models, write_cell_models  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
@@ -115,7 +115,7 @@ def main():
         netlists[0] = break_chain(netlists[0], description, args.work)
     cells = write_cell_models(os.path.join(args.work, "cells"))
     write_includes(description, args.work)
-    models = sorted(os.path.join(ROOT, "rtl/models", name) for name in os.listdir(os.path.join(ROOT, "rtl/models")))
+    models = own_models(ROOT, cells)
     files = os.path.join(args.work, "files.f")
     with open(files, "w") as output:
         output.write(f"+incdir+{os.path.abspath(args.work)}\n")
