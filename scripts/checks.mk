@@ -76,10 +76,13 @@ check-targets-bad:
 SCAN_ENABLE_DIR := $(CHECKS_DIR)/scan_enable
 # one shift cycle at 100 MHz, which the procedure leaves before the launch and after the capture pulse
 SCAN_ENABLE_WINDOW_PS := 10000
+# $(call scan_enable_timing,NAME,LIBS,CHAINS,SLICE_NETLIST)
+gate_count = $$(grep -cE '^\s*ICGx\w+_ASAP7_75t_\w+ ' $(1))
 scan_enable_timing = SCAN_ENABLE_CORNER=$(1) SCAN_ENABLE_LIBS='$(2)' SCAN_ENABLE_SDC=$(SDC_DIR)/pmsc_top_capture.sdc \
   SCAN_ENABLE_SLICES='$(FLAT_SLICES)' SCAN_ENABLE_TOP_NETLIST=$(FLAT_TOP_NETLIST) SCAN_ENABLE_TOP_SPEF=$(FLAT_TOP_SPEF) \
-  SCAN_ENABLE_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SCAN_ENABLE_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+  SCAN_ENABLE_SLICE_NETLIST=$(4) SCAN_ENABLE_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
   SCAN_ENABLE_FLOPS=$$(python3 -c 'import json, sys; print(sum(c["length"] for c in json.load(open(sys.argv[1]))["chains"]))' $(3)) \
+  SCAN_ENABLE_GATES=$$(( $(call gate_count,$(FLAT_TOP_NETLIST)) + $(words $(FLAT_SLICES)) * $(call gate_count,$(4)) )) \
   SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/$(1).rpt SCAN_ENABLE_WINDOW_PS=$(SCAN_ENABLE_WINDOW_PS) $(TIMING_TOOL) scripts/scan_enable_timing.tcl > $(SCAN_ENABLE_DIR)/$(1).log 2>&1; \
   status=$$?; grep -E '^scan_enable: (RESULT|ERROR)' $(SCAN_ENABLE_DIR)/$(1).log | sed 's/^/$(1): /'; \
   grep -q '^scan_enable: RESULT settle_ps' $(SCAN_ENABLE_DIR)/$(1).log && test $$status -eq 0
@@ -89,17 +92,26 @@ scan_enable_timing = SCAN_ENABLE_CORNER=$(1) SCAN_ENABLE_LIBS='$(2)' SCAN_ENABLE
 scan-enable-timing: $(TOP_CHAINS)
 	@mkdir -p $(SCAN_ENABLE_DIR)
 	@rm -f $(SCAN_ENABLE_DIR)/slow.* $(SCAN_ENABLE_DIR)/fast.*
-	@$(call scan_enable_timing,slow,$(FLAT_SLOW_LIBS),$(TOP_CHAINS))
-	@$(call scan_enable_timing,fast,$(FLAT_FAST_LIBS),$(TOP_CHAINS))
+	@$(call scan_enable_timing,slow,$(FLAT_SLOW_LIBS),$(TOP_CHAINS),$(FLAT_SLICE_NETLIST))
+	@$(call scan_enable_timing,fast,$(FLAT_FAST_LIBS),$(TOP_CHAINS),$(FLAT_SLICE_NETLIST))
 	@echo "scan-enable-timing: PASS, reports in $(SCAN_ENABLE_DIR)"
 
-# The slice's chain count in place of the top's must fail the check of the scan enable pins.
-scan-enable-timing-bad: $(SLICE_CHAINS)
+# The slice's chain count in place of the top's must fail the check of the scan enable pins,
+# and a slice netlist whose first clock gate has its SE tied low must fail for want of an arrival there.
+SCAN_ENABLE_TIED := $(SCAN_ENABLE_DIR)/tied_pmsc_slice.v
+
+scan-enable-timing-bad: $(SLICE_CHAINS) $(TOP_CHAINS)
 	@mkdir -p $(SCAN_ENABLE_DIR)
-	@rm -f $(SCAN_ENABLE_DIR)/bad.*
-	@if $(call scan_enable_timing,bad,$(FLAT_SLOW_LIBS),$(SLICE_CHAINS)); \
+	@rm -f $(SCAN_ENABLE_DIR)/bad.* $(SCAN_ENABLE_DIR)/tied.*
+	@if $(call scan_enable_timing,bad,$(FLAT_SLOW_LIBS),$(SLICE_CHAINS),$(FLAT_SLICE_NETLIST)); \
 	then echo "scan-enable-timing-bad: the wrong flop count passed"; exit 1; \
-	else echo "scan-enable-timing-bad: failed as it must"; fi
+	else echo "scan-enable-timing-bad: the wrong flop count failed as it must"; fi
+	@python3 tests/common/clock_gates.py --netlist $(FLAT_SLICE_NETLIST) --top pmsc_slice --tie $(SCAN_ENABLE_TIED) | tail -2
+	@if $(call scan_enable_timing,tied,$(FLAT_SLOW_LIBS),$(TOP_CHAINS),$(SCAN_ENABLE_TIED)); \
+	then echo "scan-enable-timing-bad: the tied clock gate passed"; exit 1; \
+	elif grep -q '^scan_enable: ERROR no arrival from scan_en at clock gate pin' $(SCAN_ENABLE_DIR)/tied.log; \
+	then echo "scan-enable-timing-bad: the tied clock gate failed as it must"; \
+	else echo "scan-enable-timing-bad: the tied clock gate failed, but not for its SE"; exit 1; fi
 
 # M4 of the supply vias on the macros' bars, in the final layout of each level
 .PHONY: scan-macro-m4 scan-macro-m4-bad

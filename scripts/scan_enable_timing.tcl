@@ -42,6 +42,7 @@ set top_spef [setting SCAN_ENABLE_TOP_SPEF]
 set slice_netlist [setting SCAN_ENABLE_SLICE_NETLIST]
 set slice_spef [setting SCAN_ENABLE_SLICE_SPEF]
 set expected_flops [setting SCAN_ENABLE_FLOPS]
+set expected_gates [setting SCAN_ENABLE_GATES]
 set report [setting SCAN_ENABLE_REPORT]
 set window [setting SCAN_ENABLE_WINDOW_PS]
 note "corner $corner, constraints $sdc"
@@ -78,11 +79,23 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock clk [get_ports scan_en]
 read_parasitics
 
-# every scan enable pin of the flat design
-set enables [get_pins -hierarchical -quiet */SE]
-note "[llength $enables] scan enable pins"
-if {[llength $enables] != $expected_flops} {
-  failure "[llength $enables] scan enable pins, but the chains hold $expected_flops flops"
+# every scan enable pin of the flat design, the clock gates' test enables apart from the flops'
+set flop_enables {}
+set gate_enables {}
+foreach pin [get_pins -hierarchical -quiet */SE] {
+  if {[string match "ICG*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend gate_enables $pin
+  } else {
+    lappend flop_enables $pin
+  }
+}
+set enables [concat $flop_enables $gate_enables]
+note "[llength $flop_enables] scan enable pins of flops, [llength $gate_enables] test enable pins of clock gates"
+if {[llength $flop_enables] != $expected_flops} {
+  failure "[llength $flop_enables] scan enable pins, but the chains hold $expected_flops flops"
+}
+if {[llength $gate_enables] != $expected_gates} {
+  failure "[llength $gate_enables] clock gate test enable pins, but the netlists hold $expected_gates gates"
 }
 
 # latest and earliest arrival at any scan enable pin
@@ -91,7 +104,8 @@ set earliest ""
 foreach pin $enables {
   with_output_to_variable text { report_arrival -digits 3 $pin }
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $text -> rise_early rise_late fall_early fall_late]} {
-    failure "no arrival from scan_en at [get_full_name $pin]"
+    set kind [expr {$pin in $gate_enables ? "clock gate" : "flop"}]
+    failure "no arrival from scan_en at $kind pin [get_full_name $pin]"
     continue
   }
   set late [expr {max($rise_late, $fall_late)}]

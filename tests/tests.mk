@@ -45,10 +45,13 @@ scan-sim-top: $(TOP_CHAINS)
 	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/scan/run_scan.py --chains $(TOP_CHAINS) \
 	  --netlist $(TOP_FINAL) --netlist $(SLICE_FINAL) --work $(DFT_WORK)/scan/top
 
-# A copy of the slice netlist with one flop dropped from chain 2 must fail.
+# A copy of the slice netlist with one flop dropped from chain 2 must fail, and so must a copy
+# in which the clock gate with the most chain flops behind it has its SE tied low.
 scan-sim-bad: $(SLICE_CHAINS)
 	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/scan/run_scan.py --chains $(SLICE_CHAINS) \
 	  --netlist $(SLICE_FINAL) --work $(DFT_WORK)/scan/broken --broken
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/scan/run_scan.py --chains $(SLICE_CHAINS) \
+	  --netlist $(SLICE_FINAL) --work $(DFT_WORK)/scan/tied --tie-test-enable
 
 # Memory test through the TAP, on the routed top once it exists and on the synthesized top
 # until then, with the routed slice in both cases. Each run is March C-, then the pattern load,

@@ -10,6 +10,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from clock_gates import read_gates, tie_test_enable  # noqa: E402
 from gate_cells import own_models, write_cell_models  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -90,12 +91,38 @@ def break_chain(netlist, description, work):
     return path
 
 
+def gated_chain_flops(gates, chains):
+    """Map each gate to the chain flops behind it."""
+    positions = {tuple(cell["hierarchy"]): (index, position)
+                 for index, chain in enumerate(chains) for position, cell in enumerate(flops_of(chain))}
+    behind = {}
+    for gate in gates:
+        flops = [positions[tuple(register["hierarchy"])] for register in gate["registers"]
+                 if tuple(register["hierarchy"]) in positions]
+        behind["/".join(gate["hierarchy"])] = flops
+    return behind
+
+
+def tie_gate(netlist, gates, behind, work):
+    """Tie low the test enable of the level's own gate with the most chain flops behind it, in a copy."""
+    own = [gate for gate in gates if len(gate["hierarchy"]) == 1 and behind["/".join(gate["hierarchy"])]]
+    if not own:
+        raise RuntimeError("no gate of the level's own netlist has chain flops behind it")
+    gate = max(own, key=lambda gate: len(behind["/".join(gate["hierarchy"])]))
+    name = gate["hierarchy"][0]
+    path = tie_test_enable(netlist, name, os.path.join(work, "tied_" + os.path.basename(netlist)))
+    log(f"tied copy {path}: SE of {name} is 0, so its {len(behind[name])} chain flops must not shift")
+    return name, path
+
+
 def main():
     parser = argparse.ArgumentParser(description="Flush every scan chain of a netlist in simulation.")
     parser.add_argument("--chains", required=True, help="chain description (JSON)")
     parser.add_argument("--netlist", action="append", required=True, help="the level's own netlist first")
     parser.add_argument("--work", required=True)
     parser.add_argument("--broken", action="store_true", help="break chain 2 in a copy; the run must then fail")
+    parser.add_argument("--tie-test-enable", action="store_true",
+                        help="tie one gate's SE low in a copy; its flops must then fail")
     args = parser.parse_args()
 
     command = os.environ.get("SIM_COMMAND")
@@ -109,10 +136,28 @@ def main():
     log(f"{description['design']}: {len(chains)} chains of "
         f"{' '.join(str(len(flops_of(chain))) for chain in chains)} flops")
 
-    # write models, probes and file list
+    # check that scan_en opens every gate
     netlists = [os.path.abspath(path) for path in args.netlist]
+    gates = read_gates(netlists, description["design"])
+    behind = gated_chain_flops(gates, chains)
+    log(f"{len(gates)} clock gates, {sum(map(len, behind.values()))} chain flops behind them")
+    loose = [gate for gate in gates if gate["test_enable"] != "scan_en" or gate["test_enable_inverted"]]
+    for gate in loose[:10]:
+        log(f"gate {'/'.join(gate['hierarchy'])} takes SE from {gate['test_enable'] or 'logic'}"
+            f"{' inverted' if gate['test_enable_inverted'] else ''}, not from scan_en")
+    if loose and not args.tie_test_enable:
+        log(f"FAIL {len(loose)} gates without scan_en on SE")
+        return 1
+
+    # write models, probes and file list
     if args.broken:
         netlists[0] = break_chain(netlists[0], description, args.work)
+    if args.tie_test_enable:
+        try:
+            tied, netlists[0] = tie_gate(netlists[0], gates, behind, args.work)
+        except RuntimeError as error:
+            log(f"FAIL {error}")
+            return 1
     cells = write_cell_models(os.path.join(args.work, "cells"))
     write_includes(description, args.work)
     models = own_models(ROOT, cells)
@@ -148,6 +193,15 @@ def main():
             log("FAIL the broken chain passed")
             return 1
         log("the broken chain failed, as it must")
+        return 0
+    if args.tie_test_enable:
+        tied_flops = {names[position] for position in behind[tied]}
+        named = [re.search(r"\(([^()]*)\)$", line.strip()) for line in open(log_path) if "MISMATCH" in line]
+        missed = [match.group(1) for match in named if match and match.group(1) in tied_flops]
+        if passed or not missed:
+            log(f"FAIL the flops behind {tied} shifted with its SE tied low")
+            return 1
+        log(f"the flops behind {tied} failed to shift, as they must ({len(missed)} reported mismatches name them)")
         return 0
     log("PASS" if passed else f"FAIL (exit {status})")
     return 0 if passed else 1
