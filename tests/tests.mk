@@ -3,7 +3,8 @@
 include tools/sim.mk
 
 .PHONY: scan-chains-slice scan-chains-top scan-chains-doc scan-sim-slice scan-sim-top scan-sim-bad \
-  mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-rtl mbist-sim-slice mbist-sim-slice-bad xcheck xcheck-bad bench-run
+  mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-rtl mbist-sim-slice mbist-sim-slice-bad xcheck xcheck-bad \
+  xcheck-gates xcheck-gates-bad bench-run
 
 DFT_WORK := $(BUILD)/dft
 
@@ -93,6 +94,19 @@ xcheck:
 xcheck-bad:
 	SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/xcheck/run_xcheck.py --work $(DFT_WORK)/xcheck/bad \
 	  --patch tests/cases/xcheck_credit_no_reset.patch
+
+# The same check on the netlists, with every clock gate's GCLK and the registers behind it
+# compared against a run with the gates forced open.
+XCHECK_NETLISTS := $(MBIST_TOP) $(SLICE_FINAL)
+
+xcheck-gates: $(XCHECK_NETLISTS)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/xcheck/run_xcheck.py --work $(DFT_WORK)/xcheck/gates \
+	  $(foreach netlist,$(XCHECK_NETLISTS),--netlist $(netlist))
+
+# A gate whose enable stays off during reset must leave registers behind it unknown.
+xcheck-gates-bad: $(XCHECK_NETLISTS)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/xcheck/run_xcheck.py --work $(DFT_WORK)/xcheck/gates_bad \
+	  $(foreach netlist,$(XCHECK_NETLISTS),--netlist $(netlist)) --without-reset
 
 # One run of the top's bench on the RTL, with the plusargs in PLUSARGS, for example
 # make bench-run PLUSARGS='+test=probe_slice3 +trace_from=1060 +trace_to=1085'

@@ -40,6 +40,10 @@ module tb_xcheck;
 
   `include "jtag_tasks.svh"
 
+`ifdef XCHECK_GATES
+  `include "xcheck_gates.svh"
+`endif
+
   always #(CLK_PERIOD / 2) clk = ~clk;
   always #(HCLK_PERIOD / 2) hclk = ~hclk;
 
@@ -87,6 +91,14 @@ module tb_xcheck;
     rst_n    = 1'b1;
     checking = 1'b1;
     $display("xcheck: resets released, checking %0d control outputs", $bits(controls));
+`ifdef XCHECK_GATES
+    fork
+      begin
+        repeat (GATE_SETTLE_CYCLES) @(posedge clk);
+        #0.1 report_gates("reset");
+      end
+    join_none
+`endif
 
     // shift the TAP's registers while the core comes out of reset
     jtag_reset();
@@ -104,6 +116,9 @@ module tb_xcheck;
     while (clk_cycles < CHECK_CYCLES) begin
       @(negedge clk);
     end
+`ifdef XCHECK_GATES
+    report_gates("end");
+`endif
     $display("xcheck: %0d clk cycles checked, %0d with an unknown control output, %0d unknown tdo bits",
              clk_cycles, unknown_cycles, tdo_unknown);
     if (unknown_cycles != 0 || tdo_unknown != 0) begin
