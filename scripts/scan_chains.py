@@ -11,6 +11,7 @@ from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
 LOCKUP_LATCH = re.compile(r"^D[HL]Lx\d+_ASAP7_75t_\w+$")
+CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dx\w+|CKBUF\w*)_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INVx\w+|CKINV\w+)_ASAP7_75t_\w+$")
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "rd_out"}
@@ -251,12 +252,17 @@ class Graph:
         return "logic"
 
     def clock_root(self, net):
+        # A clock gate's branch belongs to the tree above the gate, since the tree builder balances it.
         seen = 0
         while net in self.driver and seen < 64:
             name, _ = self.driver[net]
-            if self.kind(name) not in ("buffer", "inverter"):
+            cell = self.cells[name][0]
+            if CLOCK_GATE.match(cell):
+                net = self.net(name, "CLK")
+            elif self.kind(name) in ("buffer", "inverter"):
+                net = self.net(name, "A")
+            else:
                 return plain(name)
-            net = self.net(name, "A")
             seen += 1
         return net
 
