@@ -1,6 +1,6 @@
 # Hand-off views
 
-.PHONY: handoff handoff-check handoff-check-bad handoff-abstract handoff-abstract-bad handoff-spread
+.PHONY: handoff handoff-arrivals handoff-check handoff-check-bad handoff-abstract handoff-abstract-bad handoff-spread
 
 HANDOFF         := $(abspath $(BUILD)/handoff)
 HANDOFF_WORK    := $(abspath $(BUILD)/handoff-work)
@@ -14,17 +14,11 @@ HANDOFF_SCRIPT  := $(abspath flow/handoff/views.tcl)
 # so matches the slice models that it wrote. The SDC check's timer comes from the tools' settings.
 SPREAD_TOOL := sta -no_splash -threads $(THREADS) -exit
 
-# The slice's sessions write no model, so they time its layout under the functional SDC. Its
-# clock arrivals then include the driving cell on clk that the hand-off SDCs keep, about 10 ps
-# at the fast corner and 30 ps at the slow one, which the views' SDC leaves out.
-SLICE_ARRIVAL_SDC := $(SDC_DIR)/pmsc_slice_func.sdc
-
-# One session of a level's flow at one corner: mean clock arrivals, and the timing model,
-# abstract and netlists as the level needs them.
+# One session of a level's flow at one corner: the timing model, abstract and netlists as
+# the level needs them.
 # $(call handoff_session,FLOW,NAME,DATABASE,SPEF,VIEWS_SDC,CORNER,MODEL)
 handoff_session = HANDOFF_CORNER=$(6) HANDOFF_DB=$(3) HANDOFF_SPEF=$(4) \
   HANDOFF_VIEWS_SDC=$(abspath $(5)) HANDOFF_MODEL=$(7) HANDOFF_DIR=$(HANDOFF) \
-  HANDOFF_ARRIVALS=$(HANDOFF_WORK)/$(2)_$(6).arrivals \
   HANDOFF_ABSTRACT=$(HANDOFF_WORK)/$(2)_outline.lef HANDOFF_KEEPOUT=$(HANDOFF_WORK)/$(2).keepout \
   $(1) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$(6) > $(HANDOFF_WORK)/$(2)_$(6).log 2>&1 \
   || { tail -20 $(HANDOFF_WORK)/$(2)_$(6).log; exit 1; }; grep '^handoff:' $(HANDOFF_WORK)/$(2)_$(6).log
@@ -32,6 +26,23 @@ handoff_session = HANDOFF_CORNER=$(6) HANDOFF_DB=$(3) HANDOFF_SPEF=$(4) \
 # Liberty of each corner for the timer's own sessions
 HANDOFF_MACRO_LIBS := $(call macro_libs,$(SLICE_MACROS) $(TOP_MACROS))
 handoff_libs = $(subst _SS_,_$(1)_,$(SLOW_STDCELL_LIBS)) $(HANDOFF_MACRO_LIBS)
+
+# Take the clock arrivals that the hand-off SDCs count from in OpenROAD's sta, the timer of
+# sign-off, under each level's functional SDC. The router's timer under the views SDC read the
+# top's clocks up to 25 ps early at the slow corner, which made its input setup optimistic.
+# Each level and corner gets a session of its own, because with several corners loaded the
+# fast corner takes slow delays.
+ARRIVAL_TOOL    := sta -no_splash -threads $(THREADS) -exit
+ARRIVAL_CORNERS := slow:SS fast:FF
+
+# $(call handoff_arrivals,LEVEL,CORNER,LIBERTY_CORNER)
+handoff_arrivals = ARRIVAL_TOP=$(1) ARRIVAL_CORNER=$(2) ARRIVAL_NETLIST=$(HANDOFF)/netlist/$(1).v \
+  ARRIVAL_SPEF=$(HANDOFF)/spef/$(1)_$(2).spef ARRIVAL_SDC=$(abspath $(SDC_DIR)/$(1)_func.sdc) \
+  ARRIVAL_LIBS='$(call handoff_libs,$(3)) $(if $(filter pmsc_top,$(1)),$(HANDOFF)/views/pmsc_slice_$(2).lib)' \
+  ARRIVAL_OUT=$(HANDOFF_WORK)/$(1)_$(2).arrivals $(ARRIVAL_TOOL) flow/handoff/arrivals.tcl \
+  > $(HANDOFF_WORK)/$(1)_$(2)_arrivals.log 2>&1 && grep -q '^arrivals: done' $(HANDOFF_WORK)/$(1)_$(2)_arrivals.log \
+  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_arrivals.log; echo "handoff: no arrivals of $(1) at $(2)"; exit 1; }; \
+  grep '^arrivals: .* arrives' $(HANDOFF_WORK)/$(1)_$(2)_arrivals.log
 
 # $(call handoff_check,SDC_FILES,OUT_DIR)
 handoff_check = python3 flow/handoff/check_sdc.py --tool '$(SDC_CHECK_TOOL)' \
@@ -59,7 +70,7 @@ handoff: slice-views top
 	  cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/spef/pmsc_slice_$$corner.spef || exit 1; \
 	done
 	@echo "handoff: slice sessions"
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(SLICE_FLOW),pmsc_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,$(SLICE_ARRIVAL_SDC),$(corner),0);)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(SLICE_FLOW),pmsc_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,$(SDC_DIR)/pmsc_slice_views.sdc,$(corner),0);)
 	@echo "handoff: top sessions"
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(TOP_FLOW),pmsc_top,$(TOP_RESULTS)/$(TOP_FINAL_STAGE).odb,$(TOP_RESULTS)/$(TOP_FINAL_STAGE).spef,$(TOP_VIEWS_SDC),$(corner),1);)
 	python3 flow/handoff/open_keepout.py --lef $(HANDOFF_WORK)/pmsc_top_outline.lef \
@@ -70,6 +81,7 @@ handoff: slice-views top
 	@echo "handoff: abstract check"
 	@$(call handoff_abstract,$(HANDOFF)/views/pmsc_top.lef,$(HANDOFF_WORK)/pmsc_top.keepout)
 	@$(MAKE) --no-print-directory handoff-abstract-bad
+	@$(MAKE) --no-print-directory handoff-arrivals
 	@echo "handoff: constraints"
 	python3 flow/handoff/write_sdc.py --slow $(HANDOFF_WORK)/pmsc_slice_slow.arrivals \
 	  --fast $(HANDOFF_WORK)/pmsc_slice_fast.arrivals --out $(HANDOFF)/sdc \
@@ -84,6 +96,13 @@ handoff: slice-views top
 	@echo "handoff: manifest"
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | LC_ALL=C sort | xargs sha256sum > MANIFEST.sha256
 	@wc -l < $(HANDOFF)/MANIFEST.sha256 | xargs echo "handoff: files in the manifest:"
+
+# the clock arrivals alone, from the netlists, SPEF and slice models in the hand-off folder
+handoff-arrivals:
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: clock arrivals"
+	@$(foreach level,pmsc_slice pmsc_top,$(foreach corner,$(ARRIVAL_CORNERS),\
+	  $(call handoff_arrivals,$(level),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))));))
 
 # the constraint check alone, on the hand-off folder as it stands
 handoff-check:

@@ -19,23 +19,6 @@ read_sdc $::env(HANDOFF_VIEWS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 
-# Record each clock's arrival at the register nearest the mean, early and late, as the
-# port budgets of the sign-off SDC take it.
-set arrivals [open $::env(HANDOFF_ARRIVALS) w]
-foreach clock [all_clocks] {
-  set clock_name [get_name $clock]
-  set reference [dict get [at_mean_arrival $clock_name] -reference_pin]
-  with_output_to_variable text [list report_arrival -digits 6 $reference]
-  set head "($clock_name ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "handoff: no arrival of $clock_name at [get_full_name $reference]"
-  }
-  puts $arrivals [format "%s %s %.1f %.1f" $clock_name $view_corner $early $late]
-  puts [format "handoff: %s arrives at %s at %.1f to %.1f ps" $clock_name [get_full_name $reference] $early $late]
-}
-close $arrivals
-
 # The model would count the clocks' source latency into its arcs.
 set_clock_latency -source 0 [all_clocks]
 

@@ -16,9 +16,9 @@ def read_arrivals(path):
     arrivals = {}
     for line in Path(path).read_text().splitlines():
         fields = line.split()
-        if len(fields) != 4:
+        if len(fields) != 5:
             sys.exit(f"write_sdc: unreadable arrival line in {path}: {line!r}")
-        arrivals[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+        arrivals[fields[0]] = (fields[1], float(fields[2]), float(fields[3]), fields[4])
     if not arrivals:
         sys.exit(f"write_sdc: no arrivals in {path}")
     return arrivals
@@ -29,8 +29,8 @@ def plain_delay(command, side, budget, slow, fast):
     # judged at the slow corner and hold at the fast one, and the timer takes that register's
     # late arrival for a -max delay and its early one for a -min delay, on inputs and outputs
     # alike. An output budget is what stays outside, so the arrival comes off it.
-    _, slow_early, slow_late = slow
-    _, fast_early, fast_late = fast
+    slow_late = slow[2]
+    fast_early = fast[1]
     arrival = slow_late if side == '-max' else fast_early
     if command == 'set_input_delay':
         return budget + arrival
@@ -72,10 +72,12 @@ def convert(sdc, slow, fast):
     # say where the numbers came from, under the title
     note = ['',
             '# Port delays against a clock are the budgets below moved by the clock\'s arrival at the',
-            '# register nearest the mean arrival of the final layout (early to late, in ps):']
+            '# register nearest the mean arrival of the final layout, as sta reads it at each corner',
+            '# under the functional SDC (early to late, in ps):']
     for clock in sorted(used):
-        note.append(f"#   {clock}: {slow[clock][1]:.1f} to {slow[clock][2]:.1f} ({slow[clock][0]}), "
-                    f"{fast[clock][1]:.1f} to {fast[clock][2]:.1f} ({fast[clock][0]})")
+        for arrival in (slow[clock], fast[clock]):
+            corner, early, late, register = arrival
+            note.append(f"#   {clock}, {corner}: {early:.1f} to {late:.1f} at {register}")
     note += ['# A -max delay takes the slow corner\'s late arrival and a -min delay the fast corner\'s early',
              '# one, added to an input budget and taken off an output budget.']
     title = 1 if lines and lines[0].startswith('#') else 0
