@@ -230,35 +230,32 @@ output, -max              budget - late arrival at the slow corner
 output, -min              budget - early arrival at the fast corner
 ========================  ====================================================
 
-The arrivals are taken under the level's functional SDC for the slice and under its views SDC for the top, so that they include the driving cells that each level's hand-off SDCs keep (the slice's SDCs drive every input, clk included, with a BUFx2, and the top's drive none). The arrivals of each build are written at the head of every file. Setup at the slow corner and hold at the fast corner are therefore timed as the unit was closed. The file is pessimistic for input setup and hold at the other corners, and optimistic for output setup at the fast corner and output hold at the slow one, by the difference of the clock's arrival between the corners (100 to 125 ps on clk at the top). The asynchronous resets keep their own bounds, which do not depend on the arrival.
+The arrivals are taken in OpenROAD's sta, the timer of sign-off, under each level's functional SDC, one level and corner to a session, on the delivered netlist, SPEF and slice models. They therefore include the BUFx2 that every hand-off SDC drives each input with, clk included, and the reference register is the one that the SDC's helper picks at that corner. The register and its arrivals are written at the head of every file. Setup at the slow corner and hold at the fast corner are therefore timed as the unit was closed. The file is pessimistic for input setup and hold at the other corners, and optimistic for output setup at the fast corner and output hold at the slow one, by the difference of the clock's arrival between the corners (165 to 190 ps on clk at the top, run handoff-6). The asynchronous resets keep their own bounds. A maximum delay that ignores clock latency and ends at an output (from rst_n, trst_n and hresetn, and between the clocks) is the exception: the unit's SDC drops the reference register's arrival there together with the clock latency, but the plain output delay has the arrival taken off already, so the file reads such a path better by the late arrival of the output's clock.
 
 Every hand-off SDC is read in a fresh session of the router's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. One warning passes as a listed note: on the top's shift SDC the timer warns that the tied scan_en and test_mode reach the slice models, whose inside it cannot see. ``make handoff-check-bad`` shows the check failing on a port name that matches nothing. The check also reports the worst slack of the paths from inputs and of the paths to outputs.
 
-Run handoff-5 wrote the files with these rules from the arrivals, netlists, SPEF and slice models of run handoff-4 (the layouts of run release-4) and read them back with the check. Every file read cleanly. The sign-off figures are the worst slack of each mode in run release-4:
+Run handoff-6 wrote the files with these rules from the netlists, SPEF and slice models of run handoff-4 (the layouts of run release-4) and read them back with the check. Every file read cleanly. The sign-off figures are the worst slack of each mode in run release-4:
 
 ========================================  ===============  ==============  ======================
-Files                                     Setup, slow, ps  Hold, fast, ps  Sign-off, SS / FF, ps
+Files of run handoff-6                    Setup, slow, ps  Hold, fast, ps  Sign-off, SS / FF, ps
 ========================================  ===============  ==============  ======================
-pmsc_slice, func, capture and mbist       +39.1            +11.6           +41.9 / +11.1
-pmsc_slice, shift                         +5,749.2         +11.6           +5,752.5 / +11.1
-pmsc_top, func, capture, mbist and jtag   +93.4            +5.6            +73.4 / +14.7
-pmsc_top, shift                           tck +1,613.2     +5.6            +139.6 / +14.7
+pmsc_slice, func, capture and mbist       +38.2            +12.0           +41.9 / +11.1
+pmsc_slice, shift                         +5,750.1         +12.0           +5,752.5 / +11.1
+pmsc_top, func, capture, mbist and jtag   +77.3            +14.0           +73.4 / +14.7
+pmsc_top, shift                           +201.3           +14.0           +139.6 / +14.7
 ========================================  ===============  ==============  ======================
 
-The top's shift figure of sign-off is a path from rst_n under a maximum delay, a group that the check does not report. The port paths alone, in the files of run handoff-4 (early arrival off the output budgets at setup, late at hold) and of run handoff-5, both read with the check of run handoff-5:
+The top's shift figures, in the file and in sign-off, are a path from rst_n under a maximum delay. The files of run handoff-5, whose top arrivals came from the router's timer, read the top's setup 20.0 ps above sign-off and its hold 9.1 ps below.
 
-===========================  ======================  ======================
-Paths, setup / hold, ps      Run handoff-4           Run handoff-5
-===========================  ======================  ======================
-pmsc_slice, to outputs       +44.6 / +38.3           +79.6 / +57.2
-pmsc_slice, from inputs      +39.1 / +11.6           +39.1 / +11.6
-pmsc_top, to outputs         +51.8 / +61.4           +107.4 / +71.3 (hclk)
-pmsc_top, from inputs        +93.4 / +5.6 (hclk)     +93.4 / +5.6 (hclk)
-===========================  ======================  ======================
+Three figures still read better than sign-off:
 
-Output setup gains the spread of the reference register's arrival at the slow corner (35.0 ps on the slice, 55.6 ps on clk at the top), and output hold gains it at the fast corner (18.9 ps on the slice). On the slice, the worst output, stage_req_two, reads +79.5 ps with the file in OpenROAD's sta and +80.5 ps under the unit's own SDC, on the same netlist and SPEF. The slice's files read within 2.8 ps of sign-off at setup and 0.5 ps at hold. Their worst setup path now starts at an input and ends at u_move.state[2] (+39.7 ps in sta), and the remaining 2.8 ps were not traced.
+* the top's setup in func, capture, mbist and jtag, by 3.9 ps (+77.3 against +73.4 ps),
+* the slice's hold in every mode, by 0.9 ps (+12.0 against +11.1 ps),
+* the top's shift setup, by 61.7 ps (+201.3 against +139.6 ps), because the maximum delays from rst_n to the outputs read far better in the files.
 
-The top's files are not exact, because their arrivals come from the router's timer under the views SDC, which reads the top's clocks earlier than OpenROAD's sta does under the functional SDC. At the reference register u_staging.slot_beat[2], the files hold 359.6 to 415.2 ps at the slow corner, where sta reads 372.6 to 433.2 ps on the same netlist and SPEF. Each input's -max delay is therefore about 18 ps short, so the top's files read input setup 20.0 ps above sign-off (+93.4 against +73.4 ps), which is optimistic, and the outputs' setup about 18 ps below sta's reading under the functional SDC (+107.4 against +125.6 ps). At the fast corner the files read hold 9.1 ps below sign-off (+5.6 against +14.7 ps, on hclk), and the hclk outputs 8.4 ps above sta's reading (+71.3 against +62.9 ps). When you time the top with these files, you should keep at least 20 ps of margin on its input setup and 9 ps on its output hold, until its arrivals are taken in the same timer as sign-off's.
+The first two are not in the files. In sta on the delivered netlist and SPEF, the func files of both levels at both corners and the top's shift file at the slow corner read every clock's paths, from inputs and to outputs included, within 0.1 ps of the unit's own SDC of the same mode (top setup +77.3 ps and slice hold +12.0 ps under either). Sign-off times its own extraction of the layout, which reads these paths that much worse than the delivered SPEF. The third is in the files. It is the exception of the maximum delays described above: the paths from rst_n to the outputs read +575.9 ps in the top's files where the unit's SDC reads +144.5 ps, 431.3 ps apart, which is clk's late arrival at the slow corner. The worst maximum-delay path of the files therefore ends at a register (+174.7 ps in func, +201.3 ps in shift).
+
+When you time the top with these files, keep 4 ps of margin on its setup and 1 ps on the slice's hold, and time the maximum delays from rst_n, trst_n and hresetn to the outputs against their bounds alone (1,176 and 2,352 ps less the output budget), because the files relax those paths by the late arrival of the output's clock.
 
 When you time either level with the hand-off files and the delivered SPEF, you must propagate the clocks yourself, because the files leave them ideal and the slice then reads -140.4 ps (run handoff-trace).
 

@@ -545,3 +545,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 
      - `hand-off constraints <handoff_5.rst>`_
+   * - handoff-6
+     - 85f009b (inputs of handoff-4)
+     - both
+     - hand-off SDCs written with clock arrivals taken in sta under the functional SDC, one corner to a session, and read in the router's timer, 2 threads
+     - slice +38.2, top +77.3 (hand-off SDCs); top shift maximum delay +201.3
+     - 
+     - slice +12.0, top +14.0 (hand-off SDCs)
+     - 
+     - 
+     - 
+     - `hand-off arrivals in sta <handoff_6.rst>`_
