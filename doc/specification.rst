@@ -184,7 +184,7 @@ fakeram7_64x256  33.25 x 46.8  1      top            pmsc_sram_64x256   3.5     
 fakeram_256x128  16.72 x 84.0  2      top            pmsc_sram_256x128  2.8        [19], [20]
 ===============  ============  =====  =============  =================  =========  ============
 
-Each wrapper holds the macro, its MBIST multiplexers and nothing else. It blocks the macro's write enable while test_mode is 1, so that neither shift nor capture changes the array. All pins of each macro lie on one edge, 75 on a way, 521 on the mode table and 267 on a staging macro. Every power figure assumes the macro is active each cycle. The kit has only a black-box view of the 64x256 macro, so the project simulates all three macros with its own models.
+Each wrapper holds the macro, its MBIST multiplexers and the clock gate on the macro's chip enable (see Clock gating), and nothing else. It blocks the macro's write enable while test_mode is 1, so that neither shift nor capture changes the array. All pins of each macro lie on one edge, 75 on a way, 521 on the mode table and 267 on a staging macro. The power column is the stated figure of a macro that is accessed in every cycle. Sign-off adds it whatever the macro's activity, so it stays an upper bound now that a macro is clocked only in cycles with an access. The kit has only a black-box view of the 64x256 macro, so the project simulates all three macros with its own models.
 
 Clocks, resets and modes
 ------------------------
@@ -222,6 +222,194 @@ Each reset can be asserted alone. Core flops use synchronous reset from the sync
      - Resets the register file and the hclk-to-clk crossings. A running sweep completes without an interrupt, and THRESHOLD returns to 16.
    * - trst_n
      - Resets the TAP and the tck-to-clk crossings. A running MBIST completes and its status stays readable.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.3 adds clock gates to the frozen RTL of commit 85f009b. It gates the clock of register groups that load under one enable, and the clock pin of every SRAM macro. Every gate is an instance of ``pmsc_clock_gate``, which holds one integrated clock gate of the kit (``ICGx1_ASAP7_75t_R``, a latch and an AND) and nothing else. It takes clk, enable and test_enable and drives gated_clk. test_enable is scan_en at every gate, so every gate is open in shift and the chains shift as before. In capture and MBIST scan_en is 0 and the enable alone controls the gate, so launch-on-capture also tests the enable logic. scan_en must be 0 in functional mode.
+
+A group is gated when it holds at least 8 flops that load under one enable which is off in most cycles of the peak workload. Its enable follows one of two rules:
+
+* A gate that replaces a hold multiplexer takes exactly that multiplexer's select as its enable, with the start, clear and reset terms of the RTL. A register with a synchronous reset must still load during reset, so the enable of its gate includes the synchronized reset of its domain.
+* A coarse gate over registers that keep their own enables may use any condition that covers every load.
+
+Every enable comes from a flop or a short decode of flops, never from a port or an SRAM output. The enable is set up at the gate's clock pin, which arrives earlier than the gate's flops by the latency of its own subtree, so a late input would take that time from the enable. The slice's rst_n port is the one port that enters gate enables. It carries the top's synchronized core reset into the enable of every slice gate with a reset term.
+
+The gates are listed below. The flop counts are those of run gates-1, a synthesis of the gated RTL at commit 8ae8490, given in the run record Power before and after clock gating, section Register groups of the gated RTL. The issue register was gated after that run, and its 66 flops are counted from the RTL. Select means that the enable is the register's own select, and cover means a coarse gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 42 7 9
+
+   * - Level
+     - Gate
+     - Enable
+     - Kind
+     - Flops
+   * - top
+     - ``u_ahb_regs.u_gate_mode_cmd``, ``u_gate_threshold``, ``u_gate_inject_mask`` (hclk)
+     - hclk reset, or an AHB write to MODE_CMD, THRESHOLD or INJECT_MASK
+     - select
+     - 15, 9, 32
+   * - top
+     - ``u_ahb_regs.u_illegal``, ``u_ecc_corr`` and ``u_ecc_uncorr``, each ``u_gate_count``
+     - reset, or a nonzero increment of the counter
+     - cover
+     - 32 each
+   * - top
+     - ``u_dispatch.g_slice[k].u_gate_item``
+     - reset, or a demand or sweep item sent to slice k
+     - select
+     - 61 each
+   * - top
+     - ``u_meta_return.u_gate_count``, ``u_gate_data``
+     - reset or a metadata beat, and a metadata beat (beat_valid)
+     - select
+     - 36, 128
+   * - top
+     - ``u_mode_table.u_gate_override``
+     - a region change (change_valid)
+     - select
+     - 15
+   * - top
+     - ``u_mode_table.u_gate_update``
+     - reset, clearing, an update pending or update_wait nonzero
+     - cover
+     - 13
+   * - top
+     - ``u_sweep.u_gate_pending``, ``u_gate_region``
+     - a mode command (mode_valid), and the start of a sweep
+     - select
+     - 15, 15
+   * - top
+     - ``u_sweep.u_gate_walk``
+     - reset, the start of a sweep, a taken item or a finished group
+     - cover
+     - 28
+   * - top
+     - ``u_staging.g_write[c].u_writer.u_gate_stream``
+     - reset, a queued slot (start_valid) or a granted read (fetch_grant)
+     - cover
+     - 19 each
+   * - top
+     - ``u_mbist_ctrl.u_gate_result``
+     - reset, a request from the TAP, or the states START and RUN
+     - cover
+     - 28
+   * - top
+     - ``u_mbist_ctrl.u_gate_status``
+     - reset of the TAP crossings, a status send, or status_wait nonzero
+     - cover
+     - 32
+   * - slice
+     - ``u_queue.g_entry[i].u_gate_payload``
+     - an arrival allocated to entry i
+     - select
+     - 61 each
+   * - slice
+     - ``u_queue.u_gate_matrix``
+     - an arrival (arrive_valid)
+     - select
+     - 1,152
+   * - slice
+     - ``u_queue.u_gate_issue``
+     - an arrival, or an entry that waits on nothing but its group, its port or a sweep deferral
+     - cover
+     - 66
+   * - slice
+     - ``u_cache.u_gate_lookup``, ``u_gate_result``
+     - lookup_valid, and read_valid
+     - select
+     - 143, 158
+   * - slice
+     - ``u_cache.g_slot[e].u_gate_slot``
+     - an entry write possible from registers (write_possible), and slot e valid or the first free one
+     - cover
+     - 42 each
+   * - slice
+     - ``u_cache.u_gate_clear``
+     - reset or the post-reset clear
+     - select
+     - 9
+   * - slice
+     - ``u_fast_port.u_gate_data``, ``u_slow_port.u_gate_data``
+     - reset or a send on the port
+     - select
+     - 56 each
+   * - slice
+     - ``u_miss.g_fetch[f].u_gate_entry``
+     - the allocation of fetch f
+     - select
+     - 23 each
+   * - slice
+     - ``u_miss.g_fetch[f].u_gate_word``
+     - fetch f waiting for its beats (RETURN) or for its check
+     - cover
+     - 32 each
+   * - slice
+     - ``u_move.u_gate_capture``, ``u_gate_plan``
+     - a start in IDLE, and the state PLAN
+     - select
+     - 28, 13
+
+With these counts the slice gates 3,533 of its 4,434 flops and the top 744 of its 3,471. The word gates of the miss table are covers because a beat's valid arrives from a port, and the write buffer's slot gates are covers because the slot's own select passes through the write port's arbitration and comes too late.
+
+Each SRAM wrapper gates its macro's clock pin with one more gate (``u_clock_gate``), enabled by the macro's chip enable after the MBIST multiplexer (macro_ce). A macro is therefore clocked only in a cycle with an access, in function and in MBIST alike.
+
+These groups stay on the free clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 50
+
+   * - Level
+     - Group
+     - Flops
+     - Reason
+   * - both
+     - memory test engines (``u_mbist_ctrl``'s two at the top, ``u_cache``'s in each slice)
+     - 553, 152
+     - A coarse gate on a registered copy of mbist_quiesce covered their loads only in reachable states. An engine that sees a start without quiesce would miss it, and its idle read expectation follows another register in every cycle, so no enable from flops covers every load. The register-by-register proof against the frozen RTL cannot accept such a cover.
+   * - top
+     - staging read buffers (two buffers of two 140-bit entries)
+     - not counted
+     - They write their free tail entry in every cycle with room. A gate on a push would take its enable from the controllers' valid inputs and change the buffers' next state.
+   * - top
+     - staging writers' output buffers (three 131-bit entries each) and inflight
+     - not counted
+     - The buffer shifts on a pop, which follows the controller's wr_ready input, and inflight loads in every cycle.
+   * - top
+     - ingress
+     - 194
+     - At the peak workload the ingress takes a request in every cycle, and its header registers load with each.
+   * - slice
+     - c3_payload
+     - 61
+     - Its select is disp_valid, a slice input port.
+   * - slice
+     - pipeline registers of cycles 5 to 7 (c5_payload, c6_payload, c7_command, c7_fields and others) and last_update_fields
+     - not counted
+     - They load in every cycle and have no hold multiplexer.
+   * - both
+     - valid bits, credits, state machines and small registers (the queue's valid and wait bits, the dispatch credits, the MBIST sequencer with quiesce, running and mbist_ran, the move's slot, dirty and mode)
+     - not counted
+     - They change in most cycles or hold fewer than 8 flops under one enable. mbist_ran also clears on a mode command while the controller is idle.
+   * - top
+     - register file crossings and synchronizers
+     - 379
+     - Synchronizers sample in every cycle and the counters' crossing copies its 97 bits again and again. The mode and configuration crossings are not gated in release 1.3.
+   * - top
+     - TAP and reset synchronizers
+     - 71, 10
+     - The TAP runs on tck, which release 1.3 does not gate, and the synchronizers sample in every cycle.
+
+The flop counts of this table are those of run gates-1, in which the engines were still gated, and the record lists the other ungated flops by unit.
+
+Where a hold multiplexer remains, behind a coarse gate or on an ungated register, it keeps the load condition of the frozen RTL. A register behind an open gate therefore loads exactly when the frozen RTL loads it.
+
+Gating changes no function, and the locked testbench must pass unchanged on the gated RTL. Beside the proof of each netlist against its own RTL, the equivalence jobs equiv-frozen-slice and equiv-frozen-top prove each level's gated final netlist equal to the RTL of commit 85f009b. Each job takes that RTL from the repository's history and fails when the history is missing. It holds scan_en and test_mode at 0, because a gate's test enable would otherwise load a register that the frozen RTL holds, and it reads each gate as the enable of the flops behind it. make signoff must run both jobs, and release 1.3 is signed off only when both pass.
+
+The RTL freeze of commit 85f009b ended with this change, because the power targets below ask for it. The RTL is frozen again at the commit of release 1.3.
 
 Throughput
 ----------
@@ -307,7 +495,9 @@ The swap pins cannot stay under the column alone, because 534 pins in 44 um need
 Clock tree
 ----------
 
-clk enters on the north edge. The top tree reaches each slice's clock pin at the middle of its port edge, through the north strip, the column and the south strip, and feeds the top's own leaves. It is built against the clock latencies of the slices' timing views, so that the slice leaves and the top leaves arrive together. SRAM clock pins hang on the register tree rather than on a tree of their own, so that each macro and its registers share their latency.
+clk enters on the north edge. The top tree reaches each slice's clock pin at the middle of its port edge, through the north strip, the column and the south strip, and feeds the top's own leaves. It is built against the clock latencies of the slices' timing views, so that the slice leaves and the top leaves arrive together. A register group's clock gate is a node of the tree, and the tree builder balances each gated subtree against the ungated leaves and the slices' leaves. A chain link between a gated and an ungated flop of one level therefore needs no lockup latch.
+
+The SRAMs' clock gates are taken off the clock net before the tree is built. Each is sized up to ``ICGx4_ASAP7_75t_R`` for the macro's clock pin and then hung on the nearest leaf of the ungated register tree, so that the macro keeps about the latency of that leaf's registers plus the gate's own delay. In the slice each way macro's gate takes a leaf of its own. A macro gate never hangs behind a register group's gate.
 
 The skew limit of 100 ps holds across the hierarchy and is measured flat. You should keep the skew inside a slice below 40 ps and the error between the top's leaves and the slices' leaves below 60 ps. hclk and tck have trees in the top only.
 
@@ -316,7 +506,7 @@ Power grid and IR drop
 
 Bumps sit on a 50 um grid over the whole die, the keep-out included, alternating VDD and VSS. On a die of 294 x 177 um this is 24 bumps, 12 per rail. M8 and M9 form the mesh under them. M7 straps join the mesh to the slices' M6 pins and to the top's M5 and M6 straps, and M1 and M2 follow the rows. The sign-off analysis feeds the top at the bump positions, which are generated from the outline.
 
-The limit is 3% per rail at 1.25 times the peak workload. Static drop scales with current, so this is 2.4% at the peak workload. The top holds 1.9% (bump to slice pin) and the slice 0.5%, because the drops add. The SRAMs draw 4.8 mW per slice and 9.1 mW in the top, 28.3 mW in all. The top's analysis takes each slice's power from that slice's own sign-off run, which is the default of the sign-off command for a hardened block. With the slices' current, a mesh at the bump pitch alone dropped 4.47%, so M8 and M9 repeat their VDD and VSS pair every 10 um, five times in a bump pitch, at 2.0 um, with the VSS strap 2 um east of its bump. That drops 1.82%.
+The limit is 3% per rail at 1.25 times the peak workload. Static drop scales with current, so this is 2.4% at the peak workload. The top holds 1.9% (bump to slice pin) and the slice 0.5%, because the drops add. At their stated figures the SRAMs draw 4.8 mW per slice and 9.1 mW in the top, 28.3 mW in all, with or without clock gates. The top's analysis takes each slice's power from that slice's own sign-off run, which is the default of the sign-off command for a hardened block. With the slices' current, a mesh at the bump pitch alone dropped 4.47%, so M8 and M9 repeat their VDD and VSS pair every 10 um, five times in a bump pitch, at 2.0 um, with the VSS strap 2 um east of its bump. That drops 1.82%.
 
 Test
 ----
@@ -405,4 +595,7 @@ scan wiring         at most 5% of routed wirelength                             
 utilization         slice 54%, top 52%                                               floorplan check
 channels, keep-out  channels at most 10 um, 40 x 40 um keep-out without cells or     floorplan check
                     M1 to M7
+power, slice        power_mw at most 16.1 mW, TT, peak workload (test=workload)      sign-off power
+power, top          power_mw at most 81.8 mW with the four slices, TT, peak          sign-off power
+                    workload (test=workload)
 ==================  ===============================================================  =====================
