@@ -1,7 +1,7 @@
 Pandeiro-MSC design review
 ==========================
 
-Reviewers who had no part in the Pandeiro-MSC architecture plan worked concrete cases through it, and each fault they could show is listed below with its fix and the test or run that covers it. Findings R16 to R20 come from a second review of the plan after the first fixes. Findings R21 to R23 come from a review of the keep-out's arithmetic in release 1.1, and R24 to R29 from a review of the 7 um channels, in which concrete cases were worked through the changed floorplan against the requirements and the specification.
+Reviewers who had no part in the Pandeiro-MSC architecture plan worked concrete cases through it, and each fault they could show is listed below with its fix and the test or run that covers it. Findings R16 to R20 come from a second review of the plan after the first fixes. Findings R21 to R23 come from a review of the keep-out's arithmetic in release 1.1, R24 to R29 from a review of the 7 um channels, in which concrete cases were worked through the changed floorplan against the requirements and the specification, and R30 to R33 from a review of the clock gating plan of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,23 @@ Reviewers who had no part in the Pandeiro-MSC architecture plan worked concrete 
      - minor
      - The check reads routed wires through the shape iterator and runs on the ECO layout as check-floorplan-final, which fails on 11,595 shapes when the keep-out is set to 60 um.
      - check-floorplan-final (run top-G, run release-4)
+   * - R30
+     - Core and hclk registers reset synchronously, so a register behind a gate that stays closed in reset keeps its old value. THRESHOLD gated on a write to it alone reads 2 after hresetn in test=reset_fabric, where 16 is required. Behind a gate on "MBIST active", whose enable is unknown at power-up, the memory test controller's quiesce and running stay unknown, and with them core_ready and req_ready in the four-state reset check.
+     - serious
+     - A gate that replaces a hold multiplexer takes exactly its select, and a register with a synchronous reset has its domain's synchronized reset in its gate's enable (the slice's rst_n port in the slice). The controller's sequencer, quiesce, running and mbist_ran stay on the free clock.
+     - test=reset_core, test=reset_fabric and test=reset_tap of the locked testbench, xcheck-gates and xcheck-gates-bad, equiv-frozen-slice and equiv-frozen-top (added in release 1.3)
+   * - R31
+     - "Sweep active" and "MBIST active" miss loads. The sweep engine loads region, mode, policy, issued and finished at the start, while active is still 0, so with a gate on active the first mode change walks an unknown region and a second one commits without a sweep. The controller clears mbist_ran on a mode command while it is idle, and each slice engine's busy loads on a start while it is not busy, when only the start and quiesce inputs are high.
+     - serious
+     - The sweep engine's registers are gated by their own load conditions, with the start, clear and reset terms of the RTL. The controller's results and status sender are gated on conditions that cover their loads, and the memory test engines stay ungated at both levels, because a gate on a copy of mbist_quiesce covered their loads only in reachable states.
+     - test=sweep, test=mbist, test=reset_fabric and test=reset_tap of the locked testbench, mbist-sim and mbist-sim-slice on the final netlists, xcheck-gates, equiv-frozen-slice and equiv-frozen-top (added in release 1.3)
+   * - R32
+     - Two planned groups save nothing at the peak workload. Its measured window runs with the sweep of one region active throughout, so a gate on "sweep active" never closes. The staging read buffers write their free tail entry in every cycle with room, so they load in almost every cycle, and a gate on a push would take its enable from a port and change their next state. The planned queue entry of a command port does not exist, since each port holds one 56-bit cmd_data with a reset.
+     - minor
+     - The sweep engine is gated by its own load conditions, the staging read buffers stay ungated, and each command port's cmd_data has its own gate on reset or a send.
+     - register group table of run gates-1 (run record Power before and after clock gating), in which the sweep's walk gate is open at 5.5% of the clock edges
+   * - R33
+     - Each level's equivalence job compares the netlist with the RTL it was built from, which now holds the gates, so it shows nothing about whether the gates kept the function. Against the frozen RTL with every input free it fails anyway: with scan_en at 1 a gate's test enable opens it, and THRESHOLD takes the write data where the frozen RTL holds it.
+     - serious
+     - A further job for each level proves the gated final netlist equal to the RTL of commit 85f009b, taken from the repository's history, with scan_en and test_mode held at 0 and each gate read as the enable of its flops. The job fails when the history is missing. The gates are made in the RTL of release 1.3, not as an ECO of the netlists.
+     - equiv-frozen-slice and equiv-frozen-top (added in release 1.3, neither with a verdict so far), equiv-frozen-slice-bad, which must find a slice whose command port gate has lost its reset term
