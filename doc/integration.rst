@@ -16,7 +16,7 @@ hclk   400 MHz             ahb_*, hresetn                                      1
 tck    50 MHz              tms, tdi, tdo                                       50 MHz
 =====  ==================  ==================================================  ==========================
 
-test_mode and scan_en are static within a mode, and scan_en is not timed at speed. You must treat the three clocks as asynchronous in the SoC's constraints, because the unit synchronizes every signal that passes between them.
+test_mode and scan_en are static within a mode, and scan_en is not timed at speed. scan_en is also the test enable of every clock gate inside the unit and opens all of them, so you must hold it low in functional mode and during MBIST. You must treat the three clocks as asynchronous in the SoC's constraints, because the unit synchronizes every signal that passes between them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -47,7 +47,7 @@ Each clock domain takes its reset through a two-flop reset synchronizer (``pmsc_
 Domain      Reset     What resets it and what you must provide
 ==========  ========  ========================================================================================
 clk, top    rst_n     rst_n through its synchronizer. Hold rst_n low for at least four clk cycles with clk running. Assertion may be asynchronous. Core flops reset synchronously.
-clk, slice  rst_n     The same synchronized core reset, which the top sends to each slice's rst_n port. The slice port has 600 ps of the cycle outside it.
+clk, slice  rst_n     The same synchronized core reset, which the top sends to each slice's rst_n port. The slice port has 600 ps of the cycle outside it, and inside the slice it also enters the enables of the clock gates.
 clk, AHB    hresetn   The core ends of the AHB crossings take rst_n and hresetn together through a synchronizer of their own.
 clk, TAP    trst_n    The core ends of the TAP crossings take rst_n and trst_n together through a synchronizer of their own.
 hclk        hresetn   hresetn reaches the register file directly, so you must release it on an hclk edge, as AMBA requires. rst_n also resets the register file through a synchronizer on hclk.
@@ -86,7 +86,7 @@ Power, IR drop and bumps
 
 The IR limit of 3% per rail at 1.25 times the peak workload is 2.4% at the peak workload. It is shared between the levels: the top may drop 1.9% from the bumps to each slice's supply pins, and the slice 0.5% from its pins to its cells, because the drops add. The top's IR analysis takes each slice's power from that slice's own sign-off run.
 
-Every power figure below includes the SRAMs at the requirements' figures (1.2 mW for each way macro, 3.5 mW for the mode table and 2.8 mW for each staging macro, each active in every cycle), so all of them, and the IR drops that rest on them, are estimates.
+The power figures below are release 1.2's, before the clock gates of release 1.3, whose limits are 16.1 mW for a slice and 81.8 mW for the top (specification, section Targets). Every power figure below includes the SRAMs at the requirements' figures (1.2 mW for each way macro, 3.5 mW for the mode table and 2.8 mW for each staging macro, each active in every cycle), so all of them, and the IR drops that rest on them, are estimates.
 
 The figures that depend on the final layout are gathered here, each with the run that gave it. Update this table when the floorplan changes. Run release-4 is ``make signoff`` in a clean clone of commit 47983fe (RTL of commit 85f009b).
 
@@ -262,7 +262,7 @@ When you time either level with the hand-off files and the delivered SPEF, you m
 Scan chains
 -----------
 
-The eight block chains run from scan_in[i] to scan_out[i], through chain i of slices 0, 1, 3 and 2 in that order, with lockup latches wherever a chain changes clock branch. The chain description, with the order of every flop and lockup latch and each chain's length, is written by the scan stitching after placement and delivered with the final netlist. Shift at 100 MHz with test_mode and scan_en high, then capture with scan_en low and two clk pulses at 850 MHz.
+The eight block chains run from scan_in[i] to scan_out[i], through chain i of slices 0, 1, 3 and 2 in that order, with lockup latches wherever a chain changes clock branch. The chain description, with the order of every flop and lockup latch and each chain's length, is written by the scan stitching after placement and delivered with the final netlist. Shift at 100 MHz with test_mode and scan_en high, then capture with scan_en low and two clk pulses at 850 MHz. scan_en high opens every clock gate, so the chains shift through the gated registers as through the others. In capture each gate follows its functional enable, so your pattern generator must model the gates (a latch and an AND), and a register behind a closed gate keeps its loaded value.
 
 Before the scan test, load the address-derived pattern into the macros with MBIST (see below, pattern bit set), because the way and mode table reads are part of the captured paths. After the scan test, assert rst_n before functional traffic.
 
