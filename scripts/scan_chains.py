@@ -251,13 +251,13 @@ class Graph:
                 return kind
         return "logic"
 
-    def clock_root(self, net):
+    def clock_root(self, net, through_gates=True):
         # A clock gate's branch belongs to the tree above the gate, since the tree builder balances it.
         seen = 0
         while net in self.driver and seen < 64:
             name, _ = self.driver[net]
             cell = self.cells[name][0]
-            if CLOCK_GATE.match(cell):
+            if CLOCK_GATE.match(cell) and through_gates:
                 net = self.net(name, "CLK")
             elif self.kind(name) in ("buffer", "inverter"):
                 net = self.net(name, "A")

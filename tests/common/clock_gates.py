@@ -62,7 +62,7 @@ def level_gates(modules, top, prefix=()):
         else:
             continue
         net = graph.net(name, clock_pin)
-        root = graph.clock_root(net) if net is not None else None
+        root = graph.clock_root(net, through_gates=False) if net is not None else None
         if root in gates and root != name:
             gates[root][group].append({"hierarchy": list(prefix) + [name], "cell": cell})
 
