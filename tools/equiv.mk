@@ -84,7 +84,7 @@ frozen_job = $(EQUIV_FROZEN_RTL) $(EQUIV_FROZEN_COMMIT) $(1)/frozen && \
       || { tail -20 $(1)/ref.log; exit 1; }; } && \
   python3 tools/equiv/strip_ports.py $(3) $(1)/in/net.v --remove-port scan_out && \
   $(call frozen_models,$(1),$(4)) && \
-  $(EQUIV_RUN) $(1) $(6) $(7) $(SLOW_STDCELL_LIBS)
+  EQUIV_THREADS=$(THREADS) $(EQUIV_RUN) $(1) $(6) $(7) $(SLOW_STDCELL_LIBS)
 
 # slice
 EQUIV_FROZEN_SLICE_NETLIST ?= $(SLICE_FINAL)

@@ -12,7 +12,7 @@ name=$(basename "$work")
 
 # fill the libraries into the job
 liberty=$(printf "'%s', " "$@")
-sed "s|@LIBERTY@|${liberty%, }|" "$template" > "$work/job.yaml"
+sed "s|@LIBERTY@|${liberty%, }|; s|@THREADS@|${EQUIV_THREADS:-4}|" "$template" > "$work/job.yaml"
 budget=$(sed -n 's/^budget_wall_s: *//p' "$work/job.yaml")
 
 echo "equiv: $name, job $(basename "$template") in $work, wall budget $budget s"
