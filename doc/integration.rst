@@ -219,31 +219,45 @@ The widest setup figure is at meta_fetch and the widest hold figure at meta_beat
 Constraints
 ~~~~~~~~~~~
 
-Each hand-off SDC reads on its own. It sources no file, and its port delays are plain numbers against the clock edge at the port. The unit's own SDCs express each budget against the clock arrival at the register nearest the mean arrival of the clock tree, at each corner. A plain number can hold one corner's arrival only, so each delay is the budget moved by the arrival at the corner that binds it:
+Each hand-off SDC reads on its own. It sources no file, and its port delays are plain numbers against the clock edge at the port. The unit's own SDCs express each budget against the clock arrival at the register nearest the mean arrival of the clock tree, at each corner. The timer takes that register's late arrival for a -max delay and its early arrival for a -min delay, on inputs and outputs alike. A plain number can hold one corner's arrival only, so each delay is the budget moved by the arrival at the corner that binds it:
 
 ========================  ====================================================
 Delay                     Value
 ========================  ====================================================
 input, -max               budget + late arrival at the slow corner
 input, -min               budget + early arrival at the fast corner
-output, -max              budget - early arrival at the slow corner
-output, -min              budget - late arrival at the fast corner
+output, -max              budget - late arrival at the slow corner
+output, -min              budget - early arrival at the fast corner
 ========================  ====================================================
 
-The arrivals are taken under the level's functional SDC for the slice and under its views SDC for the top, so that they include the driving cells that each level's hand-off SDCs keep (the slice's SDCs drive every input, clk included, with a BUFx2, and the top's drive none). The arrivals of each build are written at the head of every file. Setup at the slow corner and hold at the fast corner are therefore timed as the unit was closed. The file is pessimistic for input setup and hold at the other corners, and optimistic for output setup at the fast corner and output hold at the slow one, by the difference of the clock's arrival between the corners (100 to 125 ps on clk at the top). The asynchronous resets keep their own bounds, which do not depend on the arrival.
+The arrivals are taken in OpenROAD's sta, the timer of sign-off, under each level's functional SDC, one level and corner to a session, on the delivered netlist, SPEF and slice models. They therefore include the BUFx2 that every hand-off SDC drives each input with, clk included, and the reference register is the one that the SDC's helper picks at that corner. The register and its arrivals are written at the head of every file. Setup at the slow corner and hold at the fast corner are therefore timed as the unit was closed. The file is pessimistic for input setup and hold at the other corners, and optimistic for output setup at the fast corner and output hold at the slow one, by the difference of the clock's arrival between the corners (165 to 190 ps on clk at the top, run handoff-6). The asynchronous resets keep their own bounds. A maximum delay that ignores clock latency and ends at an output (from rst_n, trst_n and hresetn, and between the clocks) is the exception: the unit's SDC drops the reference register's arrival there together with the clock latency, but the plain output delay has the arrival taken off already, so the file reads such a path better by the late arrival of the output's clock.
 
-Every hand-off SDC is read in a fresh session of the router's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. One warning passes as a listed note: on the top's shift SDC the timer warns that the tied scan_en and test_mode reach the slice models, whose inside it cannot see. ``make handoff-check-bad`` shows the check failing on a port name that matches nothing. Run handoff-4 (``make handoff`` at commit 47983fe, in the clone and on the layouts of run release-4) read every file cleanly, with these worst slacks:
+Every hand-off SDC is read in a fresh session of the router's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. One warning passes as a listed note: on the top's shift SDC the timer warns that the tied scan_en and test_mode reach the slice models, whose inside it cannot see. ``make handoff-check-bad`` shows the check failing on a port name that matches nothing. The check also reports the worst slack of the paths from inputs and of the paths to outputs.
 
-========================================  ==============================  =========================
-Files                                     Setup, slow, ps                 Hold, fast, ps
-========================================  ==============================  =========================
-pmsc_slice, func, capture and mbist       +39.1                           +11.6
-pmsc_slice, shift                         +5,714.2                        +11.6
-pmsc_top, func, capture, mbist and jtag   +51.8                           +5.6
-pmsc_top, shift                           tck +1,593.1                    +5.6
-========================================  ==============================  =========================
+Run handoff-6 wrote the files with these rules from the netlists, SPEF and slice models of run handoff-4 (the layouts of run release-4) and read them back with the check. Every file read cleanly. The sign-off figures are the worst slack of each mode in run release-4:
 
-The sign-off command reads the slice of run release-4 at +41.9 ps of setup and +11.1 ps of hold. Until run handoff-3 the slice's arrivals were taken under its views SDC, which has no driving cell on clk, so each plain number missed that driver's delay (about 10 ps at the fast corner and 30 ps at the slow one) and the files read 1.1 ps of hold short. The remaining difference in setup on the slice of run release-3, +31.6 ps against +47.3 ps, was traced on the worst paths of both (run handoff-trace, which repeated the sign-off command's slack check on the layout of run release-3 and timed the hand-off files on their own). It is not the common path of the clock tree: both credit 24.0 ps of it on the worst register path, and neither replaces propagated clocks by a number. Most of it is the output rule in the table above. The hand-off files take the early arrival at the reference register (177.1 ps) off each output budget, while the sign-off command counts the budget from that register's late arrival (209.2 ps), so every output path reads 32.1 ps less, and stage_req_two becomes the worst endpoint at +31.6 ps where sign-off reads +68.0 ps. Register paths take the same uncertainty, derates and common-path credit in both, but the delivered SPEF loads them about 2% more than the sign-off command's own extraction (67.6 against 66.0 fF on the worst path), which costs 11.5 ps on u_miss.word[2][14] (+35.8 against +47.3 ps), and the router's timer takes another 1.2 ps. When you time the slice with the hand-off files and the delivered SPEF, you should therefore expect output paths about 32 ps, register paths 10 to 15 ps and input paths about 2 ps below the sign-off figures, and you must propagate the clocks yourself, because the files leave them ideal and the slice then reads -140.4 ps. The output rule errs on the safe side at setup. Its mirror image for output hold was not traced.
+========================================  ===============  ==============  ======================
+Files of run handoff-6                    Setup, slow, ps  Hold, fast, ps  Sign-off, SS / FF, ps
+========================================  ===============  ==============  ======================
+pmsc_slice, func, capture and mbist       +38.2            +12.0           +41.9 / +11.1
+pmsc_slice, shift                         +5,750.1         +12.0           +5,752.5 / +11.1
+pmsc_top, func, capture, mbist and jtag   +77.3            +14.0           +73.4 / +14.7
+pmsc_top, shift                           +201.3           +14.0           +139.6 / +14.7
+========================================  ===============  ==============  ======================
+
+The top's shift figures, in the file and in sign-off, are a path from rst_n under a maximum delay. The files of run handoff-5, whose top arrivals came from the router's timer, read the top's setup 20.0 ps above sign-off and its hold 9.1 ps below.
+
+Three figures still read better than sign-off:
+
+* the top's setup in func, capture, mbist and jtag, by 3.9 ps (+77.3 against +73.4 ps),
+* the slice's hold in every mode, by 0.9 ps (+12.0 against +11.1 ps),
+* the top's shift setup, by 61.7 ps (+201.3 against +139.6 ps), because the maximum delays from rst_n to the outputs read far better in the files.
+
+The first two are not in the files. In sta on the delivered netlist and SPEF, the func files of both levels at both corners and the top's shift file at the slow corner read every clock's paths, from inputs and to outputs included, within 0.1 ps of the unit's own SDC of the same mode (top setup +77.3 ps and slice hold +12.0 ps under either). Sign-off times its own extraction of the layout, which reads these paths that much worse than the delivered SPEF. The third is in the files. It is the exception of the maximum delays described above: the paths from rst_n to the outputs read +575.9 ps in the top's files where the unit's SDC reads +144.5 ps, 431.3 ps apart, which is clk's late arrival at the slow corner. The worst maximum-delay path of the files therefore ends at a register (+174.7 ps in func, +201.3 ps in shift).
+
+When you time the top with these files, keep 4 ps of margin on its setup and 1 ps on the slice's hold, and time the maximum delays from rst_n, trst_n and hresetn to the outputs against their bounds alone (1,176 and 2,352 ps less the output budget), because the files relax those paths by the late arrival of the output's clock.
+
+When you time either level with the hand-off files and the delivered SPEF, you must propagate the clocks yourself, because the files leave them ideal and the slice then reads -140.4 ps (run handoff-trace).
 
 Scan chains
 -----------

@@ -3,7 +3,8 @@
 include tools/sim.mk
 
 .PHONY: scan-chains-slice scan-chains-top scan-chains-doc scan-sim-slice scan-sim-top scan-sim-bad \
-  mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-rtl mbist-sim-slice mbist-sim-slice-bad xcheck xcheck-bad bench-run
+  mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-rtl mbist-sim-slice mbist-sim-slice-bad xcheck xcheck-bad \
+  xcheck-gates xcheck-gates-bad bench-run
 
 DFT_WORK := $(BUILD)/dft
 
@@ -45,10 +46,13 @@ scan-sim-top: $(TOP_CHAINS)
 	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/scan/run_scan.py --chains $(TOP_CHAINS) \
 	  --netlist $(TOP_FINAL) --netlist $(SLICE_FINAL) --work $(DFT_WORK)/scan/top
 
-# A copy of the slice netlist with one flop dropped from chain 2 must fail.
+# A copy of the slice netlist with one flop dropped from chain 2 must fail, and so must a copy
+# in which the clock gate with the most chain flops behind it has its SE tied low.
 scan-sim-bad: $(SLICE_CHAINS)
 	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/scan/run_scan.py --chains $(SLICE_CHAINS) \
 	  --netlist $(SLICE_FINAL) --work $(DFT_WORK)/scan/broken --broken
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/scan/run_scan.py --chains $(SLICE_CHAINS) \
+	  --netlist $(SLICE_FINAL) --work $(DFT_WORK)/scan/tied --tie-test-enable
 
 # Memory test through the TAP, on the routed top once it exists and on the synthesized top
 # until then, with the routed slice in both cases. Each run is March C-, then the pattern load,
@@ -90,6 +94,19 @@ xcheck:
 xcheck-bad:
 	SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/xcheck/run_xcheck.py --work $(DFT_WORK)/xcheck/bad \
 	  --patch tests/cases/xcheck_credit_no_reset.patch
+
+# The same check on the netlists, with every clock gate's GCLK and the registers behind it
+# compared against a run with the gates forced open.
+XCHECK_NETLISTS := $(MBIST_TOP) $(SLICE_FINAL)
+
+xcheck-gates: $(XCHECK_NETLISTS)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/xcheck/run_xcheck.py --work $(DFT_WORK)/xcheck/gates \
+	  $(foreach netlist,$(XCHECK_NETLISTS),--netlist $(netlist))
+
+# A gate whose enable stays off during reset must leave registers behind it unknown.
+xcheck-gates-bad: $(XCHECK_NETLISTS)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/xcheck/run_xcheck.py --work $(DFT_WORK)/xcheck/gates_bad \
+	  $(foreach netlist,$(XCHECK_NETLISTS),--netlist $(netlist)) --without-reset
 
 # One run of the top's bench on the RTL, with the plusargs in PLUSARGS, for example
 # make bench-run PLUSARGS='+test=probe_slice3 +trace_from=1060 +trace_to=1085'
