@@ -5,6 +5,9 @@
 EQUIV_WORK := $(BUILD)/equiv
 EQUIV_RUN  := tools/equiv/run_job.sh
 
+# The reference reads the sequential cells, because the RTL instantiates the clock gate cell.
+EQUIV_CELL_LIBS := $(filter $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(SLOW_STDCELL_LIBS))
+
 # reference, netlist copy and synthesis stages of one job
 # $(call equiv_inputs,FOLDER,TOP,REFERENCE_OPTIONS,SOURCES,NETLIST,COPY_OPTIONS)
 equiv_inputs = rm -rf $(1)/in && mkdir -p $(1)/in && \
@@ -19,7 +22,7 @@ EQUIV_SLICE_SOURCES := $(shell python3 -c 'import json; print(*json.load(open("d
 EQUIV_SLICE_LIBS    := $(SLOW_STDCELL_LIBS) $(call macro_libs,$(SLICE_MACROS))
 
 # The scan outputs come off both sides, because the RTL ties them low and the chains drive them.
-EQUIV_SLICE_REFERENCE := $(addprefix --lib ,$(call macro_libs,$(SLICE_MACROS))) --remove-port scan_out
+EQUIV_SLICE_REFERENCE := $(addprefix --lib ,$(EQUIV_CELL_LIBS) $(call macro_libs,$(SLICE_MACROS))) --remove-port scan_out
 EQUIV_SLICE_COPY      := --remove-port scan_out
 
 equiv-slice: $(SLICE_PLACED_NETLIST) $(SYNTH_DIR)/pmsc_slice/netlist.v
@@ -40,7 +43,7 @@ equiv-slice-bad: equiv-slice
 # top, with the slices as boxes
 EQUIV_TOP_SOURCES   := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(RTL_FILES))
 EQUIV_TOP_LIBS      := $(SLOW_STDCELL_LIBS) $(call macro_libs,$(TOP_MACROS))
-EQUIV_TOP_REFERENCE := $(addprefix --lib ,$(call macro_libs,$(TOP_MACROS))) --blackbox pmsc_slice
+EQUIV_TOP_REFERENCE := $(addprefix --lib ,$(EQUIV_CELL_LIBS) $(call macro_libs,$(TOP_MACROS))) --blackbox pmsc_slice
 
 equiv-top: $(SYNTH_DIR)/pmsc_top/netlist.v
 	@echo "equiv: pmsc_top, $(SYNTH_DIR)/pmsc_top/netlist.v"
