@@ -8,7 +8,7 @@ shift 3
 
 # The checker refuses a path through a link, so resolve the build folder first.
 work=$(cd "$work" && pwd -P) || exit 1
-name=$(basename "$work")
+name=${work#*/equiv/}
 
 # fill the libraries into the job
 liberty=$(printf "'%s', " "$@")
@@ -32,6 +32,15 @@ case $code in
   *) verdict="checker did not run" ;;
 esac
 echo "$name $code $seconds" > "$work/verdict.txt"
+
+# A difference that is expected must also lie where EQUIV_DIFFERS_AT says, if it is set.
+if [ "$code" -eq 1 ] && [ "$expect" -eq 1 ] && [ -n "${EQUIV_DIFFERS_AT:-}" ]; then
+  if ! grep 'Found difference for' "$work/run.log" | grep -q -E "$EQUIV_DIFFERS_AT"; then
+    echo "equiv: $name FAIL, a difference elsewhere than at $EQUIV_DIFFERS_AT in $seconds s, see $work/run.log"
+    exit 1
+  fi
+  verdict="$verdict, at $EQUIV_DIFFERS_AT"
+fi
 
 # Only the expected exit code passes, so a time-out or an undecided proof fails.
 if [ "$code" -eq "$expect" ]; then
