@@ -228,6 +228,10 @@ ci-early: slice-views-placed
 
 # sign-off of every level, then the project's own checks and the bad cases that each must fail;
 # every step runs, and the verdicts are summed up at the end
+# The frozen-RTL equivalence checks prove each level's final netlist equal to the gated RTL, and
+# the gated RTL equal to the RTL of commit 85f009b after a reset, with scan_en and test_mode at 0,
+# the clock gates read as enables and each SRAM macro acting as its model. By transitivity the
+# final netlist equals the frozen RTL under those conditions. Shift and test mode are not covered.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LOG := $(SIGNOFF_OUT)/verdicts.txt
 SIGNOFF_THREADS ?= 4
@@ -244,7 +248,8 @@ signoff: slice slice-views top
 	  echo "pmsc_top: $$(tail -1 $(SIGNOFF_OUT)/pmsc_top.log)" >> $(SIGNOFF_LOG)
 	-for check in flat-timing check-targets check-floorplan check-floorplan-final scan-sim-slice scan-sim-top scan-sim-bad \
 	  check-keepout-bad mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-slice mbist-sim-slice-bad xcheck xcheck-bad xcheck-gates xcheck-gates-bad \
-	  scan-enable-timing scan-enable-timing-bad scan-macro-m4 scan-macro-m4-bad; do \
+	  scan-enable-timing scan-enable-timing-bad scan-macro-m4 scan-macro-m4-bad \
+	  equiv-slice equiv-slice-bad equiv-top equiv-frozen-slice equiv-frozen-slice-bad equiv-frozen-top; do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; \
 	  then echo "$$check: PASS" >> $(SIGNOFF_LOG); else echo "$$check: FAIL" >> $(SIGNOFF_LOG); fi; \
 	done
