@@ -85,3 +85,100 @@ proc ungated_leaves {clock} {
   }
   return $leaves
 }
+
+# Timing pin of a database pin, whose name already holds escaped brackets
+proc timing_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "no timing pin $name"
+  }
+  return $pin
+}
+
+# Rising clk arrival at a pin at the slow corner, midway between early and late, or "" when it
+# has none.
+proc clock_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  set at [string first "(clk ^) " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 8}] end] "%s %f:%f" edge early late] != 3} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Net that drives the buffer or inverter which drives NET, or NULL at the root or a gate.
+proc parent_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return "NULL"
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getBTerms] eq ""} {
+        return [$input getNet]
+      }
+    }
+  }
+  return "NULL"
+}
+
+# Move each macro clock gate up its leaf's branch until the macro's clock pin arrives no later
+# than the leaf's registers. The gate adds 40 to 70 ps at the slow corner, which would otherwise
+# make the macros the latest sinks of the level, and the view of a slice would then pull the
+# top's whole tree late with them.
+proc lift_macro_gates {pins} {
+  foreach pin $pins {
+    set gate [$pin getInst]
+    set gate_name [$gate getName]
+    set macro_pin ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set macro_pin [timing_pin $iterm]
+      }
+    }
+    set leaf [$pin getNet]
+    set register ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set register [timing_pin $iterm]
+        break
+      }
+    }
+    set target [clock_arrival $register]
+    set arrival [clock_arrival $macro_pin]
+    set gate_delay [expr {$arrival - [clock_arrival [timing_pin $pin]]}]
+    set net $leaf
+    set level 0
+    while {$arrival > $target} {
+      set parent [parent_clock_net $net]
+      if {$parent eq "NULL"} {
+        break
+      }
+      set probe ""
+      foreach iterm [$parent getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          set probe [timing_pin $iterm]
+          break
+        }
+      }
+      set lifted [expr {[clock_arrival $probe] + $gate_delay}]
+      if {abs($lifted - $target) >= abs($arrival - $target)} {
+        break
+      }
+      set net $parent
+      set arrival $lifted
+      incr level
+    }
+    if {$net ne $leaf} {
+      $pin disconnect
+      $pin connect $net
+      estimate_parasitics -placement
+    }
+    puts [format "lift_macro_gates: %s/CLK %d levels up on %s, macro clock %.1f ps against %.1f ps at %s" \
+      $gate_name $level [$net getName] [clock_arrival $macro_pin] $target [get_full_name $register]]
+  }
+}

@@ -30,6 +30,9 @@ read_sdc $::env(SLICE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# bring the macros' clock pins back to their registers' arrival
+lift_macro_gates $::way_clock_pins
+
 # repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement

@@ -27,6 +27,9 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# bring the macros' clock pins back to their registers' arrival
+lift_macro_gates $::sram_clock_pins
+
 # repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
