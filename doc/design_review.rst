@@ -176,4 +176,4 @@ Reviewers who had no part in the Pandeiro-MSC architecture plan worked concrete 
      - Each level's equivalence job compares the netlist with the RTL it was built from, which now holds the gates, so it shows nothing about whether the gates kept the function. Against the frozen RTL with every input free it fails anyway: with scan_en at 1 a gate's test enable opens it, and THRESHOLD takes the write data where the frozen RTL holds it.
      - serious
      - A further job for each level proves the gated final netlist equal to the RTL of commit 85f009b, taken from the repository's history, with scan_en and test_mode held at 0 and each gate read as the enable of its flops. The job fails when the history is missing. The gates are made in the RTL of release 1.3, not as an ECO of the netlists.
-     - equiv-frozen-slice and equiv-frozen-top (added in release 1.3, neither with a verdict so far), equiv-frozen-slice-bad, which must find a slice whose command port gate has lost its reset term
+     - equiv-frozen-slice and equiv-frozen-top (added in release 1.3, a chain of three proofs each, see the specification, section Clock gating), and equiv-frozen-slice-bad, which must find a slice whose command port gate has lost its reset term

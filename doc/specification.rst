@@ -407,7 +407,7 @@ The flop counts of this table are those of run gates-1, in which the engines wer
 
 Where a hold multiplexer remains, behind a coarse gate or on an ungated register, it keeps the load condition of the frozen RTL. A register behind an open gate therefore loads exactly when the frozen RTL loads it.
 
-Gating changes no function, and the locked testbench must pass unchanged on the gated RTL. Beside the proof of each netlist against its own RTL, the equivalence jobs equiv-frozen-slice and equiv-frozen-top prove each level's gated final netlist equal to the RTL of commit 85f009b. Each job takes that RTL from the repository's history and fails when the history is missing. It holds scan_en and test_mode at 0, because a gate's test enable would otherwise load a register that the frozen RTL holds, and it reads each gate as the enable of the flops behind it. make signoff must run both jobs, and release 1.3 is signed off only when both pass.
+Gating changes no function, and the locked testbench must pass unchanged on the gated RTL. Beside the proof of each netlist against its own RTL, the equivalence jobs equiv-frozen-slice and equiv-frozen-top show each level's gated final netlist equal to the RTL of commit 85f009b, which they take from the repository's history. A job fails when that history is missing. Each is a chain of three proofs: the final netlist against the gated RTL with the synthesis hints, the gated RTL against a copy of itself in plain gate cells, and that copy against the frozen RTL from a reset, with each SRAM macro read from its model on both sides. Every proof holds scan_en and test_mode at 0, because a gate's test enable would otherwise load a register that the frozen RTL holds, and the last reads each gate as the enable of the flops behind it. The chain therefore shows equality after a reset in function and MBIST, not in shift or capture. ``make signoff`` runs both jobs, and equiv-frozen-slice-bad must fail on a slice whose command port gate has lost its reset term.
 
 The RTL freeze of commit 85f009b ended with this change, because the power targets below ask for it. The RTL is frozen again at the commit of release 1.3.
 
@@ -497,7 +497,7 @@ Clock tree
 
 clk enters on the north edge. The top tree reaches each slice's clock pin at the middle of its port edge, through the north strip, the column and the south strip, and feeds the top's own leaves. It is built against the clock latencies of the slices' timing views, so that the slice leaves and the top leaves arrive together. A register group's clock gate is a node of the tree, and the tree builder balances each gated subtree against the ungated leaves and the slices' leaves. A chain link between a gated and an ungated flop of one level therefore needs no lockup latch.
 
-The SRAMs' clock gates are taken off the clock net before the tree is built. Each is sized up to ``ICGx4_ASAP7_75t_R`` for the macro's clock pin and then hung on the nearest leaf of the ungated register tree, so that the macro keeps about the latency of that leaf's registers plus the gate's own delay. In the slice each way macro's gate takes a leaf of its own. A macro gate never hangs behind a register group's gate.
+The SRAMs' clock gates are taken off the clock net before the tree is built. Each is sized up to ``ICGx4_ASAP7_75t_R`` for the macro's clock pin and then hung on the nearest leaf of the ungated register tree. The gate adds 40 to 70 ps at the slow corner, which would make the macros the latest sinks of their level, and a slice's timing view would then pull the top's whole tree late with its macros. Each gate is therefore moved up its leaf's branch, one buffer at a time, while that brings the macro's clock pin closer to the arrival of the leaf's registers. In the slice each way macro's gate starts on a leaf of its own. A macro gate never hangs behind a register group's gate.
 
 The skew limit of 100 ps holds across the hierarchy and is measured flat. You should keep the skew inside a slice below 40 ps and the error between the top's leaves and the slices' leaves below 60 ps. hclk and tck have trees in the top only.
 
