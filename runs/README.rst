@@ -556,3 +556,69 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 
      - `hand-off arrivals in sta <handoff_6.rst>`_
+   * - power-1, idle-1, gates-1
+     - 85f009b (layouts of release-4); gated RTL of 8ae8490 for gates-1
+     - both
+     - power by class at the peak workload and idle, register groups of the gated RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice 21.529 mW peak, 20.758 mW idle; unit 109.076 mW
+     - `power before and after clock gating <power_gating.rst>`_
+   * - lift-1
+     - gated RTL (commit 93d98e4)
+     - both
+     - routed with the SRAM clock gates hung on their nearest leaf, 8 threads; sign-off slack, clocks, electrical, constrained and power, flat timing
+     - slice +36.5, top +65.2 (sign-off)
+     - 
+     - slice +9.9, top +14.4 (sign-off); flat -7.5
+     - 
+     - 
+     - flat skew 125.5 ps; slice 11.296 mW
+     - `flow notes, Clock tree <../flow/README.rst>`_
+   * - lift-2
+     - gated RTL (commit a83715e)
+     - both
+     - routed with the SRAM clock gates lifted up their leaves' branches, 8 threads; the same checks
+     - slice +22.3, top +59.6 (sign-off); flat +35.1
+     - 
+     - slice +8.8, top +11.9 (sign-off); flat +9.2
+     - 
+     - 
+     - flat skew 45.7 ps; slice 11.31 mW
+     - `flow notes, Clock tree <../flow/README.rst>`_
+   * - release-5
+     - 66eda1e (gated RTL)
+     - both
+     - make signoff THREADS=8 SIGNOFF_FLAGS=--record in a clean clone, signoff --release on each level
+     - slice +22.3, top +59.6 (sign-off); flat +35.1
+     - 0
+     - slice +8.8, top +11.9; flat +9.2
+     - 
+     - 0 (sign-off)
+     - 117,092 cells; slice 11.31 mW, unit 64.43 mW
+     - `release run 5 <release_5.rst>`_
+   * - handoff-7
+     - 66eda1e
+     - both
+     - make handoff THREADS=8 in the release-5 clone
+     - slice +19.5, top +60.1 (hand-off SDCs)
+     - 
+     - slice +9.2, top +12.2 (hand-off SDCs)
+     - 
+     - 
+     - 32 files in the manifest
+     - `release run 5 <release_5.rst>`_
+   * - power-2, idle-2, gates-2
+     - 66eda1e (layouts of release-5)
+     - both
+     - power by class at the peak workload and idle, register groups of the release's RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice 11.310 mW peak, 6.965 mW idle; unit 64.433 mW
+     - `power before and after clock gating <power_gating.rst>`_
