@@ -179,12 +179,31 @@ Among the ungated flops, the slice's own pipeline registers hold the most: the p
 After: release 1.3
 ------------------
 
-This section is filled from the release run of 1.3, with the same targets on its sign-off folder: ``make power-peak-top``, ``make power-idle-slice`` and ``make gate-table`` on the final netlists' synthesis.
+The layouts are run release-5's, the release run of 1.3 at commit 66eda1e. The figures come from the same targets on its sign-off folder, in the script's runs power-2 (peak) and idle-2 (idle slice on release-5's final slice).
+
+=========================  ===========  ===========  ===========  ============
+Class, mW                  slice peak   slice idle   top peak     unit peak
+                                                     (own cells)  (with slices)
+=========================  ===========  ===========  ===========  ============
+clock network              0.940        0.742        1.822        5.583
+registers                  1.394        0.905        2.846        8.420
+combinational logic        0.384        0.004        1.098        2.633
+SRAMs, Liberty             3.792        0.516        4.328        19.496
+SRAMs, stated figure       4.800        4.800        9.100        28.300
+slices                                               45.239
+total                      11.310       6.965        64.433       64.433
+=========================  ===========  ===========  ===========  ============
+
+At the peak the slice draws 11.310 mW, 47% less than release 1.2's 21.529 mW and within the target of 16.1 mW. The SRAMs' clock pin energy fell from 9.684 to 3.792 mW, since each way macro is now clocked only in a cycle with an access (32% to 52% of them). The flops fell from 4.557 to 1.394 mW and the clock tree from 2.078 to 0.940 mW, of which the 49 gates draw 0.079 mW. The stated figure of 4.8 mW is added whatever the activity, and it is now 42% of the slice. Idle, the slice draws 6.965 mW against 20.758 mW before, and 4.8 mW of that is the stated figure.
+
+The unit draws 64.433 mW at the peak, 41% less than release 1.2's 109.076 mW and within the target of 81.8 mW. Each slice counts with its own run's 11.31 mW. The top's own cells fell from 22.959 to 19.194 mW: its SRAMs' clock pin energy from 7.262 to 4.328 mW (the mode table's gate is open in 69% of the cycles and the staging macros' in 51%), its flops from 3.465 to 2.846 mW and its clock tree from 1.991 to 1.822 mW. The top gates only 744 of its 3,471 flops, because its largest ungated groups, the staging read buffers and the memory test engines, load in almost every cycle or are left ungated on purpose. The top's idle power was not measured.
+
+The register groups were counted again on the release's RTL (run gates-2, ``make gate-table`` in the release clone). The workload passed with the monitor bound in, and every gate of run gates-1 has the same flop count and enable fraction, except three changes of the RTL after it. The slice's issue register gate (``u_queue.u_gate_issue``, 66 flops, open at 31.5% of the edges) was added, and the gates over the memory test engines (the slice's ``u_cache.u_gate_mbist``, 152 flops, and the top's ``u_mbist_ctrl.u_gate_engines``, 553 flops) were removed, because a coarse gate on the quiesce condition covered the engines' loads only in reachable states. The slice now gates 3,533 of its 4,433 flops and the top 744 of its 3,471.
 
 Not measured, and weaknesses
 ----------------------------
 
 * The top's idle power was not measured. ``tests/power/run_idle.py`` and the power script handle one netlist without hierarchy, and the top needs a bench of its own (hclk and tck running, the TAP in reset) and the four slices' activity under their instance names.
-* The register group table comes from the gating branches as they stood at commit 8ae8490 and from a synthesis of that RTL, not from the final layouts. It must be made again on the release's RTL.
+* The register group table counts flops in a synthesis of the RTL, not in the final layouts. Run gates-2 repeats it on the release's RTL.
 * The enable fractions come from the four-state RTL run, not from the netlist run that sign-off's activity uses, and cover the whole run rather than the measured window alone.
 * The idle window is 2,000 cycles after the slice reports ready and idle. An activity that starts later or recurs more slowly than that would be missed.
