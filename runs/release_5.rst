@@ -173,4 +173,4 @@ Not checked, and weaknesses
 RTL freeze
 ----------
 
-The RTL freeze of commit 85f009b ended with the clock gating, which the power targets asked for. The RTL is frozen again at commit 66eda1e, the commit of this run. The testbench stays locked to its copy at commit 34b523f, and the lock check passes at both levels.
+The RTL freeze of commit 85f009b ended with the clock gating, which the power targets asked for. The RTL is not frozen again, because this run did not sign the release off, and the cure of the slice's RTL check may be to declare each gated entry's registers inside its generate block. The testbench stays locked to its copy at commit 34b523f, and the lock check passes at both levels.
