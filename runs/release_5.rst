@@ -91,7 +91,7 @@ Each level's final netlist is shown equal to the RTL of commit 85f009b by a chai
 Hand-off
 --------
 
-``make handoff THREADS=8`` ran as run handoff-7 on the release clone's layouts, beside the sign-off runs, in 4 min 24 s. The abstract check passes all 23 rules and ``handoff-abstract-bad`` failed as it must. The chain description matched ``doc/scan_chains.rst``, which commit db0831b wrote from a layout of the same inputs. Every hand-off SDC read cleanly, and the manifest lists 32 files. Against sign-off the slice's files read setup +19.5 ps (sign-off +22.3 ps) and hold +9.2 ps (+8.8 ps), and the top's +60.1 ps (+59.6 ps) and +12.2 ps (+11.9 ps). The top's files thus read setup 0.5 ps and hold 0.3 ps above sign-off, and the slice's hold 0.4 ps above it.
+``make handoff THREADS=8`` ran as run handoff-7 on the release clone's layouts, beside the sign-off runs, in 4 min 24 s. The abstract check passes all 23 rules and ``handoff-abstract-bad`` failed as it must. The chain description matched ``doc/scan_chains.rst``, which commit db0831b wrote from a layout of the same inputs. Every hand-off SDC read cleanly, and the manifest lists 32 files. Against sign-off the slice's files read setup +19.5 ps (sign-off +22.3 ps) and hold +9.2 ps (+8.8 ps), and the top's +60.1 ps (+59.6 ps) and +12.2 ps (+11.9 ps). The top's files thus read setup 0.5 ps and hold 0.3 ps above sign-off, and the slice's hold 0.4 ps above it. The top's shift file reads its worst setup on a tck path, +1,649.5 ps against sign-off's +150.7 ps in shift. That gap was not traced (integration notes, Constraints).
 
 Mutant survivors
 ----------------
