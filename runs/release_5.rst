@@ -3,7 +3,7 @@ Release run 5 (release 1.3)
 
 Release 1.3 is commit 66eda1e. It gates the core clock of the register groups that load under one enable, and the clock pin of every SRAM on its chip enable, to recover power (specification, section Clock gating), and it lifts each SRAM's clock gate in the clock tree so that the macros keep their registers' arrival (``flow/README.rst``, section Clock tree). ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a clean clone of it, with an empty HOME and an empty build folder. It built both levels from the RTL to GDS, ran the sign-off command on the slice and then on the top, and then the project's own checks with their bad cases, among them the new equivalence jobs against the RTL of commit 85f009b. It took 2 h 18 min on 8 threads, the sign-off runs on 4. ``signoff run --release`` ran on each level in its own output folder beside the whole run, with 3 threads, and ``make handoff THREADS=8`` ran in the same clone once the layouts were built (run handoff-7).
 
-Two earlier starts were stopped and their results are not used. The first, at commit 98e966c, was stopped in the slice's sign-off once ``make ci`` had shown that the mutant check falls short at both levels, so that the pending list could hold the two rows before the release run. The second, at the same commit, was spoiled by ``make handoff THREADS=4`` in the release clone. The thread count is part of every stage's inputs, so that command rebuilt both layouts with 4 threads under the running sign-off. It was stopped, and the hand-off now runs with the release's own thread count.
+Two earlier starts were stopped and their results are not used. The first, at commit db0831b, was stopped in the slice's sign-off once ``make ci`` had shown that the mutant check falls short at both levels, so that the pending list could hold the two rows before the release run. The second, at commit 98e966c, was spoiled by ``make handoff THREADS=4`` in the release clone. The thread count is part of every stage's inputs, so that command rebuilt both layouts with 4 threads under the running sign-off. It was stopped, and the hand-off now runs with the release's own thread count.
 
 The verdicts:
 
