@@ -45,7 +45,15 @@ The verdicts:
 
    SIGNOFF FAIL pmsc_slice (not signed off): 27 passed; failed: mutants, rtl; not applicable: frozen, antenna, rebuilt, levels, faults
 
-@TOPRELEASE@
+``signoff run --release`` on the top ended FAIL on its mutant and levels checks, for the same reasons, after 84 min beside the whole run. Its record check passes as well:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4930 s
+   FAIL  mutants      1 of 2 items passed, 5055 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL pmsc_top (not signed off): 28 passed; failed: mutants, levels; not applicable: frozen, antenna, rebuilt, faults
 
 Slice
 -----
