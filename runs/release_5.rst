@@ -84,7 +84,7 @@ The top's whole run passes every check but two. Its mutant check is open (12 of 
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF FAIL pmsc_top (not signed off): 27 passed; failed: levels; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
 
-The top's RTL check passes, since the top reads the slices as blocks and writes no array under more than one clock. The row ``pmsc_top:levels`` in ``signoff/pending``, added after the run, ties the failure to the slice's tool item. The die is unchanged at 297.756 x 186.84 um (55,633 um²). Setup is +59.6 ps and hold +11.9 ps over every mode and corner, the skew between the top's registers 41.2 ps and the clock slew 31.5 ps. The drop is 0.91% against the top's share of 1.9%, down from 1.47% since the unit now draws 41% less. The unit draws 64.43 mW at the peak workload, within the target of 81.8 mW, with each slice counted at its own run's 11.31 mW.
+The top's RTL check passes. Why its reader maps every array of the top was not traced. The row ``pmsc_top:levels`` in ``signoff/pending``, added after the run, ties the failure to the slice's tool item. The die is unchanged at 297.756 x 186.84 um (55,633 um²). Setup is +59.6 ps and hold +11.9 ps over every mode and corner, the skew between the top's registers 41.2 ps and the clock slew 31.5 ps. The drop is 0.91% against the top's share of 1.9%, down from 1.47% in release-4. The unit draws 64.43 mW at the peak workload, within the target of 81.8 mW, with each slice counted at its own run's 11.31 mW.
 
 Own checks
 ----------
