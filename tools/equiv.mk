@@ -67,12 +67,16 @@ equiv-top: $(SYNTH_DIR)/pmsc_top/netlist.v
 EQUIV_FROZEN_COMMIT := 85f009b
 EQUIV_FROZEN_RTL    := tools/equiv/frozen_rtl.sh
 EQUIV_GATE_CELLS    := tools/equiv/gate_cells.sh
+EQUIV_ARRAY_NAMES   := tools/equiv/array_names.py
 
 # The checker refuses word cells in the second design, so the rtl job takes a copy of the gated
 # reference in gate cells, written by Yosys. The copy job proves it equal to the reference.
+# Before the copy is written, each register that the gated RTL declares in a gated entry's block
+# takes the name of the array element it drives, as in the frozen RTL, so that the rtl job pairs
+# it by name (without that, the slice's rtl job ended with no answer after 600 s).
 # $(call frozen_rtl_jobs,FOLDER,TOP,SOURCES,MODEL_DIR,MACROS,BOX_OPTIONS,EXPECT)
 frozen_rtl_jobs = $(EQUIV_FROZEN_RTL) $(EQUIV_FROZEN_COMMIT) $(1)/frozen && \
-  rm -rf $(1)/copy/in $(1)/rtl/in && mkdir -p $(1)/copy/in $(1)/rtl/in && \
+  rm -rf $(1)/copy/in $(1)/copy/names $(1)/rtl/in && mkdir -p $(1)/copy/in $(1)/copy/names $(1)/rtl/in && \
   echo "equiv: reference of $(2), gated RTL" && \
   { $(SYNTH_EXE) ref --top $(2) $(addprefix --lib ,$(EQUIV_CELL_LIBS)) $(6) --threads $(THREADS) \
       --findings $(1)/copy/in/findings.txt -o $(1)/copy/in/ref.v $(3) \
@@ -83,7 +87,9 @@ frozen_rtl_jobs = $(EQUIV_FROZEN_RTL) $(EQUIV_FROZEN_COMMIT) $(1)/frozen && \
       -o $(1)/rtl/in/frozen.v -F $(1)/frozen/$(2).f \
       $(foreach macro,$(5),$(1)/frozen/rtl/models/$(macro).v) > $(1)/rtl/ref.log 2>&1 \
       || { tail -20 $(1)/rtl/ref.log; exit 1; }; } && \
-  $(EQUIV_GATE_CELLS) $(2) $(1)/copy/in/ref.v $(1)/copy/in/gates.v $(EQUIV_CELL_LIBS) && \
+  python3 $(EQUIV_ARRAY_NAMES) $(1)/copy/in/ref.v $(1)/copy/names/ref.v && \
+  cp $(1)/copy/in/ref.v.boxes $(1)/copy/names/ && \
+  $(EQUIV_GATE_CELLS) $(2) $(1)/copy/names/ref.v $(1)/copy/in/gates.v $(EQUIV_CELL_LIBS) && \
   cp $(1)/copy/in/gates.v $(1)/copy/in/ref.v.boxes $(1)/rtl/in/ && \
   EQUIV_THREADS=$(THREADS) $(EQUIV_RUN) $(1)/copy tools/equiv/$(2)_copy.yaml 0 $(EQUIV_CELL_LIBS) && \
   EQUIV_THREADS=$(THREADS) $(EQUIV_RUN) $(1)/rtl tools/equiv/$(2)_frozen.yaml $(7) $(EQUIV_CELL_LIBS)
