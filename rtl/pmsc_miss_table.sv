@@ -191,8 +191,11 @@ module pmsc_miss_table
   // The returned word is clocked through the whole return and check, because
   // the beat's valid arrives from a port too late to drive a gate.
   for (genvar f = 0; f < FETCHES; f++) begin : g_fetch
-    logic entry_clk;
-    logic word_clk;
+    logic        entry_clk;
+    logic        word_clk;
+    logic [20:0] group_r;
+    logic [1:0]  way_r;
+    logic [31:0] word_r;
 
     pmsc_clock_gate u_gate_entry (
       .clk         (clk),
@@ -208,22 +211,28 @@ module pmsc_miss_table
       .gated_clk   (word_clk)
     );
 
+    // Each fetch's registers stand in its own block, under its own gated
+    // clocks, so that no reader takes the arrays for memories.
     always_ff @(posedge entry_clk) begin
       if (alloc && is_free[f] && (alloc_fetch == 2'(f))) begin
-        group[f] <= alloc_group;
-        way[f]   <= alloc_way;
+        group_r <= alloc_group;
+        way_r   <= alloc_way;
       end
     end
 
     // Lane g[5:2] is word g[3:2] of beat g[5:4].
     always_ff @(posedge word_clk) begin
       if (state[f] == RETURN && meta_valid && (meta_fetch == 2'(f)) && (meta_beat == group[f][5:4])) begin
-        word[f] <= meta_data[32 * group[f][3:2] +: 32];
+        word_r <= meta_data[32 * group[f][3:2] +: 32];
       end
       if (check_go && (check_pick == 2'(f))) begin
-        word[f] <= check_corrected;
+        word_r <= check_corrected;
       end
     end
+
+    assign group[f] = group_r;
+    assign way[f]   = way_r;
+    assign word[f]  = word_r;
   end
 
 endmodule

@@ -175,7 +175,10 @@ module pmsc_remap_cache
   // own select comes too late through the write port's arbitration to
   // drive a gate, so the gate takes that earlier cover instead.
   for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_slot
-    logic slot_clk;
+    logic        slot_clk;
+    logic [7:0]  set_r;
+    logic [1:0]  way_r;
+    logic [31:0] data_r;
 
     pmsc_clock_gate u_gate_slot (
       .clk         (clk),
@@ -184,13 +187,19 @@ module pmsc_remap_cache
       .gated_clk   (slot_clk)
     );
 
+    // Each slot's registers stand in its own block, under its own gated
+    // clock, so that no reader takes the arrays for memories.
     always_ff @(posedge slot_clk) begin
       if (write_slot[e]) begin
-        buffer_set[e]  <= write_set;
-        buffer_way[e]  <= write_way;
-        buffer_data[e] <= stored_data;
+        set_r  <= write_set;
+        way_r  <= write_way;
+        data_r <= stored_data;
       end
     end
+
+    assign buffer_set[e]  = set_r;
+    assign buffer_way[e]  = way_r;
+    assign buffer_data[e] = data_r;
   end
 
   // clear every row after reset

@@ -296,7 +296,8 @@ module pmsc_req_queue
   // the entries it matched. The payload of an entry is clocked only when
   // the entry is allocated, and both matrices only on an arrival.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic payload_clk;
+    logic                 payload_clk;
+    logic [PAYLOAD_W-1:0] payload_r;
 
     pmsc_clock_gate u_gate_payload (
       .clk         (clk),
@@ -305,11 +306,15 @@ module pmsc_req_queue
       .gated_clk   (payload_clk)
     );
 
+    // Each entry's register stands in its own block, under its own gated
+    // clock, so that no reader takes the array for a memory.
     always_ff @(posedge payload_clk) begin
       if (arrive_valid && alloc[i]) begin
-        payload_q[i] <= arrive_payload;
+        payload_r <= arrive_payload;
       end
     end
+
+    assign payload_q[i] = payload_r;
   end
 
   logic matrix_clk;
