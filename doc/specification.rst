@@ -354,6 +354,8 @@ The gates are listed below. The flop counts are those of run gates-1, a synthesi
 
 With these counts the slice gates 3,533 of its 4,434 flops and the top 744 of its 3,471. The word gates of the miss table are covers because a beat's valid arrives from a port, and the write buffer's slot gates are covers because the slot's own select passes through the write port's arbitration and comes too late.
 
+Where a gate clocks one entry of an array (the request queue's payloads, the write buffer's slots and the miss table's fetches), the entry's registers are declared inside the entry's generate block and drive the array element. The sign-off RTL check reads an array written by several always_ff blocks on different gated clocks as one memory with write ports on different clocks, which its memory mapping refuses (run release-5). The change was made at commit d031aed. It adds no flop, and the locked bench and the chain of proofs against the frozen RTL (section Verification) run on it.
+
 Each SRAM wrapper gates its macro's clock pin with one more gate (``u_clock_gate``), enabled by the macro's chip enable after the MBIST multiplexer (macro_ce). A macro is therefore clocked only in a cycle with an access, in function and in MBIST alike.
 
 These groups stay on the free clock:
