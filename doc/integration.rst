@@ -255,20 +255,20 @@ Three figures still read better than sign-off:
 
 The first two are not in the files. In sta on the delivered netlist and SPEF, the func files of both levels at both corners and the top's shift file at the slow corner read every clock's paths, from inputs and to outputs included, within 0.1 ps of the unit's own SDC of the same mode (top setup +77.3 ps and slice hold +12.0 ps under either). Sign-off times its own extraction of the layout, which reads these paths that much worse than the delivered SPEF. The third is in the files. It is the exception of the maximum delays described above: the paths from rst_n to the outputs read +575.9 ps in the top's files where the unit's SDC reads +144.5 ps, 431.3 ps apart, which is clk's late arrival at the slow corner. The worst maximum-delay path of the files therefore ends at a register (+174.7 ps in func, +201.3 ps in shift).
 
-Run handoff-7 wrote and read the files of release 1.3 in the release clone of run release-5, against that run's sign-off:
+Run handoff-8 wrote and read the files of release 1.3 in the release clone of run release-6, against that run's sign-off:
 
 ========================================  ===============  ==============  ======================
-Files of run handoff-7                    Setup, slow, ps  Hold, fast, ps  Sign-off, SS / FF, ps
+Files of run handoff-8                    Setup, slow, ps  Hold, fast, ps  Sign-off, SS / FF, ps
 ========================================  ===============  ==============  ======================
-pmsc_slice, func, capture and mbist       +19.5            +9.2            +22.3 / +8.8
-pmsc_slice, shift                         +5,729.2         +9.2            +5,735.6 / +8.8
-pmsc_top, func, capture, mbist and jtag   +60.1            +12.2           +59.6 / +11.9
-pmsc_top, shift                           +1,649.5         +12.2           +150.7 / +11.9
+pmsc_slice, func, capture and mbist       +25.0            +10.5           +36.8 / +9.2
+pmsc_slice, shift                         +5,742.9         +10.5           +5,745.5 / +9.2
+pmsc_top, func, capture, mbist and jtag   +60.1            +12.9           +51.1 / +12.5
+pmsc_top, shift                           +1,650.2         +12.9           +212.1 / +12.5
 ========================================  ===============  ==============  ======================
 
-The slice's hold reads 0.4 ps, and the top's setup and hold 0.5 and 0.3 ps, better than sign-off. The top's shift file reads its worst setup on a tck path, 1,498.8 ps above sign-off's worst shift path. That gap was not traced, so time the top's shift mode against sign-off's figure and not against the file's.
+The slice's hold reads 1.3 ps, and the top's setup and hold 9.0 and 0.4 ps, better than sign-off. In run handoff-7 (release-5's layouts) the top's setup gap was 0.5 ps; why it grew was not traced. The top's shift file reads its worst setup on a tck path, 1,438.1 ps above sign-off's worst shift path. That gap was not traced either, so time the top's shift mode against sign-off's figure and not against the file's.
 
-When you time the top with these files, keep 4 ps of margin on its setup and 1 ps on the slice's hold, and time the maximum delays from rst_n, trst_n and hresetn to the outputs against their bounds alone (1,176 and 2,352 ps less the output budget), because the files relax those paths by the late arrival of the output's clock.
+When you time the top with these files, keep 10 ps of margin on its setup and 2 ps on either level's hold, and time the maximum delays from rst_n, trst_n and hresetn to the outputs against their bounds alone (1,176 and 2,352 ps less the output budget), because the files relax those paths by the late arrival of the output's clock.
 
 When you time either level with the hand-off files and the delivered SPEF, you must propagate the clocks yourself, because the files leave them ideal and the slice then reads -140.4 ps (run handoff-trace).
 

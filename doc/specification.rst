@@ -411,7 +411,7 @@ Where a hold multiplexer remains, behind a coarse gate or on an ungated register
 
 Gating changes no function, and the locked testbench must pass unchanged on the gated RTL. Beside the proof of each netlist against its own RTL, the equivalence jobs equiv-frozen-slice and equiv-frozen-top show each level's gated final netlist equal to the RTL of commit 85f009b, which they take from the repository's history. A job fails when that history is missing. Each is a chain of three proofs: the final netlist against the gated RTL with the synthesis hints, the gated RTL against a copy of itself in plain gate cells, and that copy against the frozen RTL from a reset, with each SRAM macro read from its model on both sides. Every proof holds scan_en and test_mode at 0, because a gate's test enable would otherwise load a register that the frozen RTL holds, and the last reads each gate as the enable of the flops behind it. The chain therefore shows equality after a reset in function and MBIST, not in shift or capture. ``make signoff`` runs both jobs, and equiv-frozen-slice-bad must fail on a slice whose command port gate has lost its reset term.
 
-The RTL freeze of commit 85f009b ended with this change, because the power targets below ask for it. The RTL is to be frozen again once release 1.3 is signed off, which run release-5 did not reach.
+The RTL freeze of commit 85f009b ended with this change, because the power targets below ask for it. Release 1.3 was signed off at both levels in run release-6, and the RTL is frozen again at commit d031aed, the last commit that changed it.
 
 Throughput
 ----------

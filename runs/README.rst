@@ -622,3 +622,69 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - slice 11.310 mW peak, 6.965 mW idle; unit 64.433 mW
      - `power before and after clock gating <power_gating.rst>`_
+   * - rtl-retry-1
+     - 721f93b
+     - slice
+     - signoff run --only rtl, to try the tool row again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - error as in release-5 (memory cell left by the check's reader), 91 s
+     - `release run 6 <release_6.rst>`_
+   * - eq-frozen-3, eq-frozen-4
+     - d031aed
+     - slice
+     - copy and rtl jobs of the frozen-RTL chain, without and with the array-name swap
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eq-frozen-3: no answer after 600 s (2,672 registers without partner); eq-frozen-4: PASS in 12 s and 27 s
+     - ``tools/README.rst``, Equivalence with the frozen RTL
+   * - mut-1
+     - d031aed
+     - both
+     - signoff run --only mutants on each level
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice 28 of 30 (15 of 20), top 26 of 30 (15 of 20): both pass, so their pending rows went
+     - `release run 6 <release_6.rst>`_
+   * - release-6
+     - fc3d985
+     - both
+     - make signoff THREADS=8 SIGNOFF_FLAGS=--record in a clean clone, signoff --release on each level
+     - slice +36.8, top +51.1 (sign-off); flat +25.0
+     - 0
+     - slice +9.2, top +12.5; flat +9.3
+     - 
+     - 0 (sign-off)
+     - 117,093 cells; slice 11.31 mW, unit 64.37 mW; SIGNOFF PASS at both levels
+     - `release run 6 <release_6.rst>`_
+   * - handoff-8
+     - 3d37a5a (layouts of release-6)
+     - both
+     - make handoff THREADS=8 in the release-6 clone
+     - slice +25.0, top +60.1 (hand-off SDCs)
+     - 
+     - slice +10.5, top +12.9 (hand-off SDCs)
+     - 
+     - 
+     - 32 files in the manifest
+     - `release run 6 <release_6.rst>`_
+   * - floorplan-final-2
+     - f6c0a2f (layouts of release-6)
+     - top
+     - make check-floorplan-final THREADS=8 in the release-6 clone, after the chain trace fix
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20 of 20 items, chains of 330 to 332 top flops through four slices
+     - `release run 6 <release_6.rst>`_
