@@ -89,7 +89,7 @@ The top's RTL check passes. Why its reader maps every array of the top was not t
 Own checks
 ----------
 
-Flat timing passes in all five modes at both corners: setup +35.1 ps, hold +9.2 ps and core-clock skew 45.7 ps at SS and 32.6 ps at FF. The SRAM clock pins arrive at 338.1 to 359.2 ps at SS, among the registers (313.5 to 355.4 ps). The target check fails on the top's aspect ratio alone, which the pending list holds, and passes the rest: utilization 55.0% and 51.0%, SLVT 2.5% of all cells, hold buffers 2.26% of all cell area (4.72% at the top), chains of 2,546 to 2,552 flops (0.24%) and scan wiring 4.09%. The floorplan check passes on the placed and on the final top, with channels of 6.984 and 7.000 um. Scan shift, MBIST, the four-state reset checks, the scan_en timing and the via scan pass, and each bad case fails as it must. The gate checks of release 1.3 run among them: scan shift with 3,533 flops behind the slice's 49 gates, the four-state check of every gated clock and register after each reset (``xcheck-gates``), and the gates' test enable pins in the scan_en timing, each with a bad case whose gate has its test enable tied low.
+Flat timing passes in all five modes at both corners: setup +35.1 ps, hold +9.2 ps and core-clock skew 45.7 ps at SS and 32.6 ps at FF. The SRAM clock pins arrive at 338.1 to 359.2 ps at SS, among the registers (313.5 to 355.4 ps). The target check fails on the top's aspect ratio alone, which the pending list holds, and passes the rest: utilization 55.0% and 51.0%, SLVT 2.5% of all cells, hold buffers 2.26% of all cell area (4.72% at the top), chains of 2,546 to 2,552 flops (0.24%) and scan wiring 4.09%. The floorplan check passes on the placed and on the final top, with channels of 6.984 and 7.000 um. Scan shift, MBIST, the four-state reset checks, the scan_en timing and the via scan pass, and each bad case fails as it must. The gate checks of release 1.3 run among them: scan shift with 3,533 flops behind the slice's 49 gates and the gates' test enable pins in the scan_en timing, each with a bad case whose gate has its test enable tied low, and the four-state check of every gated clock and register after each reset (``xcheck-gates``), whose bad case holds one gate's enable off through the reset instead (corrected after the run: this record first said that all three tie a test enable low).
 
 Equivalence against the frozen RTL
 ----------------------------------
