@@ -164,7 +164,7 @@ Not checked, and weaknesses
 * A gate held open, or a load condition that its gate's enable repeats, is invisible to the locked testbench (``runs/release_5.rst``, section Mutant survivors). The survivors of this draw were not classified again.
 * The slice's rst_n enters gate enables, whose clock pins the tree reaches early. Sign-off times it within its input budget. The top's flow report, which leaves the test_mode input free, shows a negative slack from test_mode to the slices' rst_n, a path that every sign-off mode holds constant.
 * The top's shift hand-off SDC reads setup far above sign-off on a tck path (integration notes, Constraints), not traced.
-* The issue that asked for the gate checks wanted each of the four extended tests to fail once on a gate whose test enable is tied low. Scan shift and the scan_en timing check have that bad case. The four-state reset check runs with scan_en at 0, where a tied test enable changes nothing, so its bad case holds one gate's enable off through the reset instead. MBIST on the final netlists runs through the SRAMs' clock gates, but no bad case of it acts on a gate: its bad cases are a stuck macro bit and a macro written in test mode.
+* Each of the four tests extended to the gates was to fail once on a gate whose test enable is tied low. Scan shift and the scan_en timing check have that bad case. The four-state reset check runs with scan_en at 0, where a tied test enable changes nothing, so its bad case holds one gate's enable off through the reset instead. MBIST on the final netlists runs through the SRAMs' clock gates, but no bad case of it acts on a gate: its bad cases are a stuck macro bit and a macro written in test mode.
 * The weaknesses of release 1.2 that this release did not touch stand (``runs/release_4.rst``, Release notes).
 
 RTL freeze
