@@ -115,7 +115,7 @@ Mutant survivors
 
 The new RTL changed the mutant check's draw again. The slice catches 28 of its 30 mutants (93.3%, against 85%) and 15 of its 20 control mutants (75%, against 70%); the top catches 26 of its 30 mutants (86.7%) and 15 of its 20 control mutants (75%). Both checks pass, and the locked testbench stays as it is. The sign-off command's reader no longer leaves a memory cell in the slice, so its prover now tries survivors for equivalence: in the slice 2 of the first draw and 1 of the control draw proved equivalent, at the top 1 and 2. It also set aside by its rule, without proof, mutants that change only a RAM's idle pins, unused reads or order of words, or scan mode, and drew others in their place (slice 20 and 108, top 96 and 104).
 
-Every slice survivor is a mutation that survived in release-5 under another number, with the same text (lines in ``pmsc_remap_cache.sv`` moved by nine). Their classes and the checks that would catch them are those given in ``runs/release_5.rst``, section Mutant survivors, and were not read again:
+Every slice survivor is a mutation that survived in release-5 under another number, with the same text (the lines of ``pmsc_remap_cache.sv`` below its write buffer slots moved down by nine). Their classes and the checks that would catch them are those given in ``runs/release_5.rst``, section Mutant survivors, and were not read again:
 
 =====  ================================  ===========  =============================================
 No.    Line                              release-5    Mutation
