@@ -484,8 +484,9 @@ result routing_layers [expr {$high == 0}] "$high signal shapes on M8 or M9"
 
 # Find the scan inputs that a net reaches, across buffers and inverters: a scan flop's SI, a
 # lockup latch's D, a slice's scan_in or a scan_out port. Each comes with its output pin.
-# Timing repair may also put the kit's clock inverters (CKINVDC) on a scan path, as it did on
-# chains 0 and 6 of run release-6.
+# Buffers and inverters are the cell classes of scripts/scan_chains.py (BUF, HB, CKBUF and INV,
+# CKINV): timing repair may put the kit's clock inverters on a scan path, as it did on chains 0
+# and 6 of run release-6.
 proc scan_successors {net} {
   set found {}
   set nets [list $net]
@@ -509,7 +510,7 @@ proc scan_successors {net} {
         lappend found [list $inst Q]
       } elseif {$cell eq "pmsc_slice" && [regexp {^scan_in\[(\d+)\]$} $pin -> link]} {
         lappend found [list $inst "scan_out\[$link\]"]
-      } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} $cell]} {
+      } elseif {[regexp {^(BUF|HB|CKBUF|INV|CKINV)} $cell]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
