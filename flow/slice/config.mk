@@ -46,8 +46,12 @@ export POST_PDN_TCL = $(abspath $(SLICE_DIR)/../common/pdn_vias.tcl)
 export PLACE_DENSITY          = 0.58
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(SLICE_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(SLICE_DIR)/post_global_place.tcl
 export SLICE_SCAN_BUFFER      = BUFx2_ASAP7_75t_R
+
+# spares
+export SPARE_PITCH = 16
+export SPARE_CLOCK = clk
 
 # clock tree and repair
 export SLICE_SDC_FILE        := $(SDC_FILE)

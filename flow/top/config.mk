@@ -70,10 +70,18 @@ export IO_PLACER_V          = M5 M7
 export PLACE_DENSITY          = 0.56
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(TOP_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_DIR)/post_global_place.tcl
 export TOP_LOCKUP_LATCH       = DLLx1_ASAP7_75t_R
 export TOP_SCAN_BUFFER        = BUFx2_ASAP7_75t_R
 export TOP_LINK_BUFFER        = BUFx4f_ASAP7_75t_R
+
+# spares, with hclk flops beside the register file
+export SPARE_PITCH        = 16
+export SPARE_CLOCK        = clk
+export SPARE_EXTRA_CLOCK  = hclk
+export SPARE_EXTRA_NEAR   = u_ahb_regs
+export SPARE_EXTRA_GROUPS = 3
+export SPARE_EXTRA_FLOPS  = 2
 
 # clock tree and repair
 export TOP_SDC_FILE          := $(SDC_FILE)

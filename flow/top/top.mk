@@ -60,6 +60,7 @@ $(TOP_FLOORPLAN): $(BUILD)/top/floorplan.sha
 
 # pins, global placement, scan stitch, repair and detailed placement
 TOP_PLACE_FILES := $(TOP_FLOORPLAN) $(TOP_FLOW_SDC) $(SLICE_VIEW_FILES) flow/top/config.mk flow/top/pins.tcl flow/top/scan_stitch.tcl \
+  flow/top/post_global_place.tcl flow/common/spares.tcl \
   flow/top/report_timing.tcl
 
 $(BUILD)/top/place.sha: $(TOP_FLOORPLAN) FORCE
