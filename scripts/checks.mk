@@ -132,3 +132,58 @@ scan-macro-m4-bad:
 	if grep -q '^scan_macro_m4: FAIL, 1 macros, 1 hits$$' $(CHECKS_DIR)/scan_macro_m4_bad.log; \
 	then grep -E '^  at|FAIL' $(CHECKS_DIR)/scan_macro_m4_bad.log; echo "scan-macro-m4-bad: failed as it must"; \
 	else tail -5 $(CHECKS_DIR)/scan_macro_m4_bad.log; echo "scan-macro-m4-bad: the full-height via passed"; exit 1; fi
+
+# spares
+
+# The spare stage lists its cells; every stage's database is then read and compared with the
+# list and with the legalized placement, and the flow stops at the first stage that fails.
+SPARE_LIMIT_UM := 20
+SLICE_SPARES   := $(BUILD)/slice/spares
+TOP_SPARES     := $(BUILD)/top/spares
+spare_dump = rm -f $(3) && SPARE_DB=$(2) SPARE_DUMP=$(abspath $(3)) SPARE_DUMP_CELLS=$(or $(4),0) \
+  $(1) run RUN_SCRIPT=$(abspath scripts/spares_dump.tcl) RUN_LOG_NAME_STEM=spares_dump > /dev/null 2>&1
+# $(call spare_count,FLOW,RESULTS,OUT_DIR,STAGES)
+spare_count = mkdir -p $(3) && \
+  $(foreach stage,3_place $(4),$(call spare_dump,$(1),$(2)/$(stage).odb,$(3)/$(stage).spares) &&) \
+  python3 scripts/spares.py count --manifest $(2)/3_3_spares.txt --reference $(3)/3_place.spares --held 3_5 \
+    $(foreach stage,$(4),$(3)/$(stage).spares) | tee $(3)/count_$(firstword $(4)).txt
+# $(call spare_coverage,FLOW,RESULTS,OUT_DIR,STAGE,NEAR)
+spare_coverage = mkdir -p $(3) && $(call spare_dump,$(1),$(2)/$(4).odb,$(3)/$(4)_cells.spares,1) && \
+  python3 scripts/spares.py coverage --manifest $(2)/3_3_spares.txt --dump $(3)/$(4)_cells.spares \
+    --limit $(SPARE_LIMIT_UM) $(if $(5),--near $(5)) > $(3)/coverage.txt; status=$$?; cat $(3)/coverage.txt; exit $$status
+
+.PHONY: spare-coverage-slice spare-coverage-top spares-bad
+spare-coverage-slice: $(SLICE_ROUTED)
+	@$(call spare_coverage,$(SLICE_FLOW),$(SLICE_RESULTS),$(SLICE_SPARES),6_final)
+
+spare-coverage-top: $(TOP_ECO_GDS)
+	@$(call spare_coverage,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SPARES),$(TOP_FINAL_STAGE),u_ahb_regs)
+
+# Bad cases on the slice's final layout: one spare removed, one spare input on a signal net and
+# one group removed must each fail, the first two the count and the third the coverage.
+SPARES_BAD_DIR   := $(CHECKS_DIR)/spares_bad
+SPARES_BAD_GROUP := spare_g017
+spare_bad = SPARE_DB=$(SLICE_RESULTS)/6_final.odb SPARE_BAD=$(1) SPARE_BAD_GROUP=$(SPARES_BAD_GROUP) \
+  SPARE_BAD_DB=$(abspath $(SPARES_BAD_DIR))/$(1).odb \
+  $(SLICE_FLOW) run RUN_SCRIPT=$(abspath scripts/spares_bad.tcl) RUN_LOG_NAME_STEM=spares_bad_$(1) > /dev/null
+spares-bad: $(SLICE_ROUTED)
+	@rm -rf $(SPARES_BAD_DIR) && mkdir -p $(SPARES_BAD_DIR)
+	@$(call spare_dump,$(SLICE_FLOW),$(SLICE_RESULTS)/3_place.odb,$(SPARES_BAD_DIR)/3_place.spares)
+	@for case in removed connected; do \
+	  $(call spare_bad,$$case) && \
+	  $(call spare_dump,$(SLICE_FLOW),$(SPARES_BAD_DIR)/$$case.odb,$(SPARES_BAD_DIR)/$$case.spares) || exit 1; \
+	  if python3 scripts/spares.py count --manifest $(SLICE_RESULTS)/3_3_spares.txt \
+	    --reference $(SPARES_BAD_DIR)/3_place.spares --held 3_5 $(SPARES_BAD_DIR)/$$case.spares \
+	    > $(SPARES_BAD_DIR)/$$case.txt 2>&1; then \
+	    cat $(SPARES_BAD_DIR)/$$case.txt; echo "spares-bad: the count passed with one spare $$case"; exit 1; fi; \
+	  grep 'FAIL' $(SPARES_BAD_DIR)/$$case.txt | head -3; \
+	done
+	@grep -q "$(SPARES_BAD_GROUP)_nand2_0 is missing" $(SPARES_BAD_DIR)/removed.txt
+	@grep -q "$(SPARES_BAD_GROUP)_nand2_1/A is on " $(SPARES_BAD_DIR)/connected.txt
+	@$(call spare_bad,group) && \
+	  $(call spare_dump,$(SLICE_FLOW),$(SPARES_BAD_DIR)/group.odb,$(SPARES_BAD_DIR)/group.spares,1)
+	@if python3 scripts/spares.py coverage --manifest $(SLICE_RESULTS)/3_3_spares.txt \
+	  --dump $(SPARES_BAD_DIR)/group.spares --limit $(SPARE_LIMIT_UM) > $(SPARES_BAD_DIR)/group.txt 2>&1; then \
+	  cat $(SPARES_BAD_DIR)/group.txt; echo "spares-bad: the coverage passed with $(SPARES_BAD_GROUP) removed"; exit 1; fi
+	@grep 'FAIL' $(SPARES_BAD_DIR)/group.txt
+	@echo "spares-bad: all three cases failed as they must"
