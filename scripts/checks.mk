@@ -187,3 +187,35 @@ spares-bad: $(SLICE_ROUTED)
 	  cat $(SPARES_BAD_DIR)/group.txt; echo "spares-bad: the coverage passed with $(SPARES_BAD_GROUP) removed"; exit 1; fi
 	@grep 'FAIL' $(SPARES_BAD_DIR)/group.txt
 	@echo "spares-bad: all three cases failed as they must"
+
+# layout fingerprints of the final layouts, layer by layer
+.PHONY: fingerprint fingerprint-compare
+
+FINGERPRINT_DIR        := $(BUILD)/fingerprint
+FINGERPRINT_READER     := openroad -python -no_splash -threads $(CHECK_THREADS)
+FINGERPRINT_CELL_LEFS  := $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FINGERPRINT_SLICE_LEFS := $(FINGERPRINT_CELL_LEFS) $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+FINGERPRINT_TOP_LEFS   := $(FINGERPRINT_CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(CHECK_SLICE_ABSTRACT)
+FINGERPRINT_SLICE_ODB  ?= $(CHECK_SLICE_BASE)/6_final.odb
+FINGERPRINT_TOP_ODB    ?= $(CHECK_TOP_BASE)/$(TOP_FINAL_STAGE).odb
+
+# $(call fingerprint_write,ODB,LEFS,OUT_STEM)
+fingerprint_write = $(FINGERPRINT_READER) scripts/fingerprint.py write --odb $(1) --db-tool '$(LAYOUT_DB_TOOL)' \
+  --lef $(2) --out $(3).txt > $(3).log 2>&1; \
+  status=$$?; grep '^fingerprint:' $(3).log; test $$status -eq 0 || { tail -5 $(3).log; exit 1; }
+
+fingerprint:
+	@mkdir -p $(FINGERPRINT_DIR)
+	@$(call fingerprint_write,$(FINGERPRINT_SLICE_ODB),$(FINGERPRINT_SLICE_LEFS),$(FINGERPRINT_DIR)/pmsc_slice)
+	@$(call fingerprint_write,$(FINGERPRINT_TOP_ODB),$(FINGERPRINT_TOP_LEFS),$(FINGERPRINT_DIR)/pmsc_top)
+
+# The layouts are fingerprinted again first, so that a stale record is never compared.
+fingerprint-compare:
+	@test -n "$(FINGERPRINT_REF)" || { echo "fingerprint-compare: give FINGERPRINT_REF=DIR"; exit 1; }
+	@test -f $(FINGERPRINT_REF)/pmsc_slice.txt -a -f $(FINGERPRINT_REF)/pmsc_top.txt \
+	  || { echo "fingerprint-compare: no pmsc_slice.txt and pmsc_top.txt in $(FINGERPRINT_REF)"; exit 1; }
+	@$(MAKE) --no-print-directory fingerprint
+	@status=0; for level in pmsc_slice pmsc_top; do \
+	  python3 scripts/fingerprint.py compare $(FINGERPRINT_REF)/$$level.txt $(FINGERPRINT_DIR)/$$level.txt || status=1; \
+	done; exit $$status
