@@ -95,7 +95,7 @@ $(SLICE_PLACED): $(BUILD)/slice/place.sha
 	@echo "slice: placement"
 	rm -f $(SLICE_RESULTS)/3_* $(SLICE_LOGS)/3_* $(SLICE_REPORTS)/3_*
 	$(SLICE_FLOW) do-place
-	$(call spare_count,$(SLICE_FLOW),$(SLICE_RESULTS),$(SLICE_SPARES),3_3_place_gp 3_4_place_resized 3_5_place_dp)
+	@$(call spare_count,$(SLICE_FLOW),$(SLICE_RESULTS),$(SLICE_SPARES),3_3_place_gp 3_4_place_resized 3_5_place_dp)
 	$(call slice_def,3_3_place_gp)
 	$(call slice_def,3_place)
 	$(call slice_report,3_place)
@@ -111,7 +111,7 @@ $(SLICE_ROUTED): $(BUILD)/slice/route.sha
 	@echo "slice: clock tree, routing and GDS"
 	rm -f $(SLICE_RESULTS)/[456]_* $(SLICE_LOGS)/[456]_* $(SLICE_REPORTS)/[456]_*
 	$(SLICE_FLOW) do-cts do-route do-finish do-gds
-	$(call spare_count,$(SLICE_FLOW),$(SLICE_RESULTS),$(SLICE_SPARES),4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final)
+	@$(call spare_count,$(SLICE_FLOW),$(SLICE_RESULTS),$(SLICE_SPARES),4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final)
 	$(call slice_report,6_final)
 
 # abstract and timing views for the top, one session a corner

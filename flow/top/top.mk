@@ -70,6 +70,7 @@ $(TOP_PLACED): $(BUILD)/top/place.sha
 	@echo "top: placement"
 	rm -f $(TOP_RESULTS)/3_* $(TOP_LOGS)/3_* $(TOP_REPORTS)/3_*
 	$(TOP_FLOW) do-place
+	@$(call spare_count,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SPARES),3_3_place_gp 3_4_place_resized 3_5_place_dp)
 	$(call top_def,3_1_place_gp_skip_io)
 	$(call top_def,3_3_place_gp)
 	$(call top_def,3_place)
@@ -86,6 +87,7 @@ $(TOP_CTS): $(BUILD)/top/cts.sha
 	@echo "top: clock tree"
 	rm -f $(TOP_RESULTS)/4_* $(TOP_LOGS)/4_* $(TOP_REPORTS)/4_*
 	$(TOP_FLOW) do-cts
+	@$(call spare_count,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SPARES),4_1_cts)
 	$(call top_def,4_cts)
 	$(call top_report,4_cts)
 
@@ -99,6 +101,7 @@ $(TOP_GROUTED): $(BUILD)/top/grt.sha
 	@echo "top: global route"
 	rm -f $(TOP_RESULTS)/5_* $(TOP_LOGS)/5_* $(TOP_REPORTS)/5_* $(TOP_RESULTS)/route.guide
 	$(TOP_FLOW) do-5_1_grt
+	@$(call spare_count,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SPARES),5_1_grt)
 	$(call top_def,5_1_grt)
 	@grep -A12 'Final congestion report' $(TOP_LOGS)/5_1_grt.log | tail -3
 	$(call top_report,5_1_grt)
@@ -111,6 +114,7 @@ $(TOP_ROUTED): $(BUILD)/top/route.sha
 	@echo "top: detailed route"
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_LOGS)/5_2_* $(TOP_LOGS)/5_3_*
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(call spare_count,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SPARES),5_2_route 5_3_fillcell)
 	$(call top_def,5_route)
 	@grep -E 'Total number of violations|DRT-0199' $(TOP_LOGS)/5_2_route.log | tail -1
 
@@ -125,6 +129,7 @@ $(TOP_GDS): $(BUILD)/top/final.sha
 	@echo "top: finish and GDS"
 	rm -f $(TOP_RESULTS)/6_* $(TOP_LOGS)/6_* $(TOP_REPORTS)/6_*
 	$(TOP_FLOW) do-finish do-gds
+	@$(call spare_count,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SPARES),6_1_fill 6_final)
 	$(call top_report,6_final)
 
 # ECO on the routed layout for the last timing and slew misses, then its GDS, merged as the
@@ -145,6 +150,7 @@ $(TOP_ECO_GDS): $(BUILD)/top/eco.sha
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=7_eco $(TOP_ECO_TOOL) \
 	  TOP_SDC_FILE=$(abspath $(TOP_FLOW_SDC)) > /dev/null
 	@grep -E '^eco|^worst|^tns' $(TOP_LOGS)/7_eco.log
+	@$(call spare_count,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SPARES),7_eco)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pmsc_top -rd in_def=$(TOP_ECO) -rd in_files="$(TOP_GDS_INPUTS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_WORK)/objects/asap7/pmsc_top/base/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/7_eco_merge.log 2>&1
