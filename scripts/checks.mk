@@ -189,7 +189,7 @@ spares-bad: $(SLICE_ROUTED)
 	@echo "spares-bad: all three cases failed as they must"
 
 # layout fingerprints of the final layouts, layer by layer
-.PHONY: fingerprint fingerprint-compare
+.PHONY: fingerprint fingerprint-compare fingerprint-bad
 
 FINGERPRINT_DIR        := $(BUILD)/fingerprint
 FINGERPRINT_READER     := openroad -python -no_splash -threads $(CHECK_THREADS)
@@ -219,3 +219,43 @@ fingerprint-compare:
 	@status=0; for level in pmsc_slice pmsc_top; do \
 	  python3 scripts/fingerprint.py compare $(FINGERPRINT_REF)/$$level.txt $(FINGERPRINT_DIR)/$$level.txt || status=1; \
 	done; exit $$status
+
+# A slice copy with one logic cell moved by one site must differ in the base layer alone, and
+# one with a signal wire moved by one track in that wire's metal layer alone. The wire is moved
+# in DEF, so its copy goes back into a database through DEF, and all its other layers must
+# come through unchanged.
+FINGERPRINT_BAD_DIR   := $(FINGERPRINT_DIR)/bad
+FINGERPRINT_BAD_LAYER := M4
+# $(call fingerprint_expect,COPY,LAYERS)
+fingerprint_expect = python3 scripts/fingerprint.py compare $(FINGERPRINT_BAD_DIR)/final.txt $(FINGERPRINT_BAD_DIR)/$(1).txt \
+  > $(FINGERPRINT_BAD_DIR)/compare_$(1).log 2>&1; status=$$?; \
+  grep -E 'differ|  A:|  B:|FAIL|ERROR' $(FINGERPRINT_BAD_DIR)/compare_$(1).log; \
+  test $$status -eq 1 && grep -q '^fingerprint: FAIL, layers differ: $(2)$$' $(FINGERPRINT_BAD_DIR)/compare_$(1).log
+
+fingerprint-bad:
+	@rm -rf $(FINGERPRINT_BAD_DIR) && mkdir -p $(FINGERPRINT_BAD_DIR)
+	@echo "fingerprint-bad: copying the slice with one cell moved"
+	@FINGERPRINT_ODB=$(FINGERPRINT_SLICE_ODB) FINGERPRINT_OUT=$(FINGERPRINT_BAD_DIR)/cell_moved.odb \
+	  $(LAYOUT_DB_TOOL) tests/cases/fingerprint_move_cell.tcl > $(FINGERPRINT_BAD_DIR)/move_cell.log 2>&1; \
+	  status=$$?; grep '^fingerprint_move_cell:' $(FINGERPRINT_BAD_DIR)/move_cell.log; \
+	  test $$status -eq 0 -a -f $(FINGERPRINT_BAD_DIR)/cell_moved.odb
+	@echo "fingerprint-bad: copying the slice with one $(FINGERPRINT_BAD_LAYER) wire moved"
+	@FINGERPRINT_ODB=$(FINGERPRINT_SLICE_ODB) FINGERPRINT_DEF=$(FINGERPRINT_BAD_DIR)/final.def \
+	  $(LAYOUT_DB_TOOL) scripts/fingerprint_def.tcl > $(FINGERPRINT_BAD_DIR)/final_def.log 2>&1 \
+	  || { tail -5 $(FINGERPRINT_BAD_DIR)/final_def.log; exit 1; }
+	@python3 tests/cases/fingerprint_move_wire.py --def $(FINGERPRINT_BAD_DIR)/final.def \
+	  --layer $(FINGERPRINT_BAD_LAYER) --out $(FINGERPRINT_BAD_DIR)/wire_moved.def
+	@FINGERPRINT_LEFS='$(FINGERPRINT_SLICE_LEFS)' FINGERPRINT_DEF=$(FINGERPRINT_BAD_DIR)/wire_moved.def \
+	  FINGERPRINT_OUT=$(FINGERPRINT_BAD_DIR)/wire_moved.odb \
+	  $(LAYOUT_DB_TOOL) tests/cases/fingerprint_from_def.tcl > $(FINGERPRINT_BAD_DIR)/from_def.log 2>&1 \
+	  || { tail -5 $(FINGERPRINT_BAD_DIR)/from_def.log; exit 1; }
+	@$(call fingerprint_write,$(FINGERPRINT_SLICE_ODB),$(FINGERPRINT_SLICE_LEFS),$(FINGERPRINT_BAD_DIR)/final)
+	@$(call fingerprint_write,$(FINGERPRINT_BAD_DIR)/cell_moved.odb,$(FINGERPRINT_SLICE_LEFS),$(FINGERPRINT_BAD_DIR)/cell_moved)
+	@$(call fingerprint_write,$(FINGERPRINT_BAD_DIR)/wire_moved.odb,$(FINGERPRINT_SLICE_LEFS),$(FINGERPRINT_BAD_DIR)/wire_moved)
+	@moved=$$(sed -n 's/^fingerprint_move_cell: moved \([^ ]*\) .*/\1/p' $(FINGERPRINT_BAD_DIR)/move_cell.log); \
+	if $(call fingerprint_expect,cell_moved,base) && grep -qF "  A: $$moved " $(FINGERPRINT_BAD_DIR)/compare_cell_moved.log; \
+	then echo "fingerprint-bad: the moved cell failed as it must, in the base layer alone"; \
+	else echo "fingerprint-bad: the moved cell $$moved was not told apart by the base layer alone"; exit 1; fi
+	@if $(call fingerprint_expect,wire_moved,$(FINGERPRINT_BAD_LAYER)); \
+	then echo "fingerprint-bad: the moved wire failed as it must, in $(FINGERPRINT_BAD_LAYER) alone"; \
+	else echo "fingerprint-bad: the moved wire was not told apart by $(FINGERPRINT_BAD_LAYER) alone"; exit 1; fi
