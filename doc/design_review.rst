@@ -177,3 +177,28 @@ Reviewers who had no part in the Pandeiro-MSC architecture plan worked concrete 
      - serious
      - A further job for each level proves the gated final netlist equal to the RTL of commit 85f009b, taken from the repository's history, with scan_en and test_mode held at 0 and each gate read as the enable of its flops. The job fails when the history is missing. The gates are made in the RTL of release 1.3, not as an ECO of the netlists.
      - equiv-frozen-slice and equiv-frozen-top (added in release 1.3, a chain of three proofs each, see the specification, section Clock gating), and equiv-frozen-slice-bad, which must find a slice whose command port gate has lost its reset term
+   * - R34
+     - A spare SDFHx1 whose clock pin is tied is a register without a clock to the timer, and its D, SI and SE pins become unconstrained endpoints, so the sign-off timing check fails on every level that holds one. The scan stitch also stops on a scan flop that is not clocked from a clock port, and a dont_touch flop stops the tree builder.
+     - serious
+     - Spare flops are clocked from the root net of their domain before the tree is built, so the tree builder gives them ungated leaves balanced with the others. D, SI and SE are tied low and QN is open. Spares are created after the stitch and before the tree, dont_touch is set on the gates only, and the spares are counted after every stage.
+     - the spare stage and its count after every layout stage, sign-off of both levels in release 1.4 (run release-7), and spares-bad, whose removed spare must fail the count
+   * - R35
+     - The interrupt patch of release 1.5 needs clk flops as well as an hclk pair. The double-bit event reaches the register file as a one-cycle clk pulse, and the counter crossing takes a new word only once per handshake, so an event in a busy cycle is lost unless a sticky clk flop holds it. Sampling the pulse in hclk directly is an unsynchronized crossing.
+     - serious
+     - The patch follows bit 1 of IRQ_STATUS: a sticky clk flop, one more bit in the crossing's held and destination words, and the hclk status and enable bits. The three groups nearest the top's register file hold two clk and two hclk spare flops each, six of each, which is the patch's two clk and three hclk flops with two of each to spare.
+     - not covered in release 1.4: the patch, its test with events in busy handshake cycles and sign-off's crossings and RTL checks on the patched top come in release 1.5. Release 1.4 lists the spares nearest the register file (spare-coverage-top).
+   * - R36
+     - A fingerprint of the base layers alone does not show which masks a later ECO changed. The top's release database comes from routing and a routed timing ECO, so a rebuild that differs in one route changes metal layers while the base layers match, and a list of changed masks taken against such a rebuild understates the mask set.
+     - serious
+     - Release 1.4 records a fingerprint of every layer of both levels, the base layers and each metal and cut layer, at a fixed thread count, and compares it with a second build of the release commit in a fresh clone. The ECO stage of release 1.5 must require every layer of both rebuilt levels to match before it patches, and name the changed masks against this record.
+     - fingerprint and fingerprint-bad (one cell moved by a site changes the base layer alone, one wire moved by a track changes its metal layer alone), the second build of release 1.4 compared layer by layer, and the ECO stage of release 1.5 (not yet written)
+   * - R37
+     - Flops added by an ECO and left off the chains put an unknown into capture. ahb_irq's flop captures from IRQ_STATUS bit 2 and IRQ_ENABLE bit 2, so with the new flops unloaded every pattern must mask that bit, and the new logic has no test coverage.
+     - serious
+     - Each new flop goes on a chain of its own clock next to it, with spare buffers for shift hold where needed. The chain description is written again and the shift simulation runs on the patched netlist.
+     - not covered in release 1.4: the shift simulation and the chain length check on the patched top of release 1.5
+   * - R38
+     - Detailed routing of the patch on a routed database moves untouched wires, the clock trunks among them, and neither fixed wires nor dont_touch stop it. Moved trunks change the core-clock skew, with 49.9 ps of its 100 ps used in release 1.3, and hold on untouched paths, and the upper layers change.
+     - minor
+     - The patch nets are routed while every other net is held as special wiring, in a session started from the DEF, and their wires are spliced back. Flat skew and hold are timed again on the patched top.
+     - not covered in release 1.4: the changed-mask list against release 1.4's fingerprint and flat timing on the patched top of release 1.5

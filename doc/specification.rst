@@ -503,6 +503,45 @@ The SRAMs' clock gates are taken off the clock net before the tree is built. Eac
 
 The skew limit of 100 ps holds across the hierarchy and is measured flat. You should keep the skew inside a slice below 40 ps and the error between the top's leaves and the slices' leaves below 60 ps. hclk and tck have trees in the top only.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later change of function can be made in the metal layers alone. The spares stand in groups, and every group holds the same mix:
+
+=========  ====================  =====  ======================================================================
+Type       Cell                  Count  Reason
+=========  ====================  =====  ======================================================================
+inv        INVx1_ASAP7_75t_R     2      the most used cell of both netlists (5,062 in the slice, 3,752 at the top)
+nand2      NAND2x1_ASAP7_75t_R   2      any function can be built from them
+nor2       NOR2x1_ASAP7_75t_R    2      any function can be built from them
+aoi22      AOI22x1_ASAP7_75t_R   1      the netlists are mostly AND-OR cells (AO32x1 is second at both levels)
+oai22      OAI22x1_ASAP7_75t_R   1      the OR-AND forms (OA332x1, OA331x1) that follow
+xor2       XOR2x2_ASAP7_75t_R    1      the XOR2x2 and XNOR2x2 of the ECC and compare logic (342 in the slice)
+buf        BUFx2_ASAP7_75t_R     2      the scan and hold buffer of the layout, for shift hold on a new chain link
+dff        SDFHx1_ASAP7_75t_R    2      the design's scan flop, so that a new flop can join a chain
+tie        TIELOx1_ASAP7_75t_R   1      ties every input of the group low
+=========  ====================  =====  ======================================================================
+
+A group takes 1.81 um² of cell area. The gates have every input on the group's tie cell and their outputs open, and they are dont_touch. A spare flop has D, SI and SE tied low and QN open, so it captures 0 in every mode. It is clocked, because a flop with a tied clock pin is a register without a clock to the timer. Its clock pin is put on the root net of its domain before the tree is built, and the tree builder then gives it an ungated leaf, balanced with the other leaves. The flops are not dont_touch, since that would stop the tree builder. No spare is on a chain.
+
+The spares are created after the scan stitch and before the clock tree, in the same hook as the stitch. Each level's rows are sampled about every micron, and groups stand on a lattice whose points are 16 um apart along each axis on alternate rows, so that every point of the plane lies within 16 um (Manhattan) of a lattice point. A lattice point that falls on a macro, a slice or the keep-out moves to the nearest row area within 16 um or is dropped. Groups are then added where row area is still farther than 16 um from any group, each up to 16 um above the first such sample. The legalizer places the spares with the other cells, and from the clock tree on they are held (FIRM) and never moved or sized. The rule is that every placed standard cell, fill and taps included, lies within 20 um of a spare of each type. At the top, the three groups nearest the register file (u_ahb_regs) hold two hclk flops as well as their two clk flops.
+
+==============  =======  ===========  ==========  ============  =====================
+Level           Groups   Spare cells  Area, um²   Utilization   Worst distance, um
+==============  =======  ===========  ==========  ============  =====================
+slice           37       481          66.9        +0.7 points   17.7
+top             TOP_GROUPS
+==============  =======  ===========  ==========  ============  =====================
+
+A metal-only ECO uses the spares as follows. The patch is the changed fan-in cones of the new RTL, mapped by hand onto the nearest free spares of the right type. Each spare input that the patch uses is taken off the tie cell and connected, and a new flop takes an ungated leaf of its own clock and a place on a chain of that clock next to it. Only the touched nets are routed, with every other net held. The count check (below) then fails on the spares that the patch used, so the ECO stage must list them.
+
+The spares are checked after every layout stage. The spare stage lists its cells, and after each stage the database is read and compared with that list and with the placement that the legalizer gave. The check fails when a spare is missing, has another master, has moved after detailed placement, has an input that is not on its group's tie or an output that is connected, or when a spare flop is not clocked from its domain's port through buffers and inverters alone (from the clock tree on, through at least one). A coverage check measures the distance from every placed standard cell of the final layout to the nearest spare of each type and lists the spares nearest the top's register file by type and clock. spares-bad must fail the count on a slice with one spare removed and on one with a spare input on a signal net, and the coverage on a slice with one group removed.
+
+Layout fingerprints
+~~~~~~~~~~~~~~~~~~~
+
+Each level's final layout (the slice's routed layout, the top's after its routed ECO stage) is recorded layer by layer. The base layers are every instance with its master, place and orientation, fill and taps included. Each metal and cut layer holds its wires, special wires, block pins and fill, and a via adds its cuts to its cut layer and its enclosures to the metal layers it touches. Each layer is written as a count and a sha256 over its sorted records. A layout is rebuilt for a metal-only ECO from the release commit at the release's thread count, and every layer of both levels must then equal the recorded fingerprint before the patch is made. fingerprint-bad shows that a cell moved by one site changes the base layers alone and a wire moved by one track changes its metal layer alone.
+
 Power grid and IR drop
 ----------------------
 
