@@ -108,21 +108,27 @@ Simulations
 
 Each simulation runs March C-, then the pattern load, then 2,000 cycles of shift and capture with test_mode high, after which it compares every word of every macro with the pattern. The netlist runs of test-1 used the top's final netlist (``7_eco``) with the slice's final netlist (``6_final``) in each slice, or the slice's final netlist alone.
 
-=======================  ========================================  =====================  ======================
-Target                   Case                                      Status after March C-  Result in run test-1
-=======================  ========================================  =====================  ======================
-``mbist-sim``            top, every macro good                     0x000001               pass, 4,672 words kept
-                                                                                          the pattern
-``mbist-sim-bad``        top, bit 7 of slice 2 way 1 reads as 1    0x000801 (bit 11)      bit 11 alone, as
-                         (a copy of the way model)                                        expected
-``mbist-sim-leak``       top, the mode table written in test mode  0x000001               43 words lost, fails
-                                                                                          as it must
-``mbist-sim-slice``      slice, every way good                     mbist_fail 0000        pass, 1,024 words kept
-                                                                                          the pattern
-``mbist-sim-slice-bad``  slice, bit 7 of way 1 reads as 1          mbist_fail 0010        bit 1 alone, as
-                                                                                          expected
-``mbist-sim-rtl``        top RTL, every macro good                 0x000001               pass, 4,672 words kept
-                                                                                          the pattern
-=======================  ========================================  =====================  ======================
+============================  ========================================  =====================  ======================
+Target                        Case                                      Status after March C-  Result in run test-1
+============================  ========================================  =====================  ======================
+``mbist-sim``                 top, every macro good                     0x000001               pass, 4,672 words kept
+                                                                                               the pattern
+``mbist-sim-bad``             top, bit 7 of slice 2 way 1 reads as 1    0x000801 (bit 11)      bit 11 alone, as
+                              (a copy of the way model)                                        expected
+``mbist-sim-leak``            top, the mode table written in test mode  0x000001               43 words lost, fails
+                                                                                               as it must
+``mbist-sim-slice``           slice, every way good                     mbist_fail 0000        pass, 1,024 words kept
+                                                                                               the pattern
+``mbist-sim-slice-bad``       slice, bit 7 of way 1 reads as 1          mbist_fail 0010        bit 1 alone, as
+                                                                                               expected
+``mbist-sim-gate-bad``        top, ENA of staging 0's clock gate tied   bit 19 unknown         bit 19 alone, fails
+                              low (a copy of the netlist)                                      as it must
+``mbist-sim-slice-gate-bad``  slice, ENA of way 1's clock gate tied     mbist_fail 00x0        bit 1 alone, fails
+                              low (a copy of the netlist)                                      as it must
+``mbist-sim-rtl``             top RTL, every macro good                 0x000001               pass, 4,672 words kept
+                                                                                               the pattern
+============================  ========================================  =====================  ======================
+
+The two gate cases came after run test-1, and their results are from the final netlists of run release-6. A macro whose clock never runs returns unknown read data, so its fail bit is unknown rather than set. The bench counts that as a failure, and so does the check of a gate case, which passes only when March C- fails the gated macro and no other or ends without done.
 
 The macro models are the project's own, so a fault of a real macro that the models do not reproduce is not covered.

@@ -3,7 +3,8 @@
 include tools/sim.mk
 
 .PHONY: scan-chains-slice scan-chains-top scan-chains-doc scan-sim-slice scan-sim-top scan-sim-bad \
-  mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-rtl mbist-sim-slice mbist-sim-slice-bad xcheck xcheck-bad \
+  mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-gate-bad mbist-sim-rtl mbist-sim-slice mbist-sim-slice-bad \
+  mbist-sim-slice-gate-bad xcheck xcheck-bad \
   xcheck-gates xcheck-gates-bad bench-run
 
 DFT_WORK := $(BUILD)/dft
@@ -73,6 +74,12 @@ mbist-sim-leak: $(MBIST_TOP) $(SLICE_FINAL)
 	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_mbist.py --level top --netlist $(MBIST_TOP) \
 	  --netlist $(SLICE_FINAL) --leak 'mode table' --work $(DFT_WORK)/mbist/leak
 
+# The clock gate of staging macro 0 with its ENA tied low in a copy of the top's netlist must fail
+# March C- on that macro alone, with MBIST_STATUS bit 19 set or unknown.
+mbist-sim-gate-bad: $(MBIST_TOP) $(SLICE_FINAL)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_mbist.py --level top --netlist $(MBIST_TOP) \
+	  --netlist $(SLICE_FINAL) --gate-off 'staging 0' --work $(DFT_WORK)/mbist/gate_off
+
 mbist-sim-rtl:
 	SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/mbist/run_mbist.py --level top --rtl --work $(DFT_WORK)/mbist/rtl
 
@@ -85,6 +92,11 @@ mbist-sim-slice: $(SLICE_FINAL)
 mbist-sim-slice-bad: $(SLICE_FINAL)
 	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_mbist.py --level slice --netlist $(SLICE_FINAL) \
 	  --stuck 1 --work $(DFT_WORK)/mbist/slice_stuck
+
+# The same on the slice: way 1's gate held off must fail mbist_fail bit 1 and no other.
+mbist-sim-slice-gate-bad: $(SLICE_FINAL)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_mbist.py --level slice --netlist $(SLICE_FINAL) \
+	  --gate-off 'way 1' --work $(DFT_WORK)/mbist/slice_gate_off
 
 # four-state check of the control outputs
 xcheck:

@@ -80,17 +80,17 @@ def output_pin(cell):
     return "QN" if cell.startswith(("SDF", "DFFHQN", "DFFLQN", "ASYNC")) else "Q"
 
 
-def tie_test_enable(netlist, instance, path):
-    """Write a copy of NETLIST with the SE pin of INSTANCE tied to 0."""
+def tie_pin_low(netlist, instance, path, pin="SE"):
+    """Write a copy of NETLIST with the SE pin of INSTANCE, or another pin, tied to 0."""
     text = open(netlist).read()
     name = f"\\{instance} " if not IDENTIFIER.match(instance) else f" {instance} "
     start = text.find(name)
     if start < 0:
         raise RuntimeError(f"gate {instance} not found in {netlist}")
     end = text.index(";", start)
-    statement, count = re.subn(r"\.SE\s*\([^)]*\)", ".SE(1'b0)", text[start:end])
+    statement, count = re.subn(rf"\.{pin}\s*\([^)]*\)", f".{pin}(1'b0)", text[start:end])
     if count != 1:
-        raise RuntimeError(f"gate {instance} has {count} SE connections")
+        raise RuntimeError(f"gate {instance} has {count} {pin} connections")
     with open(path, "w") as output:
         output.write(text[:start] + statement + text[end:])
     return path
@@ -115,7 +115,7 @@ def main():
             print(f"clock_gates: FAIL {args.top} has no gate of its own")
             return 1
         name = own[0]["hierarchy"][0]
-        tie_test_enable(args.netlist[0], name, args.tie)
+        tie_pin_low(args.netlist[0], name, args.tie)
         print(f"clock_gates: {args.tie} has the SE of {name} tied to 0")
     return 0
 

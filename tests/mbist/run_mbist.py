@@ -10,6 +10,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from clock_gates import read_gates, tie_pin_low  # noqa: E402
 from gate_cells import own_models, write_cell_models  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -52,6 +53,18 @@ def macro_path(path, rtl):
     return "dut." + "".join(block + "." for block in blocks) + "\\" + ".".join(parts) + " "
 
 
+def gate_off(netlists, top, path, work):
+    """Write a copy of the level's own netlist in which the macro's clock gate has ENA tied low."""
+    macro = ".".join(path)
+    gates = [gate for gate in read_gates(netlists, top)
+             if len(gate["hierarchy"]) == 1 and [macro] in [entry["hierarchy"] for entry in gate["macros"]]]
+    if len(gates) != 1:
+        raise RuntimeError(f"{len(gates)} clock gates of {top} drive {macro}")
+    name = gates[0]["hierarchy"][0]
+    copy = tie_pin_low(netlists[0], name, os.path.join(work, "gate_off_" + os.path.basename(netlists[0])), "ENA")
+    return name, copy
+
+
 def write_macro_checks(work, macros, rtl):
     """Write the task that compares every macro word with the address-derived pattern."""
     lines = [f"localparam int MACROS = {len(macros)};", "",
@@ -85,6 +98,8 @@ def main():
     parser.add_argument("--stuck", help="SLICE,WAY: a way whose read bit 7 is stuck at 1 (WAY alone for the slice)")
     parser.add_argument("--leak", help="a macro, by its name in the status table, that writes in test mode; "
                         "the run must then fail")
+    parser.add_argument("--gate-off", help="a macro of the level's own netlist, by its name in the status table, "
+                        "whose clock gate has its enable tied low in a copy; March C- must then fail it")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -134,6 +149,20 @@ def main():
                  f"  force {reference}.we_in = 1'b1;",
                  "end"]
         log(f"{args.leak} writes in test mode, so the pattern check must fail")
+    if args.gate_off:
+        found = [(index, path) for index, (macro, path, _, _) in enumerate(macros) if macro == args.gate_off]
+        if args.rtl or not found or found[0][1][0].startswith("u_slice"):
+            log(f"FAIL {args.gate_off} is no macro of the level's own netlist")
+            return 1
+        gated_bit, path = found[0][0] + (2 if top else 0), found[0][1]
+        netlists = [os.path.abspath(netlist) for netlist in args.netlist]
+        try:
+            gate, netlists[0] = gate_off(netlists, f"pmsc_{args.level}", path, work)
+        except RuntimeError as error:
+            log(f"FAIL {error}")
+            return 1
+        design = cells + [package] + netlists
+        log(f"{netlists[0]} has ENA of {gate} tied low, so March C- must fail {args.gate_off}")
     if top:
         case.insert(0, f"localparam logic [20:0] EXPECTED_STATUS = 21'h{expected:06x};")
     else:
@@ -170,6 +199,20 @@ def main():
             log("FAIL the pattern check did not see the writes in test mode")
             return 1
         log(f"the pattern check failed on {args.leak}, as it must")
+        return 0
+    if args.gate_off:
+        # The bench reports each fail bit that differs from a good run's, and "no done" on a time-out.
+        if top:
+            pattern = r"mbist: fail bit (\d+) \(.*\) is [1xz], expected 0"
+        else:
+            pattern = r"mbist: fail bit of way (\d+) is [1xz], expected 0"
+        failed = {int(match.group(1)) for match in (re.search(pattern, line) for line in lines) if match}
+        timed_out = any("mbist: no done after" in line for line in lines)
+        if passed or not (gated_bit in failed or timed_out) or failed - {gated_bit}:
+            log(f"FAIL March C- did not fail {args.gate_off} alone (fail bits {sorted(failed) or 'none'}, "
+                f"{'no done' if timed_out else 'done'})")
+            return 1
+        log(f"March C- failed {args.gate_off} and no other macro with its clock gate held off, as it must")
         return 0
     if passed and args.stuck:
         log(f"March C- failed {name} and no other macro, as it must")

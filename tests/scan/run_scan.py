@@ -10,7 +10,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
-from clock_gates import read_gates, tie_test_enable  # noqa: E402
+from clock_gates import read_gates, tie_pin_low  # noqa: E402
 from gate_cells import own_models, write_cell_models  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -110,7 +110,7 @@ def tie_gate(netlist, gates, behind, work):
         raise RuntimeError("no gate of the level's own netlist has chain flops behind it")
     gate = max(own, key=lambda gate: len(behind["/".join(gate["hierarchy"])]))
     name = gate["hierarchy"][0]
-    path = tie_test_enable(netlist, name, os.path.join(work, "tied_" + os.path.basename(netlist)))
+    path = tie_pin_low(netlist, name, os.path.join(work, "tied_" + os.path.basename(netlist)))
     log(f"tied copy {path}: SE of {name} is 0, so its {len(behind[name])} chain flops must not shift")
     return name, path
 
