@@ -54,13 +54,16 @@ CHECK_REPAIR_STAGES  := 4_1_cts 5_1_grt
 # the top's ECO stage adds hold buffers of its own
 CHECK_TOP_REPAIR_STAGES := $(CHECK_REPAIR_STAGES) 7_eco
 
+# $(call check_targets,TOP_DEF,OUT_DIR)
+check_targets = python3 scripts/check_targets.py --lef $(TARGET_LEFS) $(CHECK_SLICE_ABSTRACT) \
+  --slice-def $(CHECK_SLICE_DEF) --top-def $(1) \
+  --slice-repair-logs $(foreach stage,$(CHECK_REPAIR_STAGES),$(CHECK_SLICE_LOGS)/$(stage).log) \
+  --top-repair-logs $(foreach stage,$(CHECK_TOP_REPAIR_STAGES),$(CHECK_TOP_LOGS)/$(stage).log) \
+  --repair-pattern '$(HOLD_REPAIR_MESSAGE)' --out $(2)
+
 check-targets:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 scripts/check_targets.py --lef $(TARGET_LEFS) $(CHECK_SLICE_ABSTRACT) \
-	  --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
-	  --slice-repair-logs $(foreach stage,$(CHECK_REPAIR_STAGES),$(CHECK_SLICE_LOGS)/$(stage).log) \
-	  --top-repair-logs $(foreach stage,$(CHECK_TOP_REPAIR_STAGES),$(CHECK_TOP_LOGS)/$(stage).log) \
-	  --repair-pattern '$(HOLD_REPAIR_MESSAGE)' --out $(CHECKS_DIR)
+	@$(call check_targets,$(CHECK_TOP_DEF),$(CHECKS_DIR))
 
 # A small slice that misses every target must fail each check.
 check-targets-bad:
@@ -71,6 +74,17 @@ check-targets-bad:
 	if grep -q 'FAIL, 6 of 6 checks failed' $(CHECKS_DIR)/check_targets_bad.log; \
 	then grep 'FAIL' $(CHECKS_DIR)/check_targets_bad.log; echo "check-targets-bad: failed as it must"; \
 	else tail -10 $(CHECKS_DIR)/check_targets_bad.log; echo "check-targets-bad: the bad slice passed a check"; exit 1; fi
+
+# A copy of the top's final layout and netlist with SI of the middle top flop of chain 3 left open
+# must stop the chain description, the target check and the floorplan check at that flop.
+.PHONY: check-chains-bad
+
+check-chains-bad: $(TOP_CHAINS)
+	@mkdir -p $(CHECKS_DIR)
+	@FLOORPLAN_COMMAND="$(call check_floorplan,{def},$(SLICE_VIEWS)/pmsc_slice.lef,)" \
+	  TARGETS_COMMAND="$(call check_targets,{def},{out})" \
+	  python3 tests/scan/run_broken_chain.py --chains $(TOP_CHAINS) --chain 3 --def $(CHECK_TOP_DEF) \
+	  --netlist $(TOP_FINAL) --slice-netlist $(SLICE_FINAL) --work $(CHECKS_DIR)/broken_chain
 
 # scan_en settling before the launch pulse, flat across the hierarchy in capture mode
 SCAN_ENABLE_DIR := $(CHECKS_DIR)/scan_enable
