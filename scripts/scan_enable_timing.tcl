@@ -79,18 +79,40 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock clk [get_ports scan_en]
 read_parasitics
 
-# every scan enable pin of the flat design, the clock gates' test enables apart from the flops'
+# Return 1 when a pin's net is driven by tie cells alone.
+proc tied {pin} {
+  set drivers 0
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] ne "output"} {
+      continue
+    }
+    if {![string match "TIE*" [get_property [get_cells -of_objects $other] ref_name]]} {
+      return 0
+    }
+    incr drivers
+  }
+  return [expr {$drivers > 0}]
+}
+
+# Every scan enable pin of the flat design, the clock gates' test enables apart from the flops'.
+# Spare flops (spare_*) lie on no chain and have SE tied low, so they are counted apart. A spare
+# flop whose SE is not tied stays among the chain flops and fails the count below.
 set flop_enables {}
 set gate_enables {}
+set spare_enables {}
 foreach pin [get_pins -hierarchical -quiet */SE] {
-  if {[string match "ICG*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell [get_cells -of_objects $pin]
+  if {[string match "ICG*" [get_property $cell ref_name]]} {
     lappend gate_enables $pin
+  } elseif {[string match "spare_*" [get_name $cell]] && [tied $pin]} {
+    lappend spare_enables $pin
   } else {
     lappend flop_enables $pin
   }
 }
 set enables [concat $flop_enables $gate_enables]
 note "[llength $flop_enables] scan enable pins of flops, [llength $gate_enables] test enable pins of clock gates"
+note "[llength $spare_enables] spare flops with SE tied low left out"
 if {[llength $flop_enables] != $expected_flops} {
   failure "[llength $flop_enables] scan enable pins, but the chains hold $expected_flops flops"
 }
