@@ -31,6 +31,7 @@ proc readable {path} {
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
 set report [setting FLAT_REPORT]
+set paths [setting FLAT_PATHS]
 set sdc [setting FLAT_SDC]
 set slices [setting FLAT_SLICES]
 set top_netlist [setting FLAT_TOP_NETLIST]
@@ -148,6 +149,12 @@ report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> $rep
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $report
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 >> $report
 report_checks -path_delay min -fields {slew capacitance fanout} -digits 1 >> $report
+
+# write the worst setup path of each end point, and the clock edges they start from
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format json > $paths
+foreach clock [all_clocks] {
+  puts "flat_timing: CLOCK [get_name $clock] [$clock waveform]"
+}
 
 # Take each clk sink's arrival from the rising clock edge, midway between early and late, as the
 # sign-off's clock checks do. Registers of the top and the slices and the SRAM clock pins count.
