@@ -164,7 +164,7 @@ spare_count = mkdir -p $(3) && \
 # $(call spare_coverage,FLOW,RESULTS,OUT_DIR,STAGE,NEAR)
 spare_coverage = mkdir -p $(3) && $(call spare_dump,$(1),$(2)/$(4).odb,$(3)/$(4)_cells.spares,1) && \
   python3 scripts/spares.py coverage --manifest $(2)/3_3_spares.txt --dump $(3)/$(4)_cells.spares \
-    --limit $(SPARE_LIMIT_UM) $(if $(5),--near $(5)) > $(3)/coverage.txt; status=$$?; cat $(3)/coverage.txt; exit $$status
+    --limit $(SPARE_LIMIT_UM) $(if $(5),--near $(5) --list 6) > $(3)/coverage.txt; status=$$?; cat $(3)/coverage.txt; exit $$status
 
 .PHONY: spare-coverage-slice spare-coverage-top spares-bad
 spare-coverage-slice: $(SLICE_ROUTED)
@@ -177,7 +177,9 @@ spare-coverage-top: $(TOP_ECO_GDS)
 # one group removed must each fail, the first two the count and the third the coverage.
 SPARES_BAD_DIR   := $(CHECKS_DIR)/spares_bad
 SPARES_BAD_GROUP := spare_g017
-spare_bad = SPARE_DB=$(SLICE_RESULTS)/6_final.odb SPARE_BAD=$(1) SPARE_BAD_GROUP=$(SPARES_BAD_GROUP) \
+# a lattice group in the middle of the core, which no other group covers for
+SPARES_BAD_REMOVED_GROUP := spare_g009
+spare_bad = SPARE_DB=$(SLICE_RESULTS)/6_final.odb SPARE_BAD=$(1) SPARE_BAD_GROUP=$(or $(2),$(SPARES_BAD_GROUP)) \
   SPARE_BAD_DB=$(abspath $(SPARES_BAD_DIR))/$(1).odb \
   $(SLICE_FLOW) run RUN_SCRIPT=$(abspath scripts/spares_bad.tcl) RUN_LOG_NAME_STEM=spares_bad_$(1) > /dev/null
 spares-bad: $(SLICE_ROUTED)
@@ -194,11 +196,11 @@ spares-bad: $(SLICE_ROUTED)
 	done
 	@grep -q "$(SPARES_BAD_GROUP)_nand2_0 is missing" $(SPARES_BAD_DIR)/removed.txt
 	@grep -q "$(SPARES_BAD_GROUP)_nand2_1/A is on " $(SPARES_BAD_DIR)/connected.txt
-	@$(call spare_bad,group) && \
+	@$(call spare_bad,group,$(SPARES_BAD_REMOVED_GROUP)) && \
 	  $(call spare_dump,$(SLICE_FLOW),$(SPARES_BAD_DIR)/group.odb,$(SPARES_BAD_DIR)/group.spares,1)
 	@if python3 scripts/spares.py coverage --manifest $(SLICE_RESULTS)/3_3_spares.txt \
 	  --dump $(SPARES_BAD_DIR)/group.spares --limit $(SPARE_LIMIT_UM) > $(SPARES_BAD_DIR)/group.txt 2>&1; then \
-	  cat $(SPARES_BAD_DIR)/group.txt; echo "spares-bad: the coverage passed with $(SPARES_BAD_GROUP) removed"; exit 1; fi
+	  cat $(SPARES_BAD_DIR)/group.txt; echo "spares-bad: the coverage passed with $(SPARES_BAD_REMOVED_GROUP) removed"; exit 1; fi
 	@grep 'FAIL' $(SPARES_BAD_DIR)/group.txt
 	@echo "spares-bad: all three cases failed as they must"
 
