@@ -30,9 +30,14 @@ set tap [at_mean_arrival tck]
 # and the shift paths get hold repair. The sign-off modes hold them by case analysis.
 set_input_delay {*}$core 0 [get_ports {test_mode scan_en}]
 
+# Repair core inputs for hold against a reference 20 ps earlier. The flat check takes the mean
+# clk arrival over every register, which the slices' flops outnumber five to one, and that mean
+# lay 18 ps before the top's own in the first layout with spares (input hold -7.7 ps flat).
+set input_hold_margin 20
+
 # ingress
 set_input_delay {*}$core -max 530 [get_ports {req_valid req_header*}]
-set_input_delay {*}$core -min 0 [get_ports {req_valid req_header*}]
+set_input_delay {*}$core -min -$input_hold_margin [get_ports {req_valid req_header*}]
 
 set_output_delay {*}$core -max 530 [get_ports req_ready]
 set_output_delay {*}$core -min 0 [get_ports req_ready]
@@ -41,17 +46,17 @@ set_output_delay {*}$core -min 0 [get_ports req_ready]
 set_output_delay {*}$core -max 470 [get_ports {cmd_fast_valid* cmd_fast_data* cmd_slow_valid* cmd_slow_data*}]
 set_output_delay {*}$core -min 0 [get_ports {cmd_fast_valid* cmd_fast_data* cmd_slow_valid* cmd_slow_data*}]
 set_input_delay {*}$core -max 470 [get_ports {cmd_fast_credit* cmd_slow_credit*}]
-set_input_delay {*}$core -min 0 [get_ports {cmd_fast_credit* cmd_slow_credit*}]
+set_input_delay {*}$core -min -$input_hold_margin [get_ports {cmd_fast_credit* cmd_slow_credit*}]
 
 # swap data
 set_input_delay {*}$core -max 590 [get_ports {swap_fast_rd_valid swap_fast_rd_tag* swap_fast_rd_data* swap_fast_wr_ready swap_slow_rd_valid swap_slow_rd_tag* swap_slow_rd_data* swap_slow_wr_ready}]
-set_input_delay {*}$core -min 0 [get_ports {swap_fast_rd_valid swap_fast_rd_tag* swap_fast_rd_data* swap_fast_wr_ready swap_slow_rd_valid swap_slow_rd_tag* swap_slow_rd_data* swap_slow_wr_ready}]
+set_input_delay {*}$core -min -$input_hold_margin [get_ports {swap_fast_rd_valid swap_fast_rd_tag* swap_fast_rd_data* swap_fast_wr_ready swap_slow_rd_valid swap_slow_rd_tag* swap_slow_rd_data* swap_slow_wr_ready}]
 set_output_delay {*}$core -max 590 [get_ports {swap_fast_rd_ready swap_fast_wr_valid swap_fast_wr_tag* swap_fast_wr_data* swap_slow_rd_ready swap_slow_wr_valid swap_slow_wr_tag* swap_slow_wr_data*}]
 set_output_delay {*}$core -min 0 [get_ports {swap_fast_rd_ready swap_fast_wr_valid swap_fast_wr_tag* swap_fast_wr_data* swap_slow_rd_ready swap_slow_wr_valid swap_slow_wr_tag* swap_slow_wr_data*}]
 
 # scan chains, 40% of the period outside
 set_input_delay {*}$core -max 470 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -min -$input_hold_margin [get_ports scan_in*]
 set_output_delay {*}$core -max 470 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
