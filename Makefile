@@ -237,7 +237,7 @@ ci-early: slice-views-placed
 # final netlist equals the frozen RTL under those conditions. Shift and test mode are not covered.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LOG := $(SIGNOFF_OUT)/verdicts.txt
-SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS ?= 6
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which is then committed
 SIGNOFF_FLAGS   ?=
 .PHONY: signoff
