@@ -23,6 +23,23 @@ handoff_session = HANDOFF_CORNER=$(6) HANDOFF_DB=$(3) HANDOFF_SPEF=$(4) \
   $(1) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$(6) > $(HANDOFF_WORK)/$(2)_$(6).log 2>&1 \
   || { tail -20 $(HANDOFF_WORK)/$(2)_$(6).log; exit 1; }; grep '^handoff:' $(HANDOFF_WORK)/$(2)_$(6).log
 
+# Extract each level's parasitics in OpenROAD as sign-off does, from the routed DEF with the
+# platform's rules and via resistances. The router's own extraction read the top's worst setup
+# path 13.3 ps faster than sign-off's and the slice's 11.6 ps slower, and the arrivals that the
+# hand-off SDCs count from came from it. The rules have one corner, so each corner's SPEF is
+# the same file.
+EXTRACT_TOOL := openroad -no_splash -threads $(THREADS) -exit
+HANDOFF_LEFS := $(TECH_LEF) $(foreach vt,L R SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(SLICE_MACROS) $(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# $(call handoff_extract,LEVEL,DEF,EXTRA_LEFS)
+handoff_extract = PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS='$(HANDOFF_LEFS) $(3)' EXTRACT_DEF=$(2) \
+  EXTRACT_SPEF=$(HANDOFF)/spef/$(1)_slow.spef $(EXTRACT_TOOL) flow/handoff/extract.tcl \
+  > $(HANDOFF_WORK)/$(1)_extract.log 2>&1 && grep -q '^extract: done' $(HANDOFF_WORK)/$(1)_extract.log \
+  || { tail -20 $(HANDOFF_WORK)/$(1)_extract.log; echo "handoff: no parasitics of $(1)"; exit 1; }; \
+  grep '^extract:' $(HANDOFF_WORK)/$(1)_extract.log; \
+  for corner in typical fast; do cp $(HANDOFF)/spef/$(1)_slow.spef $(HANDOFF)/spef/$(1)_$$corner.spef || exit 1; done
+
 # Liberty of each corner for the timer's own sessions
 HANDOFF_MACRO_LIBS := $(call macro_libs,$(SLICE_MACROS) $(TOP_MACROS))
 handoff_libs = $(subst _SS_,_$(1)_,$(SLOW_STDCELL_LIBS)) $(HANDOFF_MACRO_LIBS)
@@ -61,18 +78,17 @@ HANDOFF_SDC = $(foreach mode,$(SLICE_MODES),$(1)/pmsc_slice_$(mode).sdc) $(forea
 handoff: slice-views top
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/views $(HANDOFF)/test $(HANDOFF_WORK)
-	@echo "handoff: layouts, parasitics and the slice's views"
+	@echo "handoff: layouts and the slice's views"
 	cp $(TOP_RESULTS)/$(TOP_FINAL_STAGE).gds $(HANDOFF)/gds/pmsc_top.gds
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/gds/pmsc_slice.gds
 	cp $(SLICE_VIEWS)/pmsc_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/pmsc_slice_$(corner).lib) $(HANDOFF)/views/
-	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(TOP_RESULTS)/$(TOP_FINAL_STAGE).spef $(HANDOFF)/spef/pmsc_top_$$corner.spef && \
-	  cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/spef/pmsc_slice_$$corner.spef || exit 1; \
-	done
+	@echo "handoff: parasitics"
+	@$(call handoff_extract,pmsc_slice,$(SLICE_RESULTS)/6_final.def,)
+	@$(call handoff_extract,pmsc_top,$(TOP_RESULTS)/$(TOP_FINAL_STAGE).def,$(SLICE_VIEWS)/pmsc_slice.lef)
 	@echo "handoff: slice sessions"
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(SLICE_FLOW),pmsc_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,$(SDC_DIR)/pmsc_slice_views.sdc,$(corner),0);)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(SLICE_FLOW),pmsc_slice,$(SLICE_RESULTS)/6_final.odb,$(HANDOFF)/spef/pmsc_slice_$(corner).spef,$(SDC_DIR)/pmsc_slice_views.sdc,$(corner),0);)
 	@echo "handoff: top sessions"
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(TOP_FLOW),pmsc_top,$(TOP_RESULTS)/$(TOP_FINAL_STAGE).odb,$(TOP_RESULTS)/$(TOP_FINAL_STAGE).spef,$(TOP_VIEWS_SDC),$(corner),1);)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(TOP_FLOW),pmsc_top,$(TOP_RESULTS)/$(TOP_FINAL_STAGE).odb,$(HANDOFF)/spef/pmsc_top_$(corner).spef,$(TOP_VIEWS_SDC),$(corner),1);)
 	python3 flow/handoff/open_keepout.py --lef $(HANDOFF_WORK)/pmsc_top_outline.lef \
 	  --keepout $(HANDOFF_WORK)/pmsc_top.keepout --out $(HANDOFF)/views/pmsc_top.lef
 	for file in $(foreach level,pmsc_slice pmsc_top,$(foreach corner,$(HANDOFF_CORNERS),views/$(level)_$(corner).lib \
