@@ -45,7 +45,7 @@ def judge(log, code, accepted=()):
 
 
 def slack_lines(log):
-    """The worst slack of any clock group at each figure, for the record."""
+    """The worst slack of any path group at each figure, for the record."""
     figures = []
     lines = log.splitlines()
     for label in ('setup at slow', 'hold at fast', 'setup at slow from inputs', 'hold at fast from inputs',
@@ -58,7 +58,8 @@ def slack_lines(log):
             if line.startswith('check_sdc:'):
                 break
             match = re.match(r'^(\S.*?)\s+(-?\d+\.\d+)$', line)
-            if match and match.group(1) not in ('asynchronous', 'path delay'):
+            # Keep the maximum delays and recovery checks, because sign-off's figures count them.
+            if match:
                 values.append((float(match.group(2)), match.group(1)))
         if values:
             slack, group = min(values)

@@ -10,6 +10,10 @@ HELPER = re.compile(r'^source\s+\S*/sdc\.tcl\s*$')
 REFERENCE = re.compile(r'^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$')
 PORT_DELAY = re.compile(r'^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(?:(-max|-min)\s+)?(-?[0-9.]+)\s+(\[.*\])\s*$')
 LEFTOVER = re.compile(r'\$|at_mean_arrival|mean_clock_arrival|^\s*source\b')
+MAX_DELAY = re.compile(r'^set_max_delay\s+(-?[0-9.]+)\s+(.*?)\s*$')
+OPTION = re.compile(r'(-\w+)(?:\s+(\[[^\]]*\]))?')
+PORTS = re.compile(r'^\[get_ports\s+\{?([^{}]*?)\}?\]$')
+CLOCKS = re.compile(r'^\[get_clocks\s+\{?([^{}]*?)\}?\]$')
 
 
 def read_arrivals(path):
@@ -37,10 +41,58 @@ def plain_delay(command, side, budget, slow, fast):
     return budget - arrival
 
 
+def output_ports(sdc):
+    """The output port patterns of each clock, in the order of the file."""
+    clocks = {}
+    outputs = {}
+    for line in sdc.read_text().splitlines():
+        match = REFERENCE.match(line)
+        if match:
+            clocks[match.group(1)] = match.group(2)
+            continue
+        match = PORT_DELAY.match(line)
+        if match and match.group(1) == 'set_output_delay' and match.group(2) in clocks:
+            ports = PORTS.match(match.group(5))
+            if not ports:
+                sys.exit(f"write_sdc: {sdc}: can't read the ports of: {line}")
+            patterns = outputs.setdefault(clocks[match.group(2)], [])
+            patterns += [name for name in ports.group(1).split() if name not in patterns]
+    return outputs
+
+
+def output_bounds(sdc, number, line, outputs, slow):
+    """Maximum delays to the outputs for a maximum delay that ignores clock latency."""
+    match = MAX_DELAY.match(line)
+    if not match or '-ignore_clock_latency' not in match.group(2):
+        return []
+    value, rest = float(match.group(1)), match.group(2)
+    options = {name: objects for name, objects in OPTION.findall(rest)}
+    if set(options) - {'-ignore_clock_latency', '-from', '-to'}:
+        sys.exit(f"write_sdc: {sdc}:{number}: can't bound the outputs of: {line}")
+    ends = list(outputs)
+    if options.get('-to'):
+        named = CLOCKS.match(options['-to'])
+        if not named:
+            sys.exit(f"write_sdc: {sdc}:{number}: can't bound the outputs of: {line}")
+        ends = [clock for clock in named.group(1).split() if clock in outputs]
+    start = f" -from {options['-from']}" if options.get('-from') else ''
+    bounds = []
+    for clock in ends:
+        # An output delay has the clock's late arrival at the slow corner taken off its budget,
+        # while the unit's SDC drops the arrival there as clock latency. The bound to those
+        # outputs is therefore smaller by that arrival, so that the two cancel at every corner.
+        patterns = ' '.join(outputs[clock])
+        bounds.append(f"set_max_delay {value - slow[clock][2]:.1f} -ignore_clock_latency{start} "
+                      f"-to [get_ports {{{patterns}}}]")
+    return bounds
+
+
 def convert(sdc, slow, fast):
     clocks = {}
     lines = []
     used = set()
+    outputs = output_ports(sdc)
+    bounded = False
     for number, line in enumerate(sdc.read_text().splitlines(), 1):
         if line.lstrip().startswith('#') or not line.strip():
             lines.append(line)
@@ -68,6 +120,11 @@ def convert(sdc, slow, fast):
         if LEFTOVER.search(line):
             sys.exit(f"write_sdc: {sdc}:{number}: can't make this line plain: {line}")
         lines.append(line)
+        bounds = output_bounds(sdc, number, line, outputs, slow)
+        if bounds:
+            lines.append('# the same bound to the outputs, less the late arrival of their clock')
+            lines += bounds
+            bounded = True
 
     # say where the numbers came from, under the title
     note = ['',
@@ -80,6 +137,9 @@ def convert(sdc, slow, fast):
             note.append(f"#   {clock}, {corner}: {early:.1f} to {late:.1f} at {register}")
     note += ['# A -max delay takes the slow corner\'s late arrival and a -min delay the fast corner\'s early',
              '# one, added to an input budget and taken off an output budget.']
+    if bounded:
+        note += ['# A maximum delay that ignores clock latency gets a bound to the outputs of each clock that',
+                 '# is smaller by the same late arrival, because the output delay has it taken off already.']
     title = 1 if lines and lines[0].startswith('#') else 0
     text = '\n'.join(lines[:title] + note + lines[title:]) + '\n'
     return re.sub(r'\n{3,}', '\n\n', text)
