@@ -5,8 +5,10 @@ set corner $::env(ARRIVAL_CORNER)
 foreach library $::env(ARRIVAL_LIBS) {
   read_liberty $library
 }
-read_verilog $::env(ARRIVAL_NETLIST)
-link_design $::env(ARRIVAL_TOP)
+foreach lef $::env(ARRIVAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ARRIVAL_DEF)
 read_spef $::env(ARRIVAL_SPEF)
 puts "arrivals: $::env(ARRIVAL_TOP) at $corner"
 

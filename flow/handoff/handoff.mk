@@ -44,16 +44,21 @@ handoff_extract = PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS='$(HANDOFF_LEFS) $(3
 HANDOFF_MACRO_LIBS := $(call macro_libs,$(SLICE_MACROS) $(TOP_MACROS))
 handoff_libs = $(subst _SS_,_$(1)_,$(SLOW_STDCELL_LIBS)) $(HANDOFF_MACRO_LIBS)
 
-# Take the clock arrivals that the hand-off SDCs count from in OpenROAD's sta, the timer of
-# sign-off, under each level's functional SDC. The router's timer under the views SDC read the
-# top's clocks up to 25 ps early at the slow corner, which made its input setup optimistic.
-# Each level and corner gets a session of its own, because with several corners loaded the
-# fast corner takes slow delays.
-ARRIVAL_TOOL    := sta -no_splash -threads $(THREADS) -exit
+# Take the clock arrivals that the hand-off SDCs count from in OpenROAD, the timer of sign-off,
+# under each level's functional SDC. The router's timer under the views SDC read the top's
+# clocks up to 25 ps early at the slow corner, which made its input setup optimistic. Each level
+# and corner gets a session of its own, because with several corners loaded the fast corner
+# takes slow delays. The layout is read from its DEF, as sign-off reads it, because the SDCs'
+# helper leaves the macros' clock pins out of the mean only where a layout is loaded. From the
+# netlist alone it counted them in, and the slice's reference register came out 0.8 ps late.
+ARRIVAL_TOOL    := openroad -no_splash -threads $(THREADS) -exit
 ARRIVAL_CORNERS := slow:SS fast:FF
+ARRIVAL_DEFS    := pmsc_slice:$(SLICE_RESULTS)/6_final.def pmsc_top:$(TOP_RESULTS)/$(TOP_FINAL_STAGE).def
 
 # $(call handoff_arrivals,LEVEL,CORNER,LIBERTY_CORNER)
-handoff_arrivals = ARRIVAL_TOP=$(1) ARRIVAL_CORNER=$(2) ARRIVAL_NETLIST=$(HANDOFF)/netlist/$(1).v \
+handoff_arrivals = ARRIVAL_TOP=$(1) ARRIVAL_CORNER=$(2) \
+  ARRIVAL_DEF=$(patsubst $(1):%,%,$(filter $(1):%,$(ARRIVAL_DEFS))) \
+  ARRIVAL_LEFS='$(HANDOFF_LEFS) $(if $(filter pmsc_top,$(1)),$(HANDOFF)/views/pmsc_slice.lef)' \
   ARRIVAL_SPEF=$(HANDOFF)/spef/$(1)_$(2).spef ARRIVAL_SDC=$(abspath $(SDC_DIR)/$(1)_func.sdc) \
   ARRIVAL_LIBS='$(call handoff_libs,$(3)) $(if $(filter pmsc_top,$(1)),$(HANDOFF)/views/pmsc_slice_$(2).lib)' \
   ARRIVAL_OUT=$(HANDOFF_WORK)/$(1)_$(2).arrivals $(ARRIVAL_TOOL) flow/handoff/arrivals.tcl \
@@ -113,7 +118,7 @@ handoff: slice-views top
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | LC_ALL=C sort | xargs sha256sum > MANIFEST.sha256
 	@wc -l < $(HANDOFF)/MANIFEST.sha256 | xargs echo "handoff: files in the manifest:"
 
-# the clock arrivals alone, from the netlists, SPEF and slice models in the hand-off folder
+# the clock arrivals alone, from the layouts and the SPEF and slice views in the hand-off folder
 handoff-arrivals:
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "handoff: clock arrivals"
