@@ -191,7 +191,7 @@ File                                      Content
 
 LEVEL is ``pmsc_top`` or ``pmsc_slice``. The top's GDS holds the slices' own layout, and its netlist instantiates ``pmsc_slice``, so you read the slice's netlist or timing model beside it. The SRAM macros are empty cells in both GDS files, because the kit has no layout of them, so you must merge the SRAMs' own layout before DRC and LVS.
 
-The kit has one set of extraction rules, so the three SPEF files of a level hold the same parasitics under each corner's name.
+The SPEF files are extracted in OpenROAD from the final layout with the kit's rules and the platform's via resistances, as sign-off extracts them, and they match sign-off's parasitics exactly. The kit has one set of extraction rules, so the three SPEF files of a level hold the same parasitics under each corner's name.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -228,47 +228,35 @@ input, -max               budget + late arrival at the slow corner
 input, -min               budget + early arrival at the fast corner
 output, -max              budget - late arrival at the slow corner
 output, -min              budget - early arrival at the fast corner
+maximum delay to outputs  bound - late arrival at the slow corner
 ========================  ====================================================
 
-The arrivals are taken in OpenROAD's sta, the timer of sign-off, under each level's functional SDC, one level and corner to a session, on the delivered netlist, SPEF and slice models. They therefore include the BUFx2 that every hand-off SDC drives each input with, clk included, and the reference register is the one that the SDC's helper picks at that corner. The register and its arrivals are written at the head of every file. Setup at the slow corner and hold at the fast corner are therefore timed as the unit was closed. The file is pessimistic for input setup and hold at the other corners, and optimistic for output setup at the fast corner and output hold at the slow one, by the difference of the clock's arrival between the corners (165 to 190 ps on clk at the top, run handoff-6). The asynchronous resets keep their own bounds. A maximum delay that ignores clock latency and ends at an output (from rst_n, trst_n and hresetn, and between the clocks) is the exception: the unit's SDC drops the reference register's arrival there together with the clock latency, but the plain output delay has the arrival taken off already, so the file reads such a path better by the late arrival of the output's clock.
+The arrivals are taken in OpenROAD, the timer of sign-off, under each level's functional SDC, one level and corner to a session, on the final layout with the delivered SPEF and slice models. They therefore include the BUFx2 that every hand-off SDC drives each input with, clk included, and the reference register is the one that the SDC's helper picks at that corner, which is sign-off's own. The register and its arrivals are written at the head of every file. Setup at the slow corner and hold at the fast corner are therefore timed as the unit was closed. The file is pessimistic for input setup and hold at the other corners, and optimistic for output setup at the fast corner and output hold at the slow one, by the difference of the clock's arrival between the corners (165 to 190 ps on clk at the top, run handoff-6). The asynchronous resets keep their own bounds. A maximum delay that ignores clock latency (from rst_n, trst_n and hresetn, and between the clocks) drops the reference register's arrival from an output delay in the unit's SDC, together with the clock latency. The plain output delay of the file has that arrival taken off already, so the file adds to each such maximum delay a bound to the outputs of each clock, smaller by the clock's late arrival at the slow corner. The two then cancel at every corner.
 
-Every hand-off SDC is read in a fresh session of the router's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. One warning passes as a listed note: on the top's shift SDC the timer warns that the tied scan_en and test_mode reach the slice models, whose inside it cannot see. ``make handoff-check-bad`` shows the check failing on a port name that matches nothing. The check also reports the worst slack of the paths from inputs and of the paths to outputs.
+Every hand-off SDC is read in a fresh session of the router's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. One warning passes as a listed note: on the top's shift SDC the timer warns that the tied scan_en and test_mode reach the slice models, whose inside it cannot see. ``make handoff-check-bad`` shows the check failing on a port name that matches nothing. The check also reports the worst slack over every path group, maximum delays and recovery checks included as in sign-off's figures, and the worst slack of the paths from inputs and of the paths to outputs.
 
-Run handoff-6 wrote the files with these rules from the netlists, SPEF and slice models of run handoff-4 (the layouts of run release-4) and read them back with the check. Every file read cleanly. The sign-off figures are the worst slack of each mode in run release-4:
+Run handoff-11 wrote the files of release 1.3 from the layouts of run release-6 and read them back with the check. Every file read cleanly. The table gives the worst slack of each level and mode, setup at the slow corner and hold at the fast one, against the sign-off of run release-6. Run handoff-8 is the release's own hand-off, before the fixes below. Its check left the maximum delays out of its figure, which is given in parentheses where it differs.
 
-========================================  ===============  ==============  ======================
-Files of run handoff-6                    Setup, slow, ps  Hold, fast, ps  Sign-off, SS / FF, ps
-========================================  ===============  ==============  ======================
-pmsc_slice, func, capture and mbist       +38.2            +12.0           +41.9 / +11.1
-pmsc_slice, shift                         +5,750.1         +12.0           +5,752.5 / +11.1
-pmsc_top, func, capture, mbist and jtag   +77.3            +14.0           +73.4 / +14.7
-pmsc_top, shift                           +201.3           +14.0           +139.6 / +14.7
-========================================  ===============  ==============  ======================
+==================  =================  ===================  ==================
+Files               Sign-off, ps       Run handoff-8, ps    Run handoff-11, ps
+==================  =================  ===================  ==================
+pmsc_slice func     +36.8 / +9.2       +25.0 / +10.5        +36.6 / +9.1
+pmsc_slice shift    +5,745.5 / +9.2    +5,742.9 / +10.5     +5,745.4 / +9.1
+pmsc_slice capture  +36.8 / +9.2       +25.0 / +10.5        +36.6 / +9.1
+pmsc_slice mbist    +36.8 / +9.2       +25.0 / +10.5        +36.6 / +9.1
+pmsc_top func       +51.1 / +12.5      +60.1 / +12.9        +46.8 / +12.5
+pmsc_top shift      +212.1 / +12.5     +342.5 / +12.9       +212.0 / +12.5
+                                       (+1,650.2)
+pmsc_top capture    +51.1 / +12.5      +60.1 / +12.9        +46.8 / +12.5
+pmsc_top mbist      +51.1 / +12.5      +60.1 / +12.9        +46.8 / +12.5
+pmsc_top jtag       +51.1 / +12.5      +60.1 / +12.9        +46.8 / +12.5
+==================  =================  ===================  ==================
 
-The top's shift figures, in the file and in sign-off, are a path from rst_n under a maximum delay. The files of run handoff-5, whose top arrivals came from the router's timer, read the top's setup 20.0 ps above sign-off and its hold 9.1 ps below.
+No file of run handoff-11 reads setup or hold better than sign-off. The top's setup reads 4.3 ps below sign-off outside shift because the check's timer, with both corners loaded, gives the worst path (slice 1 to the lockup latch scan_lockup_4_25) 8.3 ps of clock reconvergence credit where sign-off gives 12.6 ps. In sta, one corner to a session, the func and shift files read sign-off's figures on sign-off's worst paths, with the delivered netlist and SPEF (top +51.1 / +12.5 ps, top shift +212.1 ps, slice +36.8 / +9.2 ps).
 
-Three figures still read better than sign-off:
+The files of run handoff-8 differed from sign-off for three reasons. The delivered SPEF was the router's own extraction, which read the top's worst path 13.3 ps faster and the slice's 11.6 ps slower than sign-off's, and the arrivals were taken on it. The maximum delays from rst_n to the outputs were relaxed by clk's late arrival (395 ps). The arrivals were taken on the netlist alone, where the helper counts the macros' clock pins into the mean and so picked other reference registers than sign-off, which moved the slice's port delays by up to 0.8 ps.
 
-* the top's setup in func, capture, mbist and jtag, by 3.9 ps (+77.3 against +73.4 ps),
-* the slice's hold in every mode, by 0.9 ps (+12.0 against +11.1 ps),
-* the top's shift setup, by 61.7 ps (+201.3 against +139.6 ps), because the maximum delays from rst_n to the outputs read far better in the files.
-
-The first two are not in the files. In sta on the delivered netlist and SPEF, the func files of both levels at both corners and the top's shift file at the slow corner read every clock's paths, from inputs and to outputs included, within 0.1 ps of the unit's own SDC of the same mode (top setup +77.3 ps and slice hold +12.0 ps under either). Sign-off times its own extraction of the layout, which reads these paths that much worse than the delivered SPEF. The third is in the files. It is the exception of the maximum delays described above: the paths from rst_n to the outputs read +575.9 ps in the top's files where the unit's SDC reads +144.5 ps, 431.3 ps apart, which is clk's late arrival at the slow corner. The worst maximum-delay path of the files therefore ends at a register (+174.7 ps in func, +201.3 ps in shift).
-
-Run handoff-8 wrote and read the files of release 1.3 in the release clone of run release-6, against that run's sign-off:
-
-========================================  ===============  ==============  ======================
-Files of run handoff-8                    Setup, slow, ps  Hold, fast, ps  Sign-off, SS / FF, ps
-========================================  ===============  ==============  ======================
-pmsc_slice, func, capture and mbist       +25.0            +10.5           +36.8 / +9.2
-pmsc_slice, shift                         +5,742.9         +10.5           +5,745.5 / +9.2
-pmsc_top, func, capture, mbist and jtag   +60.1            +12.9           +51.1 / +12.5
-pmsc_top, shift                           +1,650.2         +12.9           +212.1 / +12.5
-========================================  ===============  ==============  ======================
-
-The slice's hold reads 1.3 ps, and the top's setup and hold 9.0 and 0.4 ps, better than sign-off. In run handoff-7 (release-5's layouts) the top's setup gap was 0.5 ps; why it grew was not traced. The top's shift file reads its worst setup on a tck path, 1,438.1 ps above sign-off's worst shift path. That gap was not traced either, so time the top's shift mode against sign-off's figure and not against the file's.
-
-When you time the top with these files, keep 10 ps of margin on its setup and 2 ps on either level's hold, and time the maximum delays from rst_n, trst_n and hresetn to the outputs against their bounds alone (1,176 and 2,352 ps less the output budget), because the files relax those paths by the late arrival of the output's clock.
+You need no margin when you time either level with these files, setup at the slow corner and hold at the fast one. If your timer is OpenSTA or built on it, read the kit's sequential Liberty without the when condition on the clock arc of the ICG cells, as sign-off does. With scan_en held high in shift, the stock Liberty passes no clock edge through the clock gates, the registers behind them go untimed, and the slice's shift file then reads +5,780.5 ps against sign-off's +5,745.5 ps.
 
 When you time either level with the hand-off files and the delivered SPEF, you must propagate the clocks yourself, because the files leave them ideal and the slice then reads -140.4 ps (run handoff-trace).
 

@@ -677,6 +677,39 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 32 files in the manifest
      - `release run 6 <release_6.rst>`_
+   * - handoff-9
+     - 27743dc (layouts of release-6)
+     - both
+     - make handoff THREADS=8 in a copy of the release-6 build, SPEF extracted as sign-off does
+     - slice +36.6, top +46.8, top shift +354.8 (hand-off SDCs)
+     - 
+     - slice +8.7, top +12.5 (hand-off SDCs)
+     - 
+     - 
+     - 32 files in the manifest
+     - `hand-off against sign-off <handoff_11.rst>`_
+   * - handoff-10
+     - 008321e (layouts of release-6)
+     - both
+     - make handoff THREADS=8, maximum delays bounded at the outputs
+     - slice +36.6, top +46.8, top shift +212.0 (hand-off SDCs)
+     - 
+     - slice +8.7, top +12.5 (hand-off SDCs)
+     - 
+     - 
+     - 32 files in the manifest
+     - `hand-off against sign-off <handoff_11.rst>`_
+   * - handoff-11
+     - af5e4e0 (layouts of release-6)
+     - both
+     - make handoff THREADS=8, arrivals in OpenROAD on the layout
+     - slice +36.6, top +46.8, top shift +212.0 (hand-off SDCs)
+     - 
+     - slice +9.1, top +12.5 (hand-off SDCs)
+     - 
+     - 
+     - 32 files in the manifest
+     - `hand-off against sign-off <handoff_11.rst>`_
    * - floorplan-final-2
      - f6c0a2f (layouts of release-6)
      - top
