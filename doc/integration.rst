@@ -216,6 +216,8 @@ clock-to-output, earliest    -0.6 to -0.3        -0.3 to 0.0         -0.2 to 0.0
 
 The widest setup figure is at meta_fetch and the widest hold figure at meta_beat, both on the safe side. Once the cell derate is given, the model is nowhere more than 0.6 ps optimistic.
 
+That comparison read the router's extraction, from which the models are written. ``make handoff-spread`` on the files of run handoff-11 compares them with sign-off's extraction, which the hand-off now delivers. There the models are up to 4.0 ps optimistic on input setup (disp_tag[12]) and 3.5 ps on input hold at the slow corner (1.6 ps at the fast one), and with the cell derate their earliest clock-to-output is up to 8.1 ps late at the slow corner and 3.5 ps at the fast one (cmd_fast_data[27]). Sign-off's timing of the top reads the same models.
+
 Constraints
 ~~~~~~~~~~~
 

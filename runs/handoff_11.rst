@@ -41,4 +41,16 @@ The slice's shift file reads +5,780.5 ps in sta with the kit's stock sequential 
 
    write_sdc: ws_bad/pmsc_top_func.sdc:76: can't bound the outputs of: set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n trst_n}] -through [get_pins x/A]
 
+``make handoff-spread THREADS=4`` on the folder of run handoff-11 now compares the slice's models, which the slice's views still write from the router's extraction, with flat timing on sign-off's extraction. It found them optimistic where the release-4 comparison on the router's extraction had not:
+
+.. code-block:: text
+
+   slow     model    setup                   262     -4.0 (disp_tag[12]) to   +10.5 (scan_en)
+   slow     model    hold                    262     -3.5 (cfg_inject_mask[31]) to   +25.7 (meta_beat[0])
+   slow     derated  clock_to_output_min     136     +0.4 (stage_req) to    +8.1 (cmd_fast_data[27])
+   fast     model    hold                    262     -1.6 (meta_data[11]) to   +12.8 (meta_beat[0])
+   fast     derated  clock_to_output_min     136     -0.1 (stage_req_two) to    +3.5 (cmd_fast_data[27])
+
+This is not fixed. Sign-off's timing of the top reads the same models, so it does not show in the table above. Writing the slice's views on sign-off's extraction would change the top's sign-off inputs and needs a sign-off run.
+
 Not checked: the typical corner; the capture, mbist and jtag files in sta; the top's timing models, which are now written on the new SPEF and were not compared with those of run handoff-8; sign-off itself, which was not run again because no layout changed. The trace sessions ran from scripts in the build folder and are not part of the flow.
