@@ -503,6 +503,8 @@ The SRAMs' clock gates are taken off the clock net before the tree is built. Eac
 
 The skew limit of 100 ps holds across the hierarchy and is measured flat. You should keep the skew inside a slice below 40 ps and the error between the top's leaves and the slices' leaves below 60 ps. hclk and tck have trees in the top only.
 
+The port delays of each SDC are set against the register whose clk arrival is nearest the mean arrival. Across the hierarchy that mean is the slices' own, because their flops outnumber the top's five to one, and it lay 18 ps before the top's mean in the first layout with spare cells. The flat check then read -7.7 ps of hold from swap_slow_rd_data into the staging read buffers, which the top's repair had seen at +10 ps. The top's flow therefore repairs hold on the core inputs against a reference 20 ps earlier (the flow SDC's input_hold_margin), and the flat check reads +9.6 ps.
+
 Spare cells
 -----------
 
@@ -526,12 +528,14 @@ A group takes 1.81 um² of cell area. The gates have every input on the group's 
 
 The spares are created after the scan stitch and before the clock tree, in the same hook as the stitch. Each level's rows are sampled about every micron, and groups stand on a lattice whose points are 16 um apart along each axis on alternate rows, so that every point of the plane lies within 16 um (Manhattan) of a lattice point. A lattice point that falls on a macro, a slice or the keep-out moves to the nearest row area within 16 um or is dropped. Groups are then added where row area is still farther than 16 um from any group, each up to 16 um above the first such sample. The legalizer places the spares with the other cells, and from the clock tree on they are held (FIRM) and never moved or sized. The rule is that every placed standard cell, fill and taps included, lies within 20 um of a spare of each type. At the top, the three groups nearest the register file (u_ahb_regs) hold two hclk flops as well as their two clk flops.
 
-==============  =======  ===========  ==========  ============  =====================
-Level           Groups   Spare cells  Area, um²   Utilization   Worst distance, um
-==============  =======  ===========  ==========  ============  =====================
-slice           37       481          66.9        +0.7 points   17.7
-top             TOP_GROUPS
-==============  =======  ===========  ==========  ============  =====================
+=====  ======  ===========================  =========  ============================  ==================
+Level  Groups  Spare cells, ties left out   Area, um²  Utilization, release 1.3/1.4  Worst distance, um
+=====  ======  ===========================  =========  ============================  ==================
+slice  37      481 (74 flops on clk)        66.9       54.9% / 55.8%                 17.7
+top    78      1,020 (156 on clk, 6 hclk)   143.2      50.7% / 51.9%                 17.9
+=====  ======  ===========================  =========  ============================  ==================
+
+The area includes the tie cells. Utilization rises by more than the spares' area because the tree builder adds leaves for the spare flops, and at the top because of the input hold margin (section Clock tree). The figures are from run release-7.
 
 A metal-only ECO uses the spares as follows. The patch is the changed fan-in cones of the new RTL, mapped by hand onto the nearest free spares of the right type. Each spare input that the patch uses is taken off the tie cell and connected, and a new flop takes an ungated leaf of its own clock and a place on a chain of that clock next to it. Only the touched nets are routed, with every other net held. The count check (below) then fails on the spares that the patch used, so the ECO stage must list them.
 

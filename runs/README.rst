@@ -678,7 +678,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 32 files in the manifest
      - `release run 6 <release_6.rst>`_
    * - handoff-9
-     - 27743dc (layouts of release-6)
+     - 1ebaa49 (layouts of release-6)
      - both
      - make handoff THREADS=8 in a copy of the release-6 build, SPEF extracted as sign-off does
      - slice +36.6, top +46.8, top shift +354.8 (hand-off SDCs)
@@ -689,7 +689,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 32 files in the manifest
      - `hand-off against sign-off <handoff_11.rst>`_
    * - handoff-10
-     - 008321e (layouts of release-6)
+     - 064ad80 (layouts of release-6)
      - both
      - make handoff THREADS=8, maximum delays bounded at the outputs
      - slice +36.6, top +46.8, top shift +212.0 (hand-off SDCs)
@@ -700,7 +700,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 32 files in the manifest
      - `hand-off against sign-off <handoff_11.rst>`_
    * - handoff-11
-     - af5e4e0 (layouts of release-6)
+     - bcf523e (layouts of release-6)
      - both
      - make handoff THREADS=8, arrivals in OpenROAD on the layout
      - slice +36.6, top +46.8, top shift +212.0 (hand-off SDCs)
@@ -721,3 +721,80 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 20 of 20 items, chains of 330 to 332 top flops through four slices
      - `release run 6 <release_6.rst>`_
+   * - spares-1
+     - 4266560
+     - slice
+     - route, spare coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35 spare groups; 4,095 cells farther than 20 um from a spare (worst 53.1 um): the row sampling skipped row segments that share a y with another
+     - `release run 7 <release_7.rst>`_
+   * - spares-2
+     - 9dd0b5b with the sampling fixed
+     - slice
+     - route, spare coverage
+     - +17.2 (flow)
+     - 
+     - +10.5 (flow)
+     - 
+     - 
+     - 45 groups (20 on the lattice), worst distance 16.6 um, utilization 55.8%
+     - `release run 7 <release_7.rst>`_
+   * - spares-3
+     - 9dd0b5b, added groups a pitch above
+     - slice
+     - route, spare coverage
+     - +43.4 (flow)
+     - 
+     - +9.5 (flow)
+     - 
+     - 
+     - 37 groups (20 on the lattice), worst distance 17.7 um, utilization 55.8%
+     - `release run 7 <release_7.rst>`_
+   * - so-spares-slice
+     - layouts of spares-3
+     - slice
+     - sign-off with --only, 14 checks
+     - +48.1
+     - 
+     - +9.3
+     - 
+     - 
+     - 14 of 14 passed (equiv, rtl, slack, constrained, clocks among them), power 11.60 mW
+     - `release run 7 <release_7.rst>`_
+   * - top-spares-1
+     - 91af19a
+     - top
+     - ECO stage, flat timing
+     - +71.4 (flow)
+     - 
+     - +10.1 (flow), -7.7 flat
+     - 
+     - 
+     - 78 groups, 1,098 spare instances; flat hold -7.7 ps from swap_slow_rd_data into the staging read buffers; coverage worst 17.9 um
+     - `release run 7 <release_7.rst>`_
+   * - top-spares-2
+     - e0f86e6
+     - top
+     - ECO stage, flat timing
+     - +55.2 (flow), +43.4 flat
+     - 
+     - +15.7 (flow), +9.6 flat
+     - 
+     - 
+     - core inputs repaired for hold against a reference 20 ps earlier; flat skew 56.5 ps SS, 43.8 ps FF
+     - `release run 7 <release_7.rst>`_
+   * - handoff-12
+     - a246a42 and d05195b (layouts of top-spares-2)
+     - both
+     - make handoff THREADS=8
+     - slice +47.6, top +63.8, top shift +175.4 (hand-off SDCs)
+     - 
+     - slice +9.3, top +15.6 (hand-off SDCs)
+     - 
+     - 
+     - first start failed its chain test (chain description of release-6), second passed with 32 files
+     - `release run 7 <release_7.rst>`_
