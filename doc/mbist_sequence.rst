@@ -129,6 +129,6 @@ Target                        Case                                      Status a
                                                                                                the pattern
 ============================  ========================================  =====================  ======================
 
-The two gate cases came after run test-1, and their results are from the final netlists of run release-6. A macro whose clock never runs returns unknown read data, so its fail bit is unknown rather than set. The bench counts that as a failure, and so does the check of a gate case, which passes only when March C- fails the gated macro and no other or ends without done.
+The two gate cases came after run test-1, and their results are from the final netlists of runs release-6 and release-7, which agree. A macro whose clock never runs returns unknown read data, so its fail bit is unknown rather than set. The bench counts that as a failure, and so does the check of a gate case, which passes only when March C- fails the gated macro and no other or ends without done.
 
 The macro models are the project's own, so a fault of a real macro that the models do not reproduce is not covered.
