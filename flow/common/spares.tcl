@@ -75,11 +75,10 @@ if {![llength $samples]} {
   utl::error FLW 930 "spares: no row area to sample"
 }
 
-# Start from a lattice whose points are one pitch apart along each axis on alternate rows, so
-# that every point of the plane is within one pitch (Manhattan) of a lattice point, and move
-# each point to the nearest sample within half a pitch.
+# Start from a lattice of rows a pitch apart, with points two pitches apart along a row and
+# shifted by a pitch on alternate rows, so that every point of the plane is within one pitch
+# (Manhattan) of a lattice point, and move each point to the nearest sample within a pitch.
 set core [$block getCoreArea]
-set half [expr {$pitch / 2}]
 set groups {}
 for {set j 0} {[$core yMin] + $j * $pitch <= [$core yMax]} {incr j} {
   for {set i [expr {$j % 2}]} {[$core xMin] + $i * $pitch <= [$core xMax]} {incr i 2} {
@@ -180,9 +179,9 @@ if {[info exists ::env(SPARE_EXTRA_CLOCK)] && $::env(SPARE_EXTRA_CLOCK) ne ""} {
     $::env(SPARE_EXTRA_NEAR) [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}] $members]
 }
 
-# Create a group's cells side by side from its sample, three micron a row. The legalizer
-# moves them to free sites; they are held there from the clock tree on.
-proc place_spare {inst x y} {
+# Create a group's cells side by side from its sample, about three microns a row. The
+# legalizer moves them to free sites; they are held there from the clock tree on.
+proc place_spare {inst} {
   global spare_cursor_x spare_cursor_y spare_start_x spare_row_height
   $inst setLocation $spare_cursor_x $spare_cursor_y
   $inst setPlacementStatus PLACED
@@ -208,7 +207,7 @@ foreach group $groups {
   # tie cell
   set tie [odb::dbInst_create $block $tie_master "${prefix}_tie"]
   [$tie findITerm L] connect $low
-  place_spare $tie $gx $gy
+  place_spare $tie
   $tie setDoNotTouch 1
   puts $manifest "[$tie getName] [$tie_master getName] tie"
 
@@ -222,7 +221,7 @@ foreach group $groups {
           $iterm connect $low
         }
       }
-      place_spare $inst $gx $gy
+      place_spare $inst
       $inst setDoNotTouch 1
       puts $manifest "[$inst getName] $master_name $type"
       incr created
@@ -244,7 +243,7 @@ foreach group $groups {
       [$inst findITerm $pin] connect $low
     }
     [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
-    place_spare $inst $gx $gy
+    place_spare $inst
     puts $manifest "[$inst getName] [$flop_master getName] dff $clock"
     incr created
   }
