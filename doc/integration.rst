@@ -233,7 +233,7 @@ output, -min              budget - early arrival at the fast corner
 maximum delay to outputs  bound - late arrival at the slow corner
 ========================  ====================================================
 
-The arrivals are taken in OpenROAD, the timer of sign-off, under each level's functional SDC, one level and corner to a session, on the final layout with the delivered SPEF and slice models. They therefore include the BUFx2 that every hand-off SDC drives each input with, clk included, and the reference register is the one that the SDC's helper picks at that corner, which is sign-off's own. The register and its arrivals are written at the head of every file. Setup at the slow corner and hold at the fast corner are therefore timed as the unit was closed. The file is pessimistic for input setup and hold at the other corners, and optimistic for output setup at the fast corner and output hold at the slow one, by the difference of the clock's arrival between the corners (165 to 190 ps on clk at the top, run handoff-6). The asynchronous resets keep their own bounds. A maximum delay that ignores clock latency (from rst_n, trst_n and hresetn, and between the clocks) drops the reference register's arrival from an output delay in the unit's SDC, together with the clock latency. The plain output delay of the file has that arrival taken off already, so the file adds to each such maximum delay a bound to the outputs of each clock, smaller by the clock's late arrival at the slow corner. The two then cancel at every corner.
+The arrivals are taken in OpenROAD, the timer of sign-off, under each level's functional SDC, one level and corner to a session, on the final layout with the delivered SPEF and slice models. They therefore include the BUFx2 that every hand-off SDC drives each input with, clk included, and the reference register is the one that the SDC's procedure at_mean_arrival picks at that corner, which is sign-off's own. The register and its arrivals are written at the head of every file. Setup at the slow corner and hold at the fast corner are therefore timed as the unit was closed. The file is pessimistic for input setup and hold at the other corners, and optimistic for output setup at the fast corner and output hold at the slow one, by the difference of the clock's arrival between the corners (165 to 190 ps on clk at the top, run handoff-6). The asynchronous resets keep their own bounds. A maximum delay that ignores clock latency (from rst_n, trst_n and hresetn, and between the clocks) drops the reference register's arrival from an output delay in the unit's SDC, together with the clock latency. The plain output delay of the file has that arrival taken off already, so the file adds to each such maximum delay a bound to the outputs of each clock, smaller by the clock's late arrival at the slow corner. The two then cancel at every corner.
 
 Every hand-off SDC is read in a fresh session of the router's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. One warning passes as a listed note: on the top's shift SDC the timer warns that the tied scan_en and test_mode reach the slice models, whose inside it cannot see. ``make handoff-check-bad`` shows the check failing on a port name that matches nothing. The check also reports the worst slack over every path group, maximum delays and recovery checks included as in sign-off's figures, and the worst slack of the paths from inputs and of the paths to outputs.
 
@@ -269,7 +269,7 @@ pmsc_top jtag       +51.1 / +12.5      +60.1 / +12.9        +46.8 / +12.5
 
 No file of run handoff-11 reads setup or hold better than sign-off. The top's setup reads 4.3 ps below sign-off outside shift because the check's timer, with both corners loaded, gives the worst path (slice 1 to the lockup latch scan_lockup_4_25) 8.3 ps of clock reconvergence credit where sign-off gives 12.6 ps. In sta, one corner to a session, the func and shift files read sign-off's figures on sign-off's worst paths, with the delivered netlist and SPEF (top +51.1 / +12.5 ps, top shift +212.1 ps, slice +36.8 / +9.2 ps).
 
-The files of run handoff-8 differed from sign-off for three reasons. The delivered SPEF was the router's own extraction, which read the top's worst path 13.3 ps faster and the slice's 11.6 ps slower than sign-off's, and the arrivals were taken on it. The maximum delays from rst_n to the outputs were relaxed by clk's late arrival (395 ps). The arrivals were taken on the netlist alone, where the helper counts the macros' clock pins into the mean and so picked other reference registers than sign-off, which moved the slice's port delays by up to 0.8 ps.
+The files of run handoff-8 differed from sign-off for three reasons. The delivered SPEF was the router's own extraction, which read the top's worst path 13.3 ps faster and the slice's 11.6 ps slower than sign-off's, and the arrivals were taken on it. The maximum delays from rst_n to the outputs were relaxed by clk's late arrival (395 ps). The arrivals were taken on the netlist alone, where at_mean_arrival counts the macros' clock pins into the mean and so picked other reference registers than sign-off, which moved the slice's port delays by up to 0.8 ps.
 
 You need no margin when you time either level with these files, setup at the slow corner and hold at the fast one. If your timer is OpenSTA or built on it, read the kit's sequential Liberty without the when condition on the clock arc of the ICG cells, as sign-off does. With scan_en held high in shift, the stock Liberty passes no clock edge through the clock gates, the registers behind them go untimed, and the slice's shift file then reads +5,780.5 ps against sign-off's +5,745.5 ps.
 

@@ -503,7 +503,7 @@ The SRAMs' clock gates are taken off the clock net before the tree is built. Eac
 
 The skew limit of 100 ps holds across the hierarchy and is measured flat. You should keep the skew inside a slice below 40 ps and the error between the top's leaves and the slices' leaves below 60 ps. hclk and tck have trees in the top only.
 
-The port delays of each SDC are set against the register whose clk arrival is nearest the mean arrival. Across the hierarchy that mean is the slices' own, because their flops outnumber the top's five to one, and it lay 18 ps before the top's mean in the first layout with spare cells. The flat check then read -7.7 ps of hold from swap_slow_rd_data into the staging read buffers, which the top's repair had seen at +10 ps. The top's flow therefore repairs hold on the core inputs against a reference 20 ps earlier (the flow SDC's input_hold_margin), and the flat check reads +9.6 ps.
+The port delays of each SDC are set against the register whose clk arrival is nearest the mean arrival. Across the hierarchy that mean is the slices' own, because their flops outnumber the top's five to one, and in the first layout with spare cells it lay about 18 ps before the top's (taken from the two slacks below). The flat check then read -7.7 ps of hold from swap_slow_rd_data into the staging read buffers, which the top's repair had seen at +10 ps. The top's flow therefore repairs hold on the core inputs against a reference 20 ps earlier (the flow SDC's input_hold_margin), and the flat check reads +9.6 ps.
 
 Spare cells
 -----------

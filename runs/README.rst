@@ -798,3 +798,47 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - first start failed its chain test (chain description of release-6), second passed with 32 files
      - `release run 7 <release_7.rst>`_
+   * - release-7
+     - d05195b
+     - both
+     - make signoff THREADS=8 SIGNOFF_FLAGS=--record, clean clone, empty HOME and build
+     - slice +48.1, top +63.8, flat +43.4
+     - 
+     - slice +9.3, top +15.6, flat +9.6
+     - 
+     - 
+     - SIGNOFF PASS at both levels (--release PASS); 119,996 cells with 3,170 spares and ties; power 11.60 / 65.88 mW
+     - `release run 7 <release_7.rst>`_
+   * - handoff-13
+     - d05195b (layouts of release-7)
+     - both
+     - make handoff THREADS=8 in the release clone
+     - slice +47.6, top +63.8, top shift +175.4 (hand-off SDCs)
+     - 
+     - slice +9.3, top +15.6 (hand-off SDCs)
+     - 
+     - 
+     - 32 files in the manifest, chain description matches
+     - `release run 7 <release_7.rst>`_
+   * - rebuild-7
+     - d05195b, fresh clone
+     - both
+     - make slice slice-views top fingerprint THREADS=8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every layer of both levels equals the fingerprint of release-7 (21 layers each)
+     - `release run 7 <release_7.rst>`_
+   * - cleanup-7
+     - 87870a6
+     - both
+     - placement rerun, fingerprint-compare
+     - 
+     - 
+     - 
+     - 
+     - 
+     - same placed databases, every layer of both levels equal to release-7's fingerprint
+     - `release run 7 <release_7.rst>`_

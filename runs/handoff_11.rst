@@ -7,7 +7,7 @@ Three causes were found, and each is fixed in the hand-off:
 
 * The delivered SPEF was the router's own extraction. On it the top's worst path read +64.4 ps under either SDC, against +51.1 ps on sign-off's parasitics, because the data reached the latch 17.0 ps earlier, 12.4 ps of it in the five buffers after u_slice1/scan_out[4]. The slice's worst path read 11.6 ps slower. The hand-off now extracts each level in OpenROAD from the routed DEF with the platform's rules and via resistances, as sign-off does, and the file matches sign-off's SPEF below its header at both levels. The arrivals, the views and the check read it.
 * A maximum delay that ignores clock latency drops the reference register's arrival from an output delay in the unit's SDC, while the file's plain output delay had it taken off already. The path from rst_n to swap_slow_wr_valid read +212.1 ps under the unit's SDC and about 395 ps more under the file. The writer now adds to each such maximum delay a bound to the outputs of each clock, smaller by that clock's late arrival at the slow corner. The check's figure also left out the path delay and asynchronous groups, so it showed the tck group (+1,650.2 ps). It now counts every group.
-* The arrivals were taken in sta on the netlist alone. The SDC helper leaves the macros' clock pins out of the mean only where a layout is loaded, so it picked other reference registers than sign-off (u_queue.fast_wait_q[13] for the slice at the slow corner, 0.8 ps later than sign-off's u_fast_port.cmd_data[13]). The arrivals are now taken in OpenROAD on the layout read from its DEF.
+* The arrivals were taken in sta on the netlist alone. The SDC's procedure at_mean_arrival leaves the macros' clock pins out of the mean only where a layout is loaded, so it picked other reference registers than sign-off (u_queue.fast_wait_q[13] for the slice at the slow corner, 0.8 ps later than sign-off's u_fast_port.cmd_data[13]). The arrivals are now taken in OpenROAD on the layout read from its DEF.
 
 Each run was ``make handoff THREADS=8`` in the worktree, on a copy of the release-6 build. The layout stamps hold absolute paths, so in a clone outside the release's folder they read as changed although every input is the same. They were rewritten for the new folder with their old times kept, and each stamp command was then run again to show it unchanged. No layout stage ran. Run handoff-9 had the extraction alone, handoff-10 the writer's bounds and the check's figure as well, and handoff-11 the arrivals in OpenROAD. The arrivals of run handoff-11 are sign-off's reference registers at both levels and corners:
 
