@@ -197,6 +197,8 @@ shift  5     rst_n                                             cmd_fast_valid[3]
 
 In release-6 the worst func paths ran from the miss table's fetch state into the write buffer's bypass data, whose lookup gate (u_cache.u_gate_lookup) hung directly on a leaf buffer, so the capturing registers saw their clock early. In release-7 the slice was placed again with its spares, and the gate hangs behind a leaf buffer with a buffer after it: on slice 1 the capture clock arrives at 305.9 ps against the launch's 363.3 ps, and the path reads +66.9 ps. The worst paths are now the request queue's issue index into its flight record, in all four slices alike within 0.1 ps (data 1,032.5 ps, launch 379.5 ps, capture 322.4 ps, 26.2 ps of reconvergence credit on slice 3); this family read +29.4 ps on flight_q[14] in release-6. The shift paths are rst_n to the outputs under a maximum delay of 1,176 ps, so only their data moved. On swap_fast_rd_ready the path is 33 ps longer. Its reset buffers load_slew1558 and load_slew1549 and its AND gate _15148_ are LVT, where the rst_n buffers on release-6's traced shift paths (load_slew1546 to load_slew1558) were SLVT; release-6's path to swap_fast_rd_ready itself was not traced cell by cell. Which of the moves came from the spares and which from the new placement in general was not separated.
 
+In release-6 the slice's hand-off file read +25.0 ps where its sign-off read +36.8 ps. The worst flat path was the slice's own, and the gap was the parasitics: the slice alone read +25.0 ps on the router's SPEF, which the flat check and the hand-off then used, and +36.6 ps on sign-off's own extraction, so the SPEF accounts for 11.6 of the 11.8 ps. The hand-off now delivers an extraction made as sign-off makes it (section Hand-off). The flat check still reads the router's SPEF.
+
 Hand-off
 --------
 
@@ -259,6 +261,7 @@ Not checked, and weaknesses
 * The spares are counted and covered, but no patch has used them yet. The ECO stage, the patch's test, the chain of the new flops and the changed-mask list against this record are release 1.5's (design review, rows R35, R37 and R38).
 * The count check fails on any spare whose tie was taken off, so an ECO stage must list the spares it used.
 * The slice's timing models are written from the router's parasitics (section Hand-off).
+* The flat check times both levels on the router's own parasitics, which read the top's worst sign-off path 13.3 ps faster than sign-off's extraction and the slice's 11.6 ps slower in release 1.3 (``runs/handoff_11.rst``). Its setup and hold may therefore be off by that much in either direction; it was not run on the hand-off's extraction.
 * The three chain walks are separate scripts (section Bad cases added in this release). The floorplan check's balance item counts the top's flops alone, which is stricter than counting the slices' equal chains too, but its text says "slices counted at 0 each".
 * The equivalence against the frozen RTL covers function and MBIST after a reset, not shift or capture, and the survivors of the mutant draw other than survivor 2 keep the classes given in ``runs/release_5.rst`` and ``runs/release_6.rst``.
 * The weaknesses of release 1.3 that this release did not touch stand (``runs/release_6.rst``, Not checked, and weaknesses).
