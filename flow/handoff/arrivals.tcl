@@ -16,7 +16,7 @@ puts "arrivals: $::env(ARRIVAL_TOP) at $corner"
 set ::clock_tree_built 1
 read_sdc $::env(ARRIVAL_SDC)
 
-# Record each clock's arrival at the register that the SDC's helper takes as its
+# Record each clock's arrival at the register that the SDC's at_mean_arrival takes as its
 # reference, early and late, as the port budgets of the sign-off SDC count from it.
 set arrivals [open $::env(ARRIVAL_OUT) w]
 foreach clock [all_clocks] {

@@ -49,7 +49,7 @@ handoff_libs = $(subst _SS_,_$(1)_,$(SLOW_STDCELL_LIBS)) $(HANDOFF_MACRO_LIBS)
 # clocks up to 25 ps early at the slow corner, which made its input setup optimistic. Each level
 # and corner gets a session of its own, because with several corners loaded the fast corner
 # takes slow delays. The layout is read from its DEF, as sign-off reads it, because the SDCs'
-# helper leaves the macros' clock pins out of the mean only where a layout is loaded. From the
+# at_mean_arrival leaves the macros' clock pins out of the mean only where a layout is loaded. From the
 # netlist alone it counted them in, and the slice's reference register came out 0.8 ps late.
 ARRIVAL_TOOL    := openroad -no_splash -threads $(THREADS) -exit
 ARRIVAL_CORNERS := slow:SS fast:FF
