@@ -80,20 +80,25 @@ def output_pin(cell):
     return "QN" if cell.startswith(("SDF", "DFFHQN", "DFFLQN", "ASYNC")) else "Q"
 
 
-def tie_pin_low(netlist, instance, path, pin="SE"):
-    """Write a copy of NETLIST with the SE pin of INSTANCE, or another pin, tied to 0."""
+def connect_pin(netlist, instance, path, pin, value):
+    """Write a copy of NETLIST with PIN of INSTANCE connected to VALUE (empty leaves it open)."""
     text = open(netlist).read()
     name = f"\\{instance} " if not IDENTIFIER.match(instance) else f" {instance} "
     start = text.find(name)
     if start < 0:
-        raise RuntimeError(f"gate {instance} not found in {netlist}")
+        raise RuntimeError(f"instance {instance} not found in {netlist}")
     end = text.index(";", start)
-    statement, count = re.subn(rf"\.{pin}\s*\([^)]*\)", f".{pin}(1'b0)", text[start:end])
+    statement, count = re.subn(rf"\.{pin}\s*\([^)]*\)", f".{pin}({value})", text[start:end])
     if count != 1:
-        raise RuntimeError(f"gate {instance} has {count} {pin} connections")
+        raise RuntimeError(f"instance {instance} has {count} {pin} connections in {netlist}")
     with open(path, "w") as output:
         output.write(text[:start] + statement + text[end:])
     return path
+
+
+def tie_pin_low(netlist, instance, path, pin="SE"):
+    """Write a copy of NETLIST with the SE pin of INSTANCE, or another pin, tied to 0."""
+    return connect_pin(netlist, instance, path, pin, "1'b0")
 
 
 def main():

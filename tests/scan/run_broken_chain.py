@@ -11,7 +11,8 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
-IDENTIFIER = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
+sys.path.insert(0, os.path.join(HERE, "..", "common"))
+from clock_gates import connect_pin  # noqa: E402
 
 
 def log(message):
@@ -51,17 +52,7 @@ def cut_def(path, flop, copy):
 
 def cut_netlist(path, flop, copy):
     """Leave the flop's SI unconnected in a copy of the netlist."""
-    text = open(path).read()
-    name = f"\\{flop} " if not IDENTIFIER.match(flop) else f" {flop} "
-    start = text.find(name)
-    if start < 0:
-        raise RuntimeError(f"instance {flop} not found in {path}")
-    end = text.index(";", start)
-    statement, count = re.subn(r"\.SI\s*\([^)]*\)", ".SI()", text[start:end])
-    if count != 1:
-        raise RuntimeError(f"{flop} has {count} SI connections in {path}")
-    with open(copy, "w") as output:
-        output.write(text[:start] + statement + text[end:])
+    connect_pin(path, flop, copy, "SI", "")
 
 
 def run(name, command, log_path):
