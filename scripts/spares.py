@@ -169,21 +169,17 @@ def coverage(args):
     bucket = limit
     kinds = sorted({kind for _, kind, _ in manifest.values() if kind != "tie"})
     grid = {kind: collections.defaultdict(list) for kind in kinds}
+
+    # Distances run between cell centres, a spare's taken from its cell line.
+    centers = {name: (x, y) for name, _, x, y in dump["cells"]}
     placed = {}
     for name, spare in dump["spares"].items():
-        if name not in manifest:
+        if name not in manifest or manifest[name][1] == "tie":
             continue
         kind = manifest[name][1]
-        if kind == "tie":
-            continue
-        x, y = spare["place"]
+        x, y = centers.get(name, spare["place"])
         placed[name] = (kind, x, y)
-
-    # Distances run between cell centres.
-    centers = {name: (cx, cy) for name, _, cx, cy in dump["cells"] if name in placed}
-    for name, (kind, x, y) in placed.items():
-        cx, cy = centers.get(name, (x, y))
-        grid[kind][(cx // bucket, cy // bucket)].append((cx, cy, name))
+        grid[kind][(x // bucket, y // bucket)].append((x, y, name))
     missing_kinds = [kind for kind in kinds if not grid[kind]]
     if missing_kinds:
         print(f"spares: FAIL no placed spare of {', '.join(missing_kinds)}")
@@ -228,7 +224,7 @@ def coverage(args):
         print(f"{'type':12} {'spare':26} {'um':>6}")
         for kind in kinds:
             for clock in sorted({manifest[name][2] for name, (k, _, _) in placed.items() if k == kind}):
-                entries = [(abs(centers.get(name, (x, y))[0] - cx) + abs(centers.get(name, (x, y))[1] - cy), name)
+                entries = [(abs(x - cx) + abs(y - cy), name)
                            for name, (k, x, y) in placed.items() if k == kind and manifest[name][2] == clock]
                 label = f"{kind} {clock}".strip()
                 for distance, name in sorted(entries)[:args.list]:
