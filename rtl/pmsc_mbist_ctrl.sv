@@ -11,12 +11,12 @@ module pmsc_mbist_ctrl (
   input  logic         tap_mbist_pattern,
   output logic [20:0]  tap_status_data,
   output logic         tap_status_toggle,
+  input  logic         tap_status_ack,
 
   // unit
   input  logic         core_ready,
   input  logic         unit_idle,
   output logic         quiesce,
-  output logic         running,
   output logic         mbist_ran,
   input  logic         mode_cmd_seen,
 
@@ -51,10 +51,6 @@ module pmsc_mbist_ctrl (
     RUN   = 2'd3
   } ctrl_state_t;
 
-  // The TAP side needs three tck edges to take a status word. Keeping each
-  // word for 512 clk cycles leaves margin for tck down to about 8 MHz.
-  localparam logic [8:0] STATUS_HOLD = 9'd511;
-
   ctrl_state_t  state;
   logic         request_seen;
   logic         request_last;
@@ -74,7 +70,7 @@ module pmsc_mbist_ctrl (
   logic         st_busy;
   logic         st_done;
   logic [1:0]   st_fail;
-  logic [8:0]   status_wait;
+  logic         status_taken;
   logic         status_fresh;
   logic         status_send;
   logic         result_enable;
@@ -116,7 +112,6 @@ module pmsc_mbist_ctrl (
       state          <= IDLE;
       idle_count     <= 2'd0;
       quiesce        <= 1'b0;
-      running        <= 1'b0;
       slice_start    <= 1'b0;
       mbist_ran      <= 1'b0;
     end else begin
@@ -141,7 +136,6 @@ module pmsc_mbist_ctrl (
             idle_count <= 2'd0;
           end else if (idle_count == 2'd3) begin
             state       <= START;
-            running     <= 1'b1;
             slice_start <= 1'b1;
           end else begin
             idle_count <= idle_count + 2'd1;
@@ -156,7 +150,6 @@ module pmsc_mbist_ctrl (
           if (&(engine_cleared & engine_done)) begin
             state     <= IDLE;
             quiesce   <= 1'b0;
-            running   <= 1'b0;
             mbist_ran <= 1'b1;
           end
         end
@@ -255,13 +248,20 @@ module pmsc_mbist_ctrl (
     .mem_rdata ({st_rdata1, st_rdata0})
   );
 
-  // Send status to the TAP. A new word waits until the last one has been held
-  // long enough, and the first word after a reset goes at once.
+  // Send status to the TAP. A new word waits until the TAP has taken the last
+  // one, and the first word after a reset goes once the TAP has answered.
+  pmsc_sync u_status_ack (
+    .clk   (clk),
+    .rst_n (core_t_rst_n),
+    .d     (tap_status_ack),
+    .q     (status_taken)
+  );
+
   assign status      = {fail, refused, done};
-  assign status_send = (status_wait == '0) & (status_fresh | (status != tap_status_data));
+  assign status_send = (status_taken == tap_status_toggle) & (status_fresh | (status != tap_status_data));
 
   // gate the status sender
-  assign status_enable = ~core_t_rst_n | status_send | (status_wait != '0);
+  assign status_enable = ~core_t_rst_n | status_send;
 
   pmsc_clock_gate u_gate_status (
     .clk         (clk),
@@ -274,15 +274,11 @@ module pmsc_mbist_ctrl (
     if (!core_t_rst_n) begin
       tap_status_data   <= '0;
       tap_status_toggle <= 1'b0;
-      status_wait       <= '0;
       status_fresh      <= 1'b1;
     end else if (status_send) begin
       tap_status_data   <= status;
       tap_status_toggle <= ~tap_status_toggle;
-      status_wait       <= STATUS_HOLD;
       status_fresh      <= 1'b0;
-    end else if (status_wait != '0) begin
-      status_wait <= status_wait - 9'd1;
     end
   end
 

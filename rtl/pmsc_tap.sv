@@ -11,7 +11,8 @@ module pmsc_tap
   output logic        tap_mbist_req_toggle,
   output logic        tap_mbist_pattern,
   input  logic [20:0] tap_status_data,
-  input  logic        tap_status_toggle
+  input  logic        tap_status_toggle,
+  output logic        tap_status_ack
 );
 
   typedef enum logic [3:0] {
@@ -40,8 +41,8 @@ module pmsc_tap
   logic [IR_W-1:0]   ir_shift;
   logic [IR_W-1:0]   instruction;
   logic [31:0]       dr_shift;
+  logic              status_stage;
   logic              status_seen;
-  logic              status_last;
   logic [20:0]       status;
 
   // follow tms
@@ -78,20 +79,22 @@ module pmsc_tap
   // instruction register
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      ir_shift    <= IR_CAPTURE;
-      instruction <= IR_IDCODE;
-    end else begin
-      if (state == CAPTURE_IR) begin
-        ir_shift <= IR_CAPTURE;
-      end else if (state == SHIFT_IR) begin
-        ir_shift <= {tdi, ir_shift[IR_W-1:1]};
-      end
+      ir_shift <= IR_CAPTURE;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= IR_CAPTURE;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[IR_W-1:1]};
+    end
+  end
 
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= IR_IDCODE;
-      end else if (state == UPDATE_IR) begin
-        instruction <= ir_shift;
-      end
+  // IEEE 1149.1 updates on the falling edge, so a host may stop tck at 0 in an Update state.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -117,8 +120,8 @@ module pmsc_tap
     end
   end
 
-  // request a run at Update-DR
-  always_ff @(posedge tck or negedge trst_n) begin
+  // request a run on the falling edge in Update-DR
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tap_mbist_req_toggle <= 1'b0;
       tap_mbist_pattern    <= 1'b0;
@@ -128,24 +131,27 @@ module pmsc_tap
     end
   end
 
-  // Take status from the core. The synchronizer has no reset because the TAP
-  // resets asynchronously, and the core resends its status after any reset.
-  pmsc_sync u_status (
-    .clk   (tck),
-    .rst_n (1'b1),
-    .d     (tap_status_toggle),
-    .q     (status_seen)
-  );
+  // Take each status word on its synchronized toggle and return the toggle's
+  // level as the acknowledge. The core holds a word until that level comes
+  // back, so no word is lost whatever tck does. The synchronizer resets with
+  // the TAP, since the core side resets on trst_n and rst_n too.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_stage <= 1'b0;
+      status_seen  <= 1'b0;
+    end else begin
+      status_stage <= tap_status_toggle;
+      status_seen  <= status_stage;
+    end
+  end
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      status_last <= 1'b0;
-      status      <= '0;
-    end else begin
-      status_last <= status_seen;
-      if (status_seen != status_last) begin
-        status <= tap_status_data;
-      end
+      tap_status_ack <= 1'b0;
+      status         <= '0;
+    end else if (status_seen != tap_status_ack) begin
+      tap_status_ack <= status_seen;
+      status         <= tap_status_data;
     end
   end
 

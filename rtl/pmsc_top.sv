@@ -114,9 +114,9 @@ module pmsc_top
   logic                tap_mbist_pattern;
   logic [20:0]         tap_status_data;
   logic                tap_status_toggle;
+  logic                tap_status_ack;
   logic                unit_idle;
   logic                quiesce;
-  logic                mbist_running;
   logic                slice_mbist_start;
   logic                slice_mbist_pattern;
   logic [SLICES-1:0]   slice_mbist_done;
@@ -257,7 +257,8 @@ module pmsc_top
     .tap_mbist_req_toggle (tap_mbist_req_toggle),
     .tap_mbist_pattern    (tap_mbist_pattern),
     .tap_status_data      (tap_status_data),
-    .tap_status_toggle    (tap_status_toggle)
+    .tap_status_toggle    (tap_status_toggle),
+    .tap_status_ack       (tap_status_ack)
   );
 
   // memory test control
@@ -270,10 +271,10 @@ module pmsc_top
     .tap_mbist_pattern    (tap_mbist_pattern),
     .tap_status_data      (tap_status_data),
     .tap_status_toggle    (tap_status_toggle),
+    .tap_status_ack       (tap_status_ack),
     .core_ready           (core_ready),
     .unit_idle            (unit_idle),
     .quiesce              (quiesce),
-    .running              (mbist_running),
     .mbist_ran            (mbist_ran),
     .mode_cmd_seen        (mode_valid),
     .slice_start          (slice_mbist_start),
@@ -301,7 +302,7 @@ module pmsc_top
       core_ready <= 1'b0;
       unit_idle  <= 1'b0;
     end else begin
-      core_ready <= (&stat_ready) & table_clear_done & ~mbist_running;
+      core_ready <= (&stat_ready) & table_clear_done;
       unit_idle  <= (&stat_idle) & staging_idle & ingress_empty & dispatch_empty & sweep_idle;
     end
   end
