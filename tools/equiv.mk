@@ -65,6 +65,7 @@ equiv-top: $(SYNTH_DIR)/pmsc_top/netlist.v
 .PHONY: equiv-frozen-slice equiv-frozen-slice-bad equiv-frozen-top
 
 EQUIV_FROZEN_COMMIT := 85f009b
+EQUIV_FROZEN_PATCH  := designs/frozen_rtl.patch
 EQUIV_FROZEN_RTL    := tools/equiv/frozen_rtl.sh
 EQUIV_GATE_CELLS    := tools/equiv/gate_cells.sh
 EQUIV_ARRAY_NAMES   := tools/equiv/array_names.py
@@ -75,7 +76,7 @@ EQUIV_ARRAY_NAMES   := tools/equiv/array_names.py
 # takes the name of the array element it drives, as in the frozen RTL, so that the rtl job pairs
 # it by name (without that, the slice's rtl job ended with no answer after 600 s).
 # $(call frozen_rtl_jobs,FOLDER,TOP,SOURCES,MODEL_DIR,MACROS,BOX_OPTIONS,EXPECT)
-frozen_rtl_jobs = $(EQUIV_FROZEN_RTL) $(EQUIV_FROZEN_COMMIT) $(1)/frozen && \
+frozen_rtl_jobs = $(EQUIV_FROZEN_RTL) $(EQUIV_FROZEN_COMMIT) $(1)/frozen $(EQUIV_FROZEN_PATCH) && \
   rm -rf $(1)/copy/in $(1)/copy/names $(1)/rtl/in && mkdir -p $(1)/copy/in $(1)/copy/names $(1)/rtl/in && \
   echo "equiv: reference of $(2), gated RTL" && \
   { $(SYNTH_EXE) ref --top $(2) $(addprefix --lib ,$(EQUIV_CELL_LIBS)) $(6) --threads $(THREADS) \

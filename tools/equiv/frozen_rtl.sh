@@ -3,6 +3,7 @@
 set -u
 commit=$1
 folder=$2
+changes=${3:-}
 
 # Stop when the commit is not in this clone, as in a shallow one.
 if ! git cat-file -e "$commit^{commit}" 2>/dev/null; then
@@ -22,6 +23,14 @@ rm -rf "$folder"
 mkdir -p "$folder"
 git archive "$commit" rtl designs/pmsc_slice.json | tar -x -C "$folder" || exit 1
 
+# apply the changes made after the freeze
+if [ -n "$changes" ]; then
+  patch -p1 -d "$folder" --quiet --no-backup-if-mismatch < "$changes" || {
+    echo "equiv: FAIL, $changes does not apply to the RTL of commit $commit"
+    exit 1
+  }
+fi
+
 # write one file list a level, paths from the list's folder
 python3 - "$folder" << 'EOF' || exit 1
 import json
@@ -36,4 +45,4 @@ top_files = [package] + sorted(str(path.relative_to(folder)) for path in (folder
 (folder / "pmsc_slice.f").write_text("\n".join(slice_files) + "\n")
 (folder / "pmsc_top.f").write_text("\n".join(top_files) + "\n")
 EOF
-echo "equiv: RTL of commit $(git rev-parse --short "$commit") in $folder"
+echo "equiv: RTL of commit $(git rev-parse --short "$commit")${changes:+ with $changes} in $folder"
