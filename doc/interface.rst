@@ -76,7 +76,7 @@ A reset of the core domain (rst_n) invalidates the contents of both memories as 
 Ingress port
 ------------
 
-The ingress port uses valid and ready on clk. A transfer takes place in a cycle in which req_valid and req_ready are both high at the rising edge. req_ready is low while rst_n is low (it falls combinationally with rst_n), and stays low after rst_n rises until the post-reset clear of the remap cache and the mode table has ended (about 260 cycles). A request accepted in the first cycle in which req_ready is high is handled normally.
+The ingress port uses valid and ready on clk. A transfer takes place in a cycle in which req_valid and req_ready are both high at the rising edge. Once req_valid is high, the fabric must keep it high, with req_header unchanged, until the transfer. req_ready is low while rst_n is low (it falls combinationally with rst_n), and stays low after rst_n rises until the post-reset clear of the remap cache and the mode table has ended (about 260 cycles). A request accepted in the first cycle in which req_ready is high is handled normally.
 
 .. list-table:: Request header (req_header)
    :header-rows: 1
@@ -210,7 +210,7 @@ There is one 128-bit read path and one 128-bit write path to each controller (sw
    * - {1'b1, slice, fetch}
      - a metadata beat for fetch 0 to 3 of a slice
 
-A read beat is taken in a cycle with swap_*_rd_valid and swap_*_rd_ready both high. swap_*_rd_ready is low while rst_n is low, and can stay low for a few cycles while the staging memories are busy. A metadata tag on the slow read path is not expected; such a beat is taken and dropped. swap_*_wr_valid shows a write beat, taken when swap_*_wr_ready is high, and swap_*_wr_tag gives its slot.
+A read beat is taken in a cycle with swap_*_rd_valid and swap_*_rd_ready both high. swap_*_rd_ready is low while rst_n is low, and can stay low for a few cycles while the staging memories are busy. A metadata tag on the slow read path is not expected; such a beat is taken and dropped. swap_*_wr_valid shows a write beat, taken when swap_*_wr_ready is high, and swap_*_wr_tag gives its slot. Once a valid is high, its sender keeps it high, with its data and tag unchanged, until the transfer or rst_n. The unit does so on swap_*_wr, and the controllers must do so on swap_*_rd.
 
 Moves
 -----
@@ -247,7 +247,7 @@ A move changes where the segments of one group live, through the staging slots. 
 
 The SEG_WR commands of a step leave only after every SEG_RD of that step has completed, and each step of a swap back and swap takes fresh staging slots. Every change of slot, dirty or mode is written through with a META_WR on the fast port. A write to the fast copy of a clean cache-mode group sets dirty and is written through first, so its META_WR leaves before its WR and the write takes one more pass through the pipeline.
 
-The counter counts accesses to members that are not in the fast location. A move starts when it reaches THRESHOLD, and the counter is then cleared. A counter update is dropped when the write buffer is full, so a move can start some accesses after THRESHOLD is reached. No move starts in a region whose policy is off, while the region is being swept, or where the entry's mode differs from the region's configured mode. THRESHOLD 0 stops all moves.
+The counter counts every access to a member that is not in the fast location, whatever THRESHOLD and the region's policy are. Under the threshold policy a move starts at a counted access after which the counter is at or above THRESHOLD, so a counter already above a lowered THRESHOLD starts a move at its next counted access. The move clears the counter. A counter update is dropped when the write buffer is full, so a move can start some accesses after THRESHOLD is reached. No move starts in a region whose policy is off, while the region is being swept, where the entry's mode differs from the region's configured mode, or while the slice has a move in flight. THRESHOLD 0 stops all moves, and counting goes on.
 
 Ordering
 --------
@@ -263,12 +263,14 @@ Where requests meet on one address or resource, the outcome is as follows.
      - their commands leave in ingress order, on the same port unless a move or a sweep relocates the segment between them; the controllers may then complete them in either order, and data stays right because the relocating move reads only after every older request has left
    * - two requests to one group, different members
      - their commands leave in ingress order
+   * - an error command and other requests to its group
+     - the order is free
    * - requests to different groups
      - the order is free
    * - a request to a group with a move in flight
      - it waits until the move's write commands have left, and then goes to the new location
    * - a move and older requests to its segments
-     - the move's first read leaves after every older request to the group
+     - the move's first read leaves after every older request to the group, and the request that starts the move is one of them and goes to the old location
    * - a request to a group whose entry is being fetched
      - it waits for that single fetch
    * - a sweep item and requests to its group
@@ -292,7 +294,7 @@ Each region has 4 bits: [0] configured mode, [1] sweep active, [3:2] move policy
 AHB-Lite registers
 ------------------
 
-The register file is on hclk and decodes a 64-byte window, so haddr[31:6] must be zero (the interconnect presents the offset). Only 32-bit transfers are supported. A transfer of another size, to an address not listed, or a write to a core-side register while CORE_READY is low, gets a two-cycle ERROR response. A write to MODE_CMD must also be a privileged data access that is neither bufferable nor cacheable (ahb_hprot 0011), because its response tells whether the mode change was taken. During a burst other than SINGLE the counter copies are frozen, so that one burst reads all counters from one snapshot. The port has no wait states otherwise, and takes a transfer in the first hclk cycle after hresetn rises.
+The register file is on hclk and decodes a 64-byte window, so haddr[31:6] must be zero (the interconnect presents the offset). Only 32-bit transfers are supported. A transfer of another size, to an address not listed, or a write to a core-side register while CORE_READY is low, gets a two-cycle ERROR response. A write to MODE_CMD must also be a privileged data access that is neither bufferable nor cacheable (ahb_hprot 0011), because its response tells whether the mode change was taken. A write to an RO register gets OKAY and changes nothing, and INJECT_CTRL reads as 0. Bits outside a register's fields read as 0 and are ignored on writes. A transfer that gets ERROR changes no register. During a burst other than SINGLE the counter copies are frozen, so that one burst reads all counters from one snapshot. The port has no wait states otherwise, and takes a transfer in the first hclk cycle after hresetn rises.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +313,7 @@ The register file is on hclk and decodes a 64-byte window, so haddr[31:6] must b
      - STATUS
      - RO
      - 0
-     - [0] CORE_READY, [1] SWEEP_BUSY, [2] MBIST_RAN (set by an MBIST run, cleared by the next MODE_CMD write)
+     - [0] CORE_READY, [1] SWEEP_BUSY, [2] MBIST_RAN. CORE_READY is high from the end of the post-reset clear until the next rst_n, through MBIST runs too. MBIST_RAN is set when an MBIST run ends and cleared by a later MODE_CMD write.
    * - 0x08
      - MODE_CMD
      - RW, core side
@@ -358,7 +360,7 @@ The register file is on hclk and decodes a 64-byte window, so haddr[31:6] must b
      - 0
      - [0] and [1] enable the matching IRQ_STATUS bits onto ahb_irq; IRQ_STATUS records its events whatever the enables are
 
-A mode change sweeps all 512 groups of the region in order, group by group, while traffic continues, and then writes the region's field in the mode table. Groups already in the target mode are only checked. SWEEP_BUSY is high from the write until the table is written, and IRQ_STATUS[0] is set then. The counters are core-side values copied to hclk, so a read can lag the event by a few hclk cycles.
+A mode change sweeps all 512 groups of the region in order, group by group, while traffic continues, and then writes the region's field in the mode table. Groups already in the target mode are only checked. SWEEP_BUSY is high from the write until the table is written, and IRQ_STATUS[0] is set then. The counters are core-side values copied to hclk, so outside a burst a read lags the event by up to 16 hclk cycles.
 
 JTAG TAP
 --------
