@@ -91,7 +91,7 @@ A hit is a legal request whose group's entry is held in the remap cache of its s
      - the slice issues one lookup per cycle in cycle 4, to the oldest ready request, and issue is held in a cycle in which a move or fetch command is starved (see below), a fetch or move install waits for write buffer room, or the write buffer is full. A miss that finds all four fetches busy or no way of its set free rests without a command until the next fetch or move install, which wakes every resting request of the slice, and each woken request takes one more lookup
      - the hit's delay beyond cycle 8 is at most 2 plus the count of these events: older requests of its slice that leave in or after its cycle 8, other commands of its slice in its window (each may have held issue for one cycle), fetch returns of its slice in its window (counted twice) and META_WRs of a group with a segment command in the 16 cycles before them (counted twice more), for the install's holds, cycles in its window in which the other port of its slice is short of credits (which wakes resting requests), and, for every such fetch return or move META_WR of its slice within 16 cycles before the window or in it, the older requests of its slice still without a command at that moment (each may have been woken by the install)
    * - sweep items of a mode change
-     - a sweep item takes a dispatch cycle and one or two lookup slots, and a sweep item of a group already in its target mode leaves no command
+     - a sweep item takes a dispatch cycle and one or two lookup slots, and a sweep item of a group already in its target mode leaves no command other than the META_RD of its entry when the entry is not cached
      - a mode change is in progress in the window
 
 The first five causes concern the hit's own group, port or line. The lookup slots make the hit wait behind older requests of its slice. Under saturated ingress into one slice every held cycle adds one request to the queue, which the ingress does not drain, so hits then leave later by the length of that backlog. The frozen RTL behaves so, and the probe traffic at the end of ``+test=moves`` has hits up to cycle 21 behind such a backlog.
@@ -150,7 +150,7 @@ Moves and mode changes
 
 The architecture plan left several rules open that the interface document decides. You should read them in the interface document, sections Moves, Ordering and Resets. In short:
 
-* A move starts when the counter of a group reaches THRESHOLD, and the counter is then cleared. No move starts in a region whose policy is off, during the sweep of the region, or when the entry's mode differs from the region's configured mode. THRESHOLD 0 stops all moves, and the eager policy moves at the first access.
+* The access counter, THRESHOLD and the region's policy decide when a move starts (interface document, section Moves).
 * A swap in a group that is already swapped is done as two complete swaps. The first returns the group to identity and writes slot 0, and the second swaps member 0 with the new member. An entry can only describe one exchange with member 0.
 * A mode table update waits while ingress lookups use the macro. After 64 cycles of waiting it takes the macro for two cycles, and the requests of those cycles are dispatched with moves disabled, so saturated ingress cannot block a mode change.
 * A mode change sweeps every group of the region to the target mode, decided by each entry's own mode bit. Groups already in the target mode are only checked.
