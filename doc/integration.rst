@@ -54,7 +54,7 @@ hclk        hresetn   hresetn reaches the register file directly, so you must re
 tck         trst_n    The TAP resets asynchronously on trst_n or on rst_n, as IEEE 1149.1 allows. Its release from rst_n waits for a synchronizer on tck. You can also reset the TAP with five tck cycles of tms high.
 ==========  ========  ========================================================================================
 
-What each reset alone does is given in the interface document, section Resets. req_ready stays low from rst_n until the post-reset clear ends (about 260 cycles), so you need no other handshake before the first request. In test_mode every synchronizer is bypassed and each reset reaches its flops directly from its port, so you must hold rst_n, hresetn and trst_n high during shift and capture.
+What each reset alone does is given in the interface document, section Resets. req_ready stays low from rst_n until the post-reset clear ends (about 260 cycles), so you need no other handshake before the first request. In test_mode every synchronizer is bypassed and each reset reaches its flops directly from its port, so you must hold rst_n and hresetn high and trst_n low during shift and capture.
 
 Clock crossings
 ---------------
