@@ -193,7 +193,7 @@ The remap table holds one 32-bit entry per group in a metadata area of fast memo
      - check
      - SEC-DED over bits [25:0]
 
-The check bits follow an extended Hamming code. Data bit i is placed at the i-th position of 1 to 31 that is not a power of two. Check bit k (0 to 4) is the parity of the positions whose index has bit k set, and is placed at position 2^k. Check bit 5 is the parity of all 31 positions. The code is linear, so the all-zero entry is a codeword. A fetched entry with a nonzero syndrome is corrected when one bit is wrong and counted in ECC_CORRECTED, and is dropped and fetched again when two bits are wrong and counted in ECC_UNCORRECTED.
+The check bits follow an extended Hamming code. Data bit i is placed at the i-th position of 1 to 31 that is not a power of two. Check bit k (0 to 4) is the parity of the positions whose index has bit k set, and is placed at position 2^k. Check bit 5 is the parity of all 31 positions. The code is linear, so the all-zero entry is a codeword. A fetched entry with a nonzero syndrome is corrected when one bit is wrong and counted in ECC_CORRECTED, and is dropped and fetched again when two bits are wrong and counted in ECC_UNCORRECTED. An entry read from a way with one wrong bit outside its valid bit is corrected in the way and counted once in ECC_CORRECTED. With two wrong bits it is dropped from the way and counted once in ECC_UNCORRECTED, and the next request to its group fetches it again. An entry whose valid bit is wrong reads as invalid and is not counted.
 
 Swap data ports
 ---------------
