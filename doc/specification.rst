@@ -298,9 +298,9 @@ The gates are listed below. The flop counts are those of run gates-1, a synthesi
      - 28
    * - top
      - ``u_mbist_ctrl.u_gate_status``
-     - reset of the TAP crossings, a status send, or status_wait nonzero
+     - reset of the TAP crossings, or a status send
      - cover
-     - 32
+     - 23
    * - slice
      - ``u_queue.g_entry[i].u_gate_payload``
      - an arrival allocated to entry i

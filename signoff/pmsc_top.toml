@@ -184,7 +184,7 @@ reason = "synthesis builds each reset bypass mux with a consensus term, which le
 # levels and toggles
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_ready", "u_ahb_regs.busy_level", "u_ahb_regs.done_toggle", "u_ahb_regs.u_config.acknowledge", "u_ahb_regs.u_config.request", "u_ahb_regs.u_counters.acknowledge", "u_ahb_regs.u_counters.request", "u_ahb_regs.u_mode.acknowledge", "u_ahb_regs.u_mode.request", "u_mbist_ctrl.mbist_ran", "u_mbist_ctrl.tap_status_toggle", "u_tap.tap_mbist_req_toggle"]
+from = ["core_ready", "u_ahb_regs.busy_level", "u_ahb_regs.done_toggle", "u_ahb_regs.u_config.acknowledge", "u_ahb_regs.u_config.request", "u_ahb_regs.u_counters.acknowledge", "u_ahb_regs.u_counters.request", "u_ahb_regs.u_mode.acknowledge", "u_ahb_regs.u_mode.request", "u_mbist_ctrl.mbist_ran", "u_mbist_ctrl.tap_status_toggle", "u_tap.tap_mbist_req_toggle", "u_tap.tap_status_ack"]
 reason = "single-bit levels and handshake toggles, each into a two-flop pmsc_sync"
 
 # held words
@@ -198,7 +198,7 @@ reason = "held words of the register file's crossings, loaded only on the synchr
 scheme = "qualified"
 from = ["u_mbist_ctrl.tap_status_data"]
 to = ["u_tap.status"]
-reason = "MBIST status word held for 512 core cycles and captured on its synchronized toggle"
+reason = "MBIST status word held until the TAP returns the acknowledge of its synchronized toggle, and captured on that toggle"
 
 [[crossing]]
 scheme = "qualified"
