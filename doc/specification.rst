@@ -235,7 +235,7 @@ A group is gated when it holds at least 8 flops that load under one enable which
 
 Every enable comes from a flop or a short decode of flops, never from a port or an SRAM output. The enable is set up at the gate's clock pin, which arrives earlier than the gate's flops by the latency of its own subtree, so a late input would take that time from the enable. The slice's rst_n port is the one port that enters gate enables. It carries the top's synchronized core reset into the enable of every slice gate with a reset term.
 
-The gates are listed below. The flop counts are those of run gates-1, a synthesis of the gated RTL at commit 8ae8490, given in the run record Power before and after clock gating, section Register groups of the gated RTL. The issue register was gated after that run, and its 66 flops are counted from the RTL. Select means that the enable is the register's own select, and cover means a coarse gate.
+The gates are listed below. The flop counts are those of run gates-1, a synthesis of the gated RTL at commit 8ae8490, given in the run record Power before and after clock gating, section Register groups of the gated RTL. The issue register was gated after that run, and its 66 flops are counted from the RTL. The status sender's 23 flops are counted by ``tests/common/clock_gates.py`` in the synthesis netlist of commit cfe4aec. Select means that the enable is the register's own select, and cover means a coarse gate.
 
 .. list-table::
    :header-rows: 1
