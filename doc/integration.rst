@@ -72,8 +72,9 @@ clk to hclk      event counters (97 bits)                                      h
                                                                                toggle, copied again and again
 tck to clk       MBIST request and its pattern bit                             toggle into a synchronizer, the pattern
                                                                                bit held with it
-clk to tck       MBIST status (21 bits)                                        held for 512 core cycles, captured on its
-                                                                               synchronized toggle
+clk to tck       MBIST status (21 bits)                                        held word, captured on its synchronized
+                                                                               toggle and held until its acknowledge
+                                                                               toggle returns
 ===============  ============================================================  ==========================================
 
 Memory controllers
@@ -355,7 +356,7 @@ MBIST is run through the TAP. The codes and status bits are in the interface doc
 
 #. Release rst_n and wait until the post-reset clear has ended. A start during the clear is refused.
 #. Reset the TAP with trst_n or five tck cycles of tms high.
-#. Load the instruction MBIST_CTRL (1000) and shift 2'b01 through the data register. Update-DR requests the run. Shift 2'b11 instead to load the scan pattern.
+#. Load the instruction MBIST_CTRL (1000) and shift 2'b01 through the data register. The falling tck edge in Update-DR requests the run. Shift 2'b11 instead to load the scan pattern.
 #. Load MBIST_STATUS (1001) and read its 21 bits until done (bit 0) is set. A March C- run takes at least 2,560 clk cycles after the unit has quiesced.
 #. Check that refused (bit 1) is clear and that the 19 fail bits [20:2] are zero.
 #. Program the mode table again through AHB-Lite, because the run leaves the unit in its post-reset state.

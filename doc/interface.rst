@@ -378,7 +378,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 00
      - 32 bits, 0x1504D001
    * - MBIST_CTRL
      - 1000
-     - 2 bits: [0] start, [1] pattern; a start is requested at Update-DR with bit 0 set
+     - 2 bits: [0] start, [1] pattern; a start is requested at the falling tck edge in Update-DR with bit 0 set
    * - MBIST_STATUS
      - 1001
      - 21 bits, captured at Capture-DR
@@ -402,7 +402,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 00
    * - [19], [20]
      - fail of staging memory 0 and 1
 
-A start while a run is busy, or while CORE_READY is low, only sets refused. A run first quiesces the unit: req_ready falls, a sweep in progress completes, no new move starts, moves in flight complete, and the unit waits until its queues and staging are empty and every credit has returned. The engines then run March C- on all 19 macros at clk. Afterwards the unit is in its post-reset state, with all ways and the mode table zero, and req_ready rises again. With the pattern bit set, the engines write every row of every macro with a pattern derived from its address instead, for the at-speed scan test, and report no fail. The pattern stays in the ways and the mode table, so rst_n must be pulsed before functional traffic resumes. A MODE_CMD write that arrives during a run waits until the run has ended, and SWEEP_BUSY stays high meanwhile.
+As IEEE 1149.1 gives, the instruction and MBIST_CTRL's outputs change at the falling tck edge in Update-IR and Update-DR, so the host can stop tck at 0 after that edge. A start while a run is busy, or while CORE_READY is low, only sets refused. A run first quiesces the unit: req_ready falls, a sweep in progress completes, no new move starts, moves in flight complete, and the unit waits until its queues and staging are empty and every credit has returned. The engines then run March C- on all 19 macros at clk. Afterwards the unit is in its post-reset state, with all ways and the mode table zero, and req_ready rises again. With the pattern bit set, the engines write every row of every macro with a pattern derived from its address instead, for the at-speed scan test, and report no fail. The pattern stays in the ways and the mode table, so rst_n must be pulsed before functional traffic resumes. A MODE_CMD write that arrives during a run waits until the run has ended, and SWEEP_BUSY stays high meanwhile.
 
 Resets
 ------
