@@ -2,9 +2,11 @@
 
 // The bench owns tck, tms and tdi and samples tdo at the rising edge of tck.
 // tdo_unknown counts the bits that came out unknown while a register shifted.
-int  tck_cycles  = 0;
-int  tdo_unknown = 0;
-real update_time = 0.0;
+// update_fall_time is the falling tck edge in Update-DR or Update-IR of the last
+// shift, where IEEE 1149.1 updates the register.
+int  tck_cycles       = 0;
+int  tdo_unknown      = 0;
+real update_fall_time = 0.0;
 
 task automatic tck_cycle(input logic tms_value, input logic tdi_value, output logic tdo_value);
   tms = tms_value;
@@ -33,9 +35,9 @@ task automatic jtag_reset();
   tck_cycle(1'b0, 1'b0, ignored);
 endtask
 
-// shift LENGTH bits from Run-Test/Idle and return to it
-task automatic jtag_shift(input logic ir, input int length, input logic [63:0] data_in,
-                          output logic [63:0] data_out);
+// shift LENGTH bits from Run-Test/Idle and stop in Update-DR or Update-IR with tck low
+task automatic jtag_shift_to_update(input logic ir, input int length, input logic [63:0] data_in,
+                                    output logic [63:0] data_out);
   logic bit_out;
   tck_cycle(1'b1, 1'b0, bit_out);
   if (ir) begin
@@ -52,8 +54,15 @@ task automatic jtag_shift(input logic ir, input int length, input logic [63:0] d
     data_out[i] = bit_out;
   end
   tck_cycle(1'b1, 1'b0, bit_out);
-  update_time = $realtime + TCK_PERIOD / 2;
-  tck_cycle(1'b0, 1'b0, bit_out);
+  update_fall_time = $realtime;
+endtask
+
+// shift LENGTH bits from Run-Test/Idle and return to it
+task automatic jtag_shift(input logic ir, input int length, input logic [63:0] data_in,
+                          output logic [63:0] data_out);
+  logic ignored;
+  jtag_shift_to_update(ir, length, data_in, data_out);
+  tck_cycle(1'b0, 1'b0, ignored);
 endtask
 
 task automatic jtag_instruction(input logic [3:0] code);

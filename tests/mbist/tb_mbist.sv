@@ -135,8 +135,8 @@ module tb_mbist;
     jtag_instruction(IR_MBIST_CTRL);
     note("IR MBIST_CTRL (1000)");
     jtag_data(2, 64'b01, scanned);
-    start_time = update_time;
-    note("DR 01 shifted, start requested at Update-DR");
+    start_time = update_fall_time;
+    note("DR 01 shifted, start requested at the falling edge in Update-DR");
 
     // poll MBIST_STATUS until done
     jtag_instruction(IR_MBIST_STAT);
@@ -176,7 +176,7 @@ module tb_mbist;
       $error("mbist: req_ready did not return after the run");
       errors++;
     end
-    $display("mbist: March C- from Update-DR, req_ready low after %0d clk cycles and high again after %0d, done read after %0d",
+    $display("mbist: March C- from the falling edge in Update-DR, req_ready low after %0d clk cycles and high again after %0d, done read after %0d",
              cycles_since_start(quiet_times[0]), cycles_since_start(ready_times[0]), cycles_since_start($realtime));
     $display("mbist: %0d tck cycles from the start of the bench to the March C- result", tck_cycles);
 
@@ -184,8 +184,8 @@ module tb_mbist;
     jtag_instruction(IR_MBIST_CTRL);
     note("IR MBIST_CTRL (1000)");
     jtag_data(2, 64'b11, scanned);
-    start_time = update_time;
-    note("DR 11 shifted, pattern load requested at Update-DR");
+    start_time = update_fall_time;
+    note("DR 11 shifted, pattern load requested at the falling edge in Update-DR");
     while (ready_times[1] == 0.0 && cycles_since_start($realtime) < RUN_LIMIT) begin
       jtag_idle(POLL_IDLE);
     end
@@ -204,7 +204,7 @@ module tb_mbist;
       $error("mbist: MBIST_STATUS %06h after the pattern load, expected 000001", status);
       errors++;
     end
-    $display("mbist: pattern load from Update-DR, req_ready low after %0d clk cycles and high again after %0d",
+    $display("mbist: pattern load from the falling edge in Update-DR, req_ready low after %0d clk cycles and high again after %0d",
              cycles_since_start(quiet_times[1]), cycles_since_start(ready_times[1]));
 
     // shift and capture in test mode with the TAP held in reset
