@@ -4,7 +4,7 @@ include tools/sim.mk
 
 .PHONY: scan-chains-slice scan-chains-top scan-chains-doc scan-sim-slice scan-sim-top scan-sim-bad \
   mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-gate-bad mbist-sim-rtl mbist-sim-slice mbist-sim-slice-bad \
-  mbist-sim-slice-gate-bad xcheck xcheck-bad \
+  mbist-sim-slice-gate-bad tap-sim tap-sim-rtl xcheck xcheck-bad \
   xcheck-gates xcheck-gates-bad bench-run
 
 DFT_WORK := $(BUILD)/dft
@@ -82,6 +82,16 @@ mbist-sim-gate-bad: $(MBIST_TOP) $(SLICE_FINAL)
 
 mbist-sim-rtl:
 	SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/mbist/run_mbist.py --level top --rtl --work $(DFT_WORK)/mbist/rtl
+
+# The TAP's update at the falling tck edge, the MBIST status read after runs with tck stopped,
+# slow or reset, and a MODE_CMD write during a run, each case in its own run. RTL_DIR=DIR runs
+# another copy of the RTL. Netlist cases get an hour each, because the trst_n cases simulate 64 us.
+tap-sim-rtl:
+	SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/mbist/run_tap_status.py --rtl $(RTL_DIR) --work $(DFT_WORK)/tap/rtl
+
+tap-sim: $(MBIST_TOP) $(SLICE_FINAL)
+	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_tap_status.py --netlist $(MBIST_TOP) \
+	  --netlist $(SLICE_FINAL) --timeout 3600 --work $(DFT_WORK)/tap/netlist
 
 # The slice alone, with its memory test ports driven as the top's controller drives them.
 mbist-sim-slice: $(SLICE_FINAL)
