@@ -4,7 +4,7 @@ include tools/sim.mk
 
 .PHONY: scan-chains-slice scan-chains-top scan-chains-doc scan-sim-slice scan-sim-top scan-sim-bad \
   mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-gate-bad mbist-sim-rtl mbist-sim-slice mbist-sim-slice-bad \
-  mbist-sim-slice-gate-bad tap-sim tap-sim-rtl xcheck xcheck-bad \
+  mbist-sim-slice-gate-bad tap-sim tap-sim-rtl tap-sim-bad xcheck xcheck-bad \
   xcheck-gates xcheck-gates-bad bench-run
 
 DFT_WORK := $(BUILD)/dft
@@ -88,6 +88,21 @@ mbist-sim-rtl:
 # another copy of the RTL. Netlist cases get an hour each, because the trst_n cases simulate 64 us.
 tap-sim-rtl:
 	SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/mbist/run_tap_status.py --rtl $(RTL_DIR) --work $(DFT_WORK)/tap/rtl
+
+# The RTL of release 1.4 (commit d031aed) must fail every case but the sweep without a run.
+TAP_BAD_COMMIT := d031aed
+TAP_BAD_WORK   := $(DFT_WORK)/tap/bad
+TAP_BAD_CASES  := update-fall, mode-cmd-in-run, fail-status-tck-stopped, trst-300-3ns, trst-900-13ns, trst-1500-23ns, status-tck-200khz
+
+tap-sim-bad:
+	rm -rf $(TAP_BAD_WORK) && mkdir -p $(TAP_BAD_WORK)
+	git archive $(TAP_BAD_COMMIT) rtl | tar -x -C $(TAP_BAD_WORK)
+	-SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/mbist/run_tap_status.py --rtl $(TAP_BAD_WORK)/rtl \
+	  --work $(TAP_BAD_WORK)/run > $(TAP_BAD_WORK)/run.log 2>&1
+	@grep 'tap-sim: case\|tap-sim: FAIL\|tap-sim: PASS' $(TAP_BAD_WORK)/run.log
+	@if grep -qx 'tap-sim: FAIL, 7 of 8 cases: $(TAP_BAD_CASES)' $(TAP_BAD_WORK)/run.log; \
+	then echo "tap-sim-bad: PASS, the RTL of $(TAP_BAD_COMMIT) fails the seven cases"; \
+	else echo "tap-sim-bad: FAIL, the RTL of $(TAP_BAD_COMMIT) did not fail exactly the seven cases"; exit 1; fi
 
 tap-sim: $(MBIST_TOP) $(SLICE_FINAL)
 	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/mbist/run_tap_status.py --netlist $(MBIST_TOP) \
