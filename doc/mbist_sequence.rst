@@ -1,7 +1,7 @@
 MBIST sequence
 ==============
 
-Pandeiro-MSC tests its 19 macros with March C- at clk: the 16 ways (fakeram7_256x32, four in each slice), the mode table (fakeram7_64x256) and the two staging memories (fakeram_256x128). One engine in each slice tests its four ways in parallel, and the top has one engine for the mode table and one for both staging memories. You start a run and read its result through the TAP. The values and cycle counts below come from the MBIST simulations of run test-1 on the final netlists (``make mbist-sim`` and ``make mbist-sim-slice``), with clk at 850 MHz (1,176 ps), hclk at 400 MHz and tck at 50 MHz.
+Pandeiro-MSC tests its 19 macros with March C- at clk: the 16 ways (fakeram7_256x32, four in each slice), the mode table (fakeram7_64x256) and the two staging memories (fakeram_256x128). One engine in each slice tests its four ways in parallel, and the top has one engine for the mode table and one for both staging memories. You start a run and read its result through the TAP. The values and cycle counts below come from the MBIST simulations on the final netlists (``make mbist-sim`` and ``make mbist-sim-slice``) of the runs named with them, with clk at 850 MHz (1,176 ps), hclk at 400 MHz and tck at 50 MHz.
 
 TAP registers
 -------------
@@ -29,13 +29,14 @@ Step   Action                                              tck cycles  What you 
 2      Five tck cycles with tms high, then one with tms    6           Run-Test/Idle
        low
 3      Load MBIST_CTRL (tdi 0, 0, 0, 1)                    10
-4      Shift 01 into the data register (tdi 1, then 0)     7           The start is requested at Update-DR
+4      Shift 01 into the data register (tdi 1, then 0)     7           The start is requested at the falling
+                                                                       tck edge in Update-DR
 5      Load MBIST_STATUS (tdi 1, 0, 0, 1)                  10
 6      Shift 21 bits out of the data register, with tdi    26 each     done (bit 0) stays 0 until the run
        low, and repeat until bit 0 is 1                                has ended
 =====  ==================================================  ==========  ======================================
 
-To load the address-derived pattern for the scan test instead, shift 11 in step 4. The pattern load writes every row once and reads nothing, so it reports done with no fail bit (0x000001). Because done is already set from an earlier run, wait for the status hold described below before you read it.
+To load the address-derived pattern for the scan test instead, shift 11 in step 4. The pattern load writes every row once and reads nothing, so it reports done with no fail bit (0x000001). Because done is already set from an earlier run, read the status no earlier than the section below gives.
 
 ==========  ===================  =========================================
 MBIST_CTRL  Data register value  Run
@@ -49,21 +50,21 @@ none        00 or 10             no run, and the stored pattern bit is kept
 Timing of a run
 ---------------
 
-The request crosses from tck to clk through a synchronizer. The controller then quiesces the unit, waits for four idle cycles in a row, and starts all engines together. The slice and staging engines take 2,560 cycles (10 operations on each of 256 rows), and the mode table engine 640. The status word crosses back to tck, where each word is held for 512 clk cycles before the next one is sent.
+The request crosses from tck to clk through a synchronizer. The controller then quiesces the unit, waits for four idle cycles in a row, and starts all engines together. The slice and staging engines take 2,560 cycles (10 operations on each of 256 rows), and the mode table engine 640. The status word crosses back to tck as a held word with a toggle. The controller sends a new word only after the TAP has returned the toggle of the last one, so no word is lost at any tck rate or while tck is stopped.
 
 ================================================  ==========  ==========
-Event, counted from the Update-DR edge of step 4  clk cycles  at 850 MHz
+Event, from the falling tck edge in Update-DR     clk cycles  at 850 MHz
 ================================================  ==========  ==========
-req_ready low, the unit quiesced                  4           4.7 ns
+req_ready low, the unit quiesced                  5           5.9 ns
 req_ready high, the run ended                     2,574       3.03 us
-done read through the TAP (fifth poll of step 6)  3,138       3.69 us
+done read through the TAP (fifth poll of step 6)  3,146       3.70 us
 ================================================  ==========  ==========
 
-A pattern load takes 269 clk cycles (0.32 us) from Update-DR to req_ready high, because it runs only the first March element. Steps 2 to 6 took 203 tck cycles in the simulation, which waits eight idle cycles before each of its five polls.
+A pattern load takes 267 clk cycles (0.31 us) from the falling tck edge in Update-DR to req_ready high, because it runs only the first March element. Steps 2 to 6 took 203 tck cycles in the simulation, which waits eight idle cycles before each of its five polls. These figures are from run release-8.
 
 At the slice level, with the slice's memory test ports driven as the top's controller drives them, a run takes 2,568 clk cycles (3.02 us) from mbist_quiesce high to mbist_done, and a pattern load 262 (0.31 us).
 
-Read the status no earlier than 2,574 clk cycles plus three tck cycles after Update-DR, or poll as in step 6. Polling is harmless, because a capture of MBIST_STATUS does not disturb the run.
+MBIST_STATUS takes a new word at the third rising tck edge after the controller sends it. The controller sends the word of a run's start (done low) a few clk cycles after the falling edge in Update-DR, and the word of its end when the run ends, or about 3 clk cycles after the TAP has taken the start word if that is later. Read the status no earlier than 2,574 clk cycles plus three rising tck edges after the falling edge in Update-DR, and no earlier than the sixth rising tck edge after it, or poll as in step 6. Polling is harmless, because a capture of MBIST_STATUS does not disturb the run. If you stop tck during a run, the words wait in the controller, and MBIST_STATUS is current six rising tck edges after tck runs again, which is less than an instruction load takes.
 
 Expected status
 ---------------
@@ -130,5 +131,7 @@ Target                        Case                                      Status a
 ============================  ========================================  =====================  ======================
 
 The two gate cases came after run test-1, and their results are from the final netlists of runs release-6 and release-7, which agree. A macro whose clock never runs returns unknown read data, so its fail bit is unknown rather than set. The bench counts that as a failure, and so does the check of a gate case, which passes only when March C- fails the gated macro and no other or ends without done.
+
+``make tap-sim`` runs a bench of the TAP and its status crossing on the same netlists (``tap-sim-rtl`` on the RTL). Its cases stop tck after the falling edge in Update-DR and expect the run to start, write MODE_CMD and THRESHOLD during a run and expect OKAY and the sweep after the run, read a failing run's status after tck was stopped through it, pulse trst_n for 3 to 23 ns during a run with tck stopped and expect done afterwards, and run tck at 200 kHz through a run. ``tap-sim-bad`` runs the bench on the RTL of release 1.4, which must fail all of these but the control case of a MODE_CMD write without a run.
 
 The macro models are the project's own, so a fault of a real macro that the models do not reproduce is not covered.
