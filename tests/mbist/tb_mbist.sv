@@ -190,7 +190,7 @@ module tb_mbist;
       jtag_idle(POLL_IDLE);
     end
 
-    // Done stays set from the March C- run, so wait out the status hold before the read.
+    // Done stays set from the March C- run, so let the end word reach the TAP before the read.
     jtag_idle(STATUS_WAIT);
     jtag_instruction(IR_MBIST_STAT);
     jtag_data(21, 64'd0, scanned);
