@@ -409,9 +409,9 @@ The flop counts of this table are those of run gates-1, in which the engines wer
 
 Where a hold multiplexer remains, behind a coarse gate or on an ungated register, it keeps the load condition of the frozen RTL. A register behind an open gate therefore loads exactly when the frozen RTL loads it.
 
-Gating changes no function, and the locked testbench must pass unchanged on the gated RTL. Beside the proof of each netlist against its own RTL, the equivalence jobs equiv-frozen-slice and equiv-frozen-top show each level's gated final netlist equal to the RTL of commit 85f009b, which they take from the repository's history. A job fails when that history is missing. Each is a chain of three proofs: the final netlist against the gated RTL with the synthesis hints, the gated RTL against a copy of itself in plain gate cells, and that copy against the frozen RTL from a reset, with each SRAM macro read from its model on both sides. Every proof holds scan_en and test_mode at 0, because a gate's test enable would otherwise load a register that the frozen RTL holds, and the last reads each gate as the enable of the flops behind it. The chain therefore shows equality after a reset in function and MBIST, not in shift or capture. ``make signoff`` runs both jobs, and equiv-frozen-slice-bad must fail on a slice whose command port gate has lost its reset term.
+Gating changes no function, and the locked testbench must pass unchanged on the gated RTL. Beside the proof of each netlist against its own RTL, the equivalence jobs equiv-frozen-slice and equiv-frozen-top show each level's gated final netlist equal to the RTL of commit 85f009b, which they take from the repository's history, with the TAP and MBIST status changes of release 1.4.1 applied to it from ``designs/frozen_rtl.patch``. The patch leaves the slice's files as they are. A job fails when that history is missing. Each is a chain of three proofs: the final netlist against the gated RTL with the synthesis hints, the gated RTL against a copy of itself in plain gate cells, and that copy against the frozen RTL from a reset, with each SRAM macro read from its model on both sides. Every proof holds scan_en and test_mode at 0, because a gate's test enable would otherwise load a register that the frozen RTL holds, and the last reads each gate as the enable of the flops behind it. The chain therefore shows equality after a reset in function and MBIST, not in shift or capture. ``make signoff`` runs both jobs, and equiv-frozen-slice-bad must fail on a slice whose command port gate has lost its reset term.
 
-The RTL freeze of commit 85f009b ended with this change, because the power targets below ask for it. Release 1.3 was signed off at both levels in run release-6, and the RTL is frozen again at commit d031aed, the last commit that changed it.
+The RTL freeze of commit 85f009b ended with this change, because the power targets below ask for it. The RTL is frozen at commit cfe4aec, the last commit that changed it, which mends the top's TAP and MBIST controller for release 1.4.1.
 
 Throughput
 ----------
@@ -544,7 +544,7 @@ The spares are checked after every layout stage. The spare stage lists its cells
 Layout fingerprints
 ~~~~~~~~~~~~~~~~~~~
 
-Each level's final layout (the slice's routed layout, the top's after its routed ECO stage) is recorded layer by layer. The base layers are every instance with its master, place and orientation, fill and taps included. Each metal and cut layer holds its wires, special wires, block pins and fill, and a via adds its cuts to its cut layer and its enclosures to the metal layers it touches. Each layer is written as a count and a sha256 over its sorted records. A layout is rebuilt for a metal-only ECO from the release commit at the release's thread count, and every layer of both levels must then equal the recorded fingerprint before the patch is made. fingerprint-bad shows that a cell moved by one site changes the base layers alone and a wire moved by one track changes its metal layer alone.
+Each level's final layout (the slice's routed layout, the top's after its routed ECO stage) is recorded layer by layer. The base layers are every instance with its master, place and orientation, fill and taps included. Each metal and cut layer holds its wires, special wires, block pins and fill, and a via adds its cuts to its cut layer and its enclosures to the metal layers it touches. Each layer is written as a count and a sha256 over its sorted records. A layout is rebuilt for a metal-only ECO from the release commit at the release's thread count, and every layer of both levels must then equal the recorded fingerprint before the patch is made. fingerprint-bad shows that a cell moved by one site changes the base layers alone and a wire moved by one track changes its metal layer alone. A metal-only ECO starts from the record of the latest release, ``runs/fingerprints/release_8`` for release 1.4.1, whose slice equals release 1.4's on every layer and whose top has new base layers.
 
 Power grid and IR drop
 ----------------------
@@ -594,6 +594,8 @@ The reference model and this specification come before the RTL. The self-checkin
      - threshold crossings, swaps in swapped groups, fills and flushes (a fill over a clean copy takes one SEG_RD and one SEG_WR), three fetches outstanding in one set of every slice with one META_RD each, reordered returns
    * - test=mbist, test=random
      - MBIST in mid-traffic, the pattern load and a run with test_mode high, in which all 19 fail bits must be set, and a random mix of all of these
+
+Beside the locked testbench, ``make tap-sim`` checks the TAP's update at the falling tck edge, the MBIST status after runs with tck stopped, slow or reset, and a MODE_CMD write during a run, on the final netlists (MBIST sequence, section Simulations).
 
 Two Murphi models check the remap protocol before the slice RTL. The message model covers demand, swap, fill, flush, sweep, metadata fetch and write-through for one slice, two groups with three members each, and two requesters. The pipeline model follows the slice cycle by cycle with the queue, the write buffer and its forwarding, the miss table, and the squash and replay. The table below holds their last results, what their writer had to decide, and what each model leaves out.
 
