@@ -842,3 +842,58 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - same placed databases, every layer of both levels equal to release-7's fingerprint
      - `release run 7 <release_7.rst>`_
+   * - so-top-mut
+     - cfe4aec
+     - top
+     - signoff run --only design,bench,coverage,mutants, before any layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 26 of 30 (14 of 20 control), the survivors of the release run
+     - `release run 8 <release_8.rst>`_
+   * - so-top-dev
+     - 34068e6
+     - top
+     - whole sign-off of the first development layout; DRC ended with an error, as another make rebuilt the top under it
+     - +89.4
+     - 
+     - +13.3
+     - 
+     - error
+     - not used
+     - `release run 8 <release_8.rst>`_
+   * - dev-8
+     - 7f3553f
+     - both
+     - make slice slice-views top THREADS=8 in a separate worktree, scan-chains-doc, mbist-sim, tap-sim
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every layer of both levels equals release-8's fingerprint; slice equal to release-7's
+     - `release run 8 <release_8.rst>`_
+   * - release-8
+     - 9f9d3c8
+     - both
+     - make signoff THREADS=8 SIGNOFF_FLAGS=--record, clean clone, empty HOME and build
+     - slice +48.1, top +89.4, flat +43.5
+     - 
+     - slice +9.3, top +13.3, flat +9.7
+     - 
+     - 
+     - SIGNOFF PASS at both levels; check-floorplan-final fails on utilization 52.1% (at most 52%); 120,512 cells; power 11.60 / 65.89 mW
+     - `release run 8 <release_8.rst>`_
+   * - handoff-14
+     - 9f9d3c8 (layouts of release-8)
+     - both
+     - make handoff THREADS=8 in the release clone
+     - slice +47.6, top +89.5, top shift +163.6 (hand-off SDCs)
+     - 
+     - slice +9.3, top +13.3 (hand-off SDCs)
+     - 
+     - 
+     - 32 files in the manifest, chain description matches
+     - `release run 8 <release_8.rst>`_
