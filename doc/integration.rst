@@ -238,18 +238,18 @@ The arrivals are taken in OpenROAD, the timer of sign-off, under each level's fu
 
 Every hand-off SDC is read in a fresh session of the router's timer on its level's final netlist and SPEF, with the slow and fast libraries, and that check fails on any object that matches nothing or any other message of the SDC reader. One warning passes as a listed note: on the top's shift SDC the timer warns that the tied scan_en and test_mode reach the slice models, whose inside it cannot see. ``make handoff-check-bad`` shows the check failing on a port name that matches nothing. The check also reports the worst slack over every path group, maximum delays and recovery checks included as in sign-off's figures, and the worst slack of the paths from inputs and of the paths to outputs.
 
-Run handoff-13 wrote the files of release 1.4 from the layouts of run release-7 and read them back with the check. Every file read cleanly. Against the sign-off of run release-7, setup at the slow corner and hold at the fast one:
+Run handoff-14 wrote the files of release 1.4.1 from the layouts of run release-8 and read them back with the check. Every file read cleanly. Against the sign-off of run release-8, setup at the slow corner and hold at the fast one:
 
 ===================================  ==================  ==================
-Files                                Sign-off, ps        Run handoff-13, ps
+Files                                Sign-off, ps        Run handoff-14, ps
 ===================================  ==================  ==================
 pmsc_slice func, capture, mbist      +48.1 / +9.3        +47.6 / +9.3
 pmsc_slice shift                     +5,760.8 / +9.3     +5,761.0 / +9.3
-pmsc_top func, capture, mbist, jtag  +63.8 / +15.6       +63.8 / +15.6
-pmsc_top shift                       +175.6 / +15.6      +175.4 / +15.6
+pmsc_top func, capture, mbist, jtag  +89.4 / +13.3       +89.5 / +13.3
+pmsc_top shift                       +163.7 / +13.3      +163.6 / +13.3
 ===================================  ==================  ==================
 
-The slice's shift file reads setup 0.2 ps above sign-off, and no other file reads setup or hold above it. The rest of this section traces the gaps of release 1.3's files, which the writer now avoids.
+The top's functional files read setup 0.1 ps and the slice's shift file 0.2 ps above sign-off, and no other file reads setup or hold above it. The rest of this section traces the gaps of release 1.3's files, which the writer now avoids.
 
 Run handoff-11 wrote the files of release 1.3 from the layouts of run release-6 and read them back with the check. Every file read cleanly. The table gives the worst slack of each level and mode, setup at the slow corner and hold at the fast one, against the sign-off of run release-6. Run handoff-8 is the release's own hand-off, before the fixes below. Its check left the maximum delays out of its figure, which is given in parentheses where it differs.
 

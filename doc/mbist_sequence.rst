@@ -130,7 +130,7 @@ Target                        Case                                      Status a
                                                                                                the pattern
 ============================  ========================================  =====================  ======================
 
-The two gate cases came after run test-1, and their results are from the final netlists of runs release-6 and release-7, which agree. A macro whose clock never runs returns unknown read data, so its fail bit is unknown rather than set. The bench counts that as a failure, and so does the check of a gate case, which passes only when March C- fails the gated macro and no other or ends without done.
+The two gate cases came after run test-1, and their results are from the final netlists of runs release-6, release-7 and release-8, which agree. A macro whose clock never runs returns unknown read data, so its fail bit is unknown rather than set. The bench counts that as a failure, and so does the check of a gate case, which passes only when March C- fails the gated macro and no other or ends without done.
 
 ``make tap-sim`` runs a bench of the TAP and its status crossing on the same netlists (``tap-sim-rtl`` on the RTL). Its cases stop tck after the falling edge in Update-DR and expect the run to start, write MODE_CMD and THRESHOLD during a run and expect OKAY and the sweep after the run, read a failing run's status after tck was stopped through it, pulse trst_n for 3 to 23 ns during a run with tck stopped and expect done afterwards, and run tck at 200 kHz through a run. ``tap-sim-bad`` runs the bench on the RTL of release 1.4, which must fail all of these but the control case of a MODE_CMD write without a run.
 
