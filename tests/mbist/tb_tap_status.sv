@@ -215,36 +215,28 @@ module tb_tap_status;
     end
   end
 
-  function automatic real fall_after(real from);
-    foreach (ready_falls[i]) begin
-      if (ready_falls[i] >= from) begin
-        return ready_falls[i];
-      end
-    end
-    return 0.0;
-  endfunction
-
-  function automatic real rise_after(real from);
-    foreach (ready_rises[i]) begin
-      if (ready_rises[i] >= from) begin
-        return ready_rises[i];
+  // first edge of a list at or after a time, 0 if none yet
+  function automatic real first_after(ref real times[$], input real from);
+    foreach (times[i]) begin
+      if (times[i] >= from) begin
+        return times[i];
       end
     end
     return 0.0;
   endfunction
 
   task automatic wait_fall(real from, int limit, output real found);
-    while (fall_after(from) == 0.0 && cycles_since(from, $realtime) < limit) begin
+    while (first_after(ready_falls, from) == 0.0 && cycles_since(from, $realtime) < limit) begin
       @(posedge clk);
     end
-    found = fall_after(from);
+    found = first_after(ready_falls, from);
   endtask
 
   task automatic wait_rise(real from, int limit, output real found);
-    while (rise_after(from) == 0.0 && cycles_since(from, $realtime) < limit) begin
+    while (first_after(ready_rises, from) == 0.0 && cycles_since(from, $realtime) < limit) begin
       @(posedge clk);
     end
-    found = rise_after(from);
+    found = first_after(ready_rises, from);
   endtask
 
   // follow the commands of the sweep
@@ -662,16 +654,16 @@ module tb_tap_status;
     edges = tck_cycles;
     note($sformatf("MBIST_CTRL 01 shifted, tck period %.0f ns from the falling edge in Update-DR", TCK_PERIOD));
     tck_cycle(1'b0, 1'b0, scanned[0]);
-    while (rise_after(start) == 0.0 && cycles_since(start, $realtime) < RUN_LIMIT) begin
+    while (first_after(ready_rises, start) == 0.0 && cycles_since(start, $realtime) < RUN_LIMIT) begin
       jtag_idle(1);
     end
     jtag_idle(1);
     TCK_PERIOD = FAST_TCK_PERIOD;
-    if (rise_after(start) == 0.0) begin
+    if (first_after(ready_rises, start) == 0.0) begin
       report_error($sformatf("req_ready did not return within %0d clk cycles of the start", RUN_LIMIT));
     end else begin
       note($sformatf("req_ready high %0d clk cycles after the falling edge in Update-DR, %0d slow tck cycles",
-                     cycles_since(start, rise_after(start)), tck_cycles - edges));
+                     cycles_since(start, first_after(ready_rises, start)), tck_cycles - edges));
     end
 
     jtag_instruction(IR_MBIST_STAT);
