@@ -93,6 +93,9 @@ A hit is a legal request whose group's entry is held in the remap cache of its s
    * - sweep items of a mode change
      - a sweep item takes a dispatch cycle and one or two lookup slots, and a sweep item of a group already in its target mode leaves no command other than the META_RD of its entry when the entry is not cached
      - a mode change is in progress in the window
+   * - wrong bits in a way of its set
+     - a lookup that finds one or two wrong bits in any way of its set corrects that way or drops it, sends no command and replays its request, and every younger request of the slice goes back with it
+     - ECC_CORRECTED or ECC_UNCORRECTED counts the error
 
 The first five causes concern the hit's own group, port or line. The lookup slots make the hit wait behind older requests of its slice. Under saturated ingress into one slice every held cycle adds one request to the queue, which the ingress does not drain, so hits then leave later by the length of that backlog. The frozen RTL behaves so, and the probe traffic at the end of ``+test=moves`` has hits up to cycle 21 behind such a backlog.
 
