@@ -36,7 +36,7 @@ command ports, MBIST engine      slice  credit-based fast and slow ports, and Ma
 Pipeline of a remap hit
 -----------------------
 
-Cycle 0 is the ingress register, and every cycle ends in a register. A hit leaves in cycle 8, within the limit of 10 cycles. The cases in which it may leave later are listed under Hit latency below, and the testbench judges every hit against them.
+Cycle 0 is the ingress register, and every cycle ends in a register. A hit leaves in cycle 8, within the limit of 10 cycles. The cases in which it may leave later are listed under Hit latency below, and the testbench judges every hit against them, except in its run with injected errors, which judges no hit latency.
 
 The budget below is for the slow corner (SS, 0.63 V, 100 C). The period is 1,176 ps, setup uncertainty takes 35 ps, and every path delay is raised by a 5% derate. A flop's clock-to-output is about 90 ps and its setup about 25 ps (DFFHQNx1, RVT, at 20 ps slew). A macro's clock-to-output is 240 ps, which is the 218 ps of its typical-only view with a 10% derate, and its inputs need 50 ps of setup. The budget left for logic and wire is therefore (1,176 − 35 − setup − 1.05 × launch) / 1.05, or 973 ps between flops. All macro figures rest on the typical-only views and are estimates.
 
