@@ -225,18 +225,12 @@ module tb_tap_status;
     return 0.0;
   endfunction
 
-  task automatic wait_fall(real from, int limit, output real found);
-    while (first_after(ready_falls, from) == 0.0 && cycles_since(from, $realtime) < limit) begin
+  // wait on clk for the first edge of a list at or after a time, for at most limit cycles
+  task automatic wait_edge(ref real times[$], input real from, input int limit, output real found);
+    while (first_after(times, from) == 0.0 && cycles_since(from, $realtime) < limit) begin
       @(posedge clk);
     end
-    found = first_after(ready_falls, from);
-  endtask
-
-  task automatic wait_rise(real from, int limit, output real found);
-    while (first_after(ready_rises, from) == 0.0 && cycles_since(from, $realtime) < limit) begin
-      @(posedge clk);
-    end
-    found = first_after(ready_rises, from);
+    found = first_after(times, from);
   endtask
 
   // follow the commands of the sweep
@@ -371,7 +365,7 @@ module tb_tap_status;
 
   // Check the req_ready edges of a run that started at START.
   task automatic check_run(real start, bit check_quiet, output real fall, output real rise);
-    wait_fall(start, READY_LIMIT, fall);
+    wait_edge(ready_falls, start, READY_LIMIT, fall);
     if (fall == 0.0) begin
       report_error($sformatf("req_ready did not fall within %0d clk cycles of the falling edge in Update-DR",
                              READY_LIMIT));
@@ -383,7 +377,7 @@ module tb_tap_status;
       report_error($sformatf("req_ready fell %0d clk cycles after the falling edge in Update-DR, expected %0d to %0d",
                              cycles_since(start, fall), QUIET_EARLIEST, QUIET_LATEST));
     end
-    wait_rise(fall, RUN_LIMIT, rise);
+    wait_edge(ready_rises, fall, RUN_LIMIT, rise);
     if (rise == 0.0) begin
       report_error($sformatf("req_ready still low %0d clk cycles into the run", RUN_LIMIT));
       return;
@@ -479,7 +473,7 @@ module tb_tap_status;
     real         rise;
     reset_unit();
     start_run(start);
-    wait_fall(start, READY_LIMIT, fall);
+    wait_edge(ready_falls, start, READY_LIMIT, fall);
     wait_until(start, MODE_CMD_DELAY);
     if (req_ready !== 1'b0) begin
       report_error($sformatf("req_ready is %b %0d clk cycles after the start, so no run is under way",
@@ -518,7 +512,7 @@ module tb_tap_status;
     end
 
     // the run ends, then the sweep runs
-    wait_rise(start, RUN_LIMIT, rise);
+    wait_edge(ready_rises, start, RUN_LIMIT, rise);
     if (rise == 0.0) begin
       report_error($sformatf("req_ready still low %0d clk cycles after the start", RUN_LIMIT));
       return;
@@ -606,7 +600,7 @@ module tb_tap_status;
     trst_n = 1'b1;
     note($sformatf("trst_n low for %.1f ns, %0d clk cycles into the run", pulse_ns, pulse_cycle));
 
-    wait_rise(start, RUN_LIMIT, rise);
+    wait_edge(ready_rises, start, RUN_LIMIT, rise);
     if (rise == 0.0) begin
       report_error($sformatf("req_ready still low %0d clk cycles after the start", RUN_LIMIT));
     end else begin
