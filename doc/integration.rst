@@ -48,7 +48,7 @@ Domain      Reset     What resets it and what you must provide
 ==========  ========  ========================================================================================
 clk, top    rst_n     rst_n through its synchronizer. Hold rst_n low for at least four clk cycles with clk running. Assertion may be asynchronous. Core flops reset synchronously.
 clk, slice  rst_n     The same synchronized core reset, which the top sends to each slice's rst_n port. The slice port has 600 ps of the cycle outside it, and inside the slice it also enters the enables of the clock gates.
-clk, AHB    hresetn   The core ends of the AHB crossings take rst_n and hresetn together through a synchronizer of their own.
+clk, AHB    hresetn   The core ends of the AHB crossings take rst_n and hresetn together through a synchronizer of their own. Hold hresetn low for at least two clk cycles with clk running.
 clk, TAP    trst_n    The core ends of the TAP crossings take rst_n and trst_n together through a synchronizer of their own. Hold trst_n low for at least two clk cycles with clk running.
 hclk        hresetn   hresetn reaches the register file directly, so you must release it on an hclk edge, as AMBA requires. rst_n also resets the register file through a synchronizer on hclk.
 tck         trst_n    The TAP resets asynchronously on trst_n or on rst_n, as IEEE 1149.1 allows. Its release from rst_n waits for a synchronizer on tck. You can also reset the TAP with five tck cycles of tms high.
