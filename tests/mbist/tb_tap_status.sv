@@ -632,6 +632,7 @@ module tb_tap_status;
     logic [63:0] scanned;
     logic [20:0] status;
     real         start;
+    real         rise;
     int          edges;
     reset_unit();
     polled_run(STATUS_PASS, "first run");
@@ -653,11 +654,12 @@ module tb_tap_status;
     end
     jtag_idle(1);
     TCK_PERIOD = FAST_TCK_PERIOD;
-    if (first_after(ready_rises, start) == 0.0) begin
+    rise = first_after(ready_rises, start);
+    if (rise == 0.0) begin
       report_error($sformatf("req_ready did not return within %0d clk cycles of the start", RUN_LIMIT));
     end else begin
       note($sformatf("req_ready high %0d clk cycles after the falling edge in Update-DR, %0d slow tck cycles",
-                     cycles_since(start, first_after(ready_rises, start)), tck_cycles - edges));
+                     cycles_since(start, rise), tck_cycles - edges));
     end
 
     jtag_instruction(IR_MBIST_STAT);
