@@ -5,7 +5,7 @@ include tools/sim.mk
 .PHONY: scan-chains-slice scan-chains-top scan-chains-doc scan-sim-slice scan-sim-top scan-sim-bad \
   mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-gate-bad mbist-sim-rtl mbist-sim-slice mbist-sim-slice-bad \
   mbist-sim-slice-gate-bad tap-sim tap-sim-rtl tap-sim-bad xcheck xcheck-bad \
-  xcheck-gates xcheck-gates-bad bench-run
+  xcheck-gates xcheck-gates-bad sweep-moves sweep-moves-bad bench-run
 
 DFT_WORK := $(BUILD)/dft
 
@@ -144,6 +144,19 @@ xcheck-gates: $(XCHECK_NETLISTS)
 xcheck-gates-bad: $(XCHECK_NETLISTS)
 	SIM_COMMAND='$(SIM_NETLIST_RUN)' python3 tests/xcheck/run_xcheck.py --work $(DFT_WORK)/xcheck/gates_bad \
 	  $(foreach netlist,$(XCHECK_NETLISTS),--netlist $(netlist)) --without-reset
+
+# No threshold move may start in a slice while a sweep holds it, judged at the ports in the
+# locked bench's workload, sweep and random runs, side by side.
+SWEEP_WORK := $(BUILD)/sweep
+
+sweep-moves:
+	SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/sweep/run_sweep_moves.py --work $(SWEEP_WORK)/rtl
+
+# A slice that holds new moves only while it has sweep items, and not between them, must fail
+# the check in every run, while the locked bench still passes.
+sweep-moves-bad:
+	SIM_COMMAND='$(SIM_RTL_RUN)' python3 tests/sweep/run_sweep_moves.py --work $(SWEEP_WORK)/bad \
+	  --patch tests/cases/sweep_last_inverted.patch
 
 # One run of the top's bench on the RTL, with the plusargs in PLUSARGS, for example
 # make bench-run PLUSARGS='+test=probe_slice3 +trace_from=1060 +trace_to=1085'
