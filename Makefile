@@ -217,7 +217,7 @@ ci-slice-function:
 
 ci-top-function:
 	signoff run signoff/pmsc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function -j $(THREADS)
-	$(MAKE) --no-print-directory xcheck xcheck-bad
+	$(MAKE) --no-print-directory xcheck xcheck-bad sweep-moves sweep-moves-bad
 
 ci-layout-early:
 	$(MAKE) --no-print-directory ci-layout
@@ -250,7 +250,7 @@ signoff: slice slice-views top
 	-signoff run signoff/pmsc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/pmsc_top.log 2>&1; \
 	  echo "pmsc_top: $$(tail -1 $(SIGNOFF_OUT)/pmsc_top.log)" >> $(SIGNOFF_LOG)
 	-for check in flat-timing check-targets check-floorplan check-floorplan-final scan-sim-slice scan-sim-top scan-sim-bad \
-	  check-keepout-bad mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-gate-bad mbist-sim-slice mbist-sim-slice-bad mbist-sim-slice-gate-bad tap-sim tap-sim-rtl tap-sim-bad check-chains-bad xcheck xcheck-bad xcheck-gates xcheck-gates-bad \
+	  check-keepout-bad mbist-sim mbist-sim-bad mbist-sim-leak mbist-sim-gate-bad mbist-sim-slice mbist-sim-slice-bad mbist-sim-slice-gate-bad tap-sim tap-sim-rtl tap-sim-bad check-chains-bad xcheck xcheck-bad xcheck-gates xcheck-gates-bad sweep-moves sweep-moves-bad \
 	  scan-enable-timing scan-enable-timing-bad scan-macro-m4 scan-macro-m4-bad fingerprint fingerprint-bad spare-coverage-slice spare-coverage-top spares-bad \
 	  equiv-slice equiv-slice-bad equiv-top equiv-frozen-slice equiv-frozen-slice-bad equiv-frozen-top; do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; \
