@@ -600,6 +600,8 @@ The reference model and this specification come before the RTL. The self-checkin
 
 Beside the locked testbench, ``make tap-sim`` checks the TAP's update at the falling tck edge, the MBIST status after runs with tck stopped, slow or reset, and a MODE_CMD write during a run, on the final netlists (MBIST sequence, section Simulations).
 
+``make sweep-moves`` watches the ports during the locked testbench's runs workload, sweep and random (seed 1), and fails when a slice starts a threshold move while a sweep holds it (section Moves and mode changes). The ports show the hold only from the slice's first to its last write-through that changes a group's mode, so the check judges that part of it. It leaves out moves in the swept region and in regions given the eager policy, and it misses a move that starts in that span but sends its first SEG_RD after it.
+
 Two Murphi models check the remap protocol before the slice RTL. The message model covers demand, swap, fill, flush, sweep, metadata fetch and write-through for one slice, two groups with three members each, and two requesters. The pipeline model follows the slice cycle by cycle with the queue, the write buffer and its forwarding, the miss table, and the squash and replay. The table below holds their last results, what their writer had to decide, and what each model leaves out.
 
 .. list-table::
