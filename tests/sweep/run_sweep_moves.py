@@ -6,10 +6,12 @@ import json
 import os
 import re
 import shlex
-import shutil
 import subprocess
 import sys
 import time
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from patched_rtl import patched_rtl  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
@@ -88,14 +90,7 @@ def main():
     os.makedirs(work, exist_ok=True)
 
     # take the RTL as it is, or a patched copy
-    rtl = os.path.join(ROOT, "rtl")
-    if args.patch:
-        copy = os.path.join(work, "rtl")
-        shutil.rmtree(copy, ignore_errors=True)
-        shutil.copytree(rtl, copy)
-        log(f"applying {args.patch} to {copy}")
-        subprocess.run(["patch", "-p1", "-s", "-d", work, "-i", os.path.abspath(args.patch)], check=True)
-        rtl = copy
+    rtl = patched_rtl(os.path.join(ROOT, "rtl"), work, args.patch, log)
 
     files, missing = write_files(rtl, work)
     if not files:

@@ -6,13 +6,13 @@ import glob
 import os
 import re
 import shlex
-import shutil
 import subprocess
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
 from clock_gates import output_pin, read_gates, reference  # noqa: E402
 from gate_cells import own_models, write_cell_models  # noqa: E402
+from patched_rtl import patched_rtl  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
@@ -214,14 +214,7 @@ def main():
         return failed
 
     # take the RTL as it is, or a patched copy
-    rtl = os.path.join(ROOT, "rtl")
-    if args.patch:
-        copy = os.path.join(work, "rtl")
-        shutil.rmtree(copy, ignore_errors=True)
-        shutil.copytree(rtl, copy)
-        log(f"applying {args.patch} to {copy}")
-        subprocess.run(["patch", "-p1", "-s", "-d", work, "-i", os.path.abspath(args.patch)], check=True)
-        rtl = copy
+    rtl = patched_rtl(os.path.join(ROOT, "rtl"), work, args.patch, log)
 
     # list the package first
     sources = sorted(glob.glob(os.path.join(rtl, "*.sv")))
