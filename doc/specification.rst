@@ -89,7 +89,7 @@ A hit is a legal request whose group's entry is held in the remap cache of its s
      - a META_RD of its metadata line leaves within 16 cycles before the window or in it
    * - lookup slots of its slice
      - the slice issues one lookup per cycle in cycle 4, to the oldest ready request, and issue is held in a cycle in which a move or fetch command is starved (see below), a fetch or move install waits for write buffer room, or the write buffer is full. A miss that finds all four fetches busy or no way of its set free rests without a command until the next fetch or move install, which wakes every resting request of the slice, and each woken request takes one more lookup
-     - the hit's delay beyond cycle 8 is at most 2 plus the count of these events: older requests of its slice that leave in or after its cycle 8, other commands of its slice in its window (each may have held issue for one cycle), fetch returns of its slice in its window (counted twice) and META_WRs of a group with a segment command in the 16 cycles before them (counted twice more), for the install's holds, cycles in its window in which the other port of its slice is short of credits (which wakes resting requests), and, for every such fetch return or move META_WR of its slice within 16 cycles before the window or in it, the older requests of its slice still without a command at that moment (each may have been woken by the install)
+     - the hit's delay beyond cycle 8 is at most 2 plus the count of these events: older requests of its slice that leave in or after its cycle 8, other commands of its slice in its window (each may have held issue for one cycle), fetch returns of its slice in its window (counted twice) and META_WRs of a group with a segment command in the 16 cycles before them (counted twice more), for the install's holds, cycles in its window in which the other port of its slice is short of credits, each counted five times (a request that finds no credit goes back with up to four younger requests of its group, and each of them takes another lookup), and, for every such fetch return or move META_WR of its slice within 16 cycles before the window or in it, the older requests of its slice still without a command at that moment (each may have been woken by the install)
    * - sweep items of a mode change
      - a sweep item takes a dispatch cycle and one or two lookup slots, and a sweep item of a group already in its target mode leaves no command other than the META_RD of its entry when the entry is not cached
      - a mode change is in progress in the window
